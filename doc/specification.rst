@@ -1,0 +1,305 @@
+Pochard-CDE specification
+=========================
+
+Pochard-CDE estimates the chromatic dispersion of one lane of a self-coherent receiver. It captures a block of 2,048 complex
+samples, transforms it into a spectrum with a 2,048-point FFT, rotates the spectrum by the quadratic-phase filter of each of up to
+64 candidate dispersion indices, and correlates bins k and k+1,024 of every rotated spectrum. The figure of merit of a candidate is
+summed over one to sixteen blocks, and the candidate with the highest figure is reported to the lane equalizer. The equalizer loads
+the estimate at link bring-up and after fiber switchovers.
+
+The block is an ASAP7 hard macro named ``pochard_cde``, built flat as one level. It closes at 741 ps (1.35 GHz) at the slow corner
+(SS, 0.63 V, 100 C). Eight copies stand in a column on the chip, abutted north to south with no channel, and the chip's 513-bit
+tap-update bus passes through each copy with exactly one register stage.
+
+Ports, registers and the outcome of every request are given in the interface description (Pochard-CDE interface). This document
+gives the function, the number formats that make results bit-exact, the schedule, and the floorplan and clocking of the macro.
+
+Units
+-----
+
+Every unit is one Verilog module in one file. Macros, clock gates and synchronizers sit behind wrappers, so that no unit names a kit
+cell.
+
+=====================  =================================================================================================
+Unit                   Function
+=====================  =================================================================================================
+``cde_capture``        sample tap handshake, first-beat alignment, 10-bit to 16-bit format
+``cde_bank_ctrl``      addresses for capture, passes and sweep, bank crossbar, read and write reorder buffers
+``cde_butterfly``      radix-8 network across the eight lanes, or two radix-4 networks, with the 1/8 or 1/4 scaling
+``cde_cmul``           one per lane: 16-bit by 12-bit complex multiplier with rounding and saturation
+``cde_phasor``         twiddle phases, candidate phases, and the phase to 12-bit cos/sin map of every lane
+``cde_correlator``     four conjugate products a cycle, adder tree, 40-bit saturating accumulators, figure of merit
+``cde_search``         sequencer of capture, passes, sweep and blocks, figure memory update, best candidate
+``cde_apb``            APB registers in the ``pclk`` domain, and the handshakes to the ``clk`` domain
+``cde_through_bus``    the 513-bit register stage of the tap-update bus
+wrappers               ``cde_sram_256x64``, ``cde_sram_256x32``, ``cde_rf_64x64``, ``cde_clock_gate``, ``cde_sync``,
+                       ``cde_reset_sync``
+=====================  =================================================================================================
+
+The sizing parameter is ``LANES``. The implemented and signed-off value is 8, which the first full synthesis chose (see
+`Size`_). All widths, counts and the schedule below are for eight lanes.
+
+Operation
+---------
+
+Software writes the unit phase of every bin through the phase window, sets the candidate start, step and count and the block
+count, and writes START. For each block of a run the macro then
+
+1. captures 256 beats of eight samples from the sample tap into spectrum set S0,
+2. runs four transform passes between sets S0 and S1, which leave the spectrum in S0,
+3. sweeps all candidates back to back. For candidate n it rotates every bin by the phase of index
+   ``start + n*step``, forms the conjugate products of bins k and k+1,024, accumulates them, and adds the figure of the block to
+   the candidate's entry in the figure memory.
+
+After the last block the best candidate is presented on ``est_index`` and ``est_figure`` with a one-cycle ``est_valid``, copied
+into the result registers, and ``done`` is asserted.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``round(x, s)`` is round-half-up division by 2^s, computed as ``(x + 2^(s-1)) >>> s``.
+``sat_w(x)`` limits x to the signed w-bit range. A complex value has a real part I and an imaginary part Q of equal width.
+
+Capture
+~~~~~~~
+
+A 10-bit sample becomes the 16-bit spectrum format as the sample times 64. Beat t of a block carries samples 8t to 8t+7, so
+sample 8t+l stands on lane l: I in ``smp_data[20l+9:20l]`` and Q in ``smp_data[20l+19:20l+10]``. Sample m is stored at position m
+of S0.
+
+Transform
+~~~~~~~~~
+
+The FFT is decimation in frequency with radices 8, 8, 8 and 4, in place. Let ``S[i]`` be position i of the set being read.
+Pass p (1 to 3) has span L = 256, 32 and 4 and size N = 8L = 2048, 256 and 32. Its groups are the position sets
+``g + n*L`` for n = 0 to 7, with g = c*N + b and 0 <= b < L. For a group with inputs ``x_n = S[g + n*L]`` the pass computes
+
+* ``A_k = sum over n of x_n * Q8((n*k) mod 8)``, exactly, with the constants of the radix-8 table below,
+* ``X_k = sat_16(round(A_k, 18))``, which is the scaling by 1/8,
+* the twiddle phase ``phi = (-(b*k) * (65536/N)) mod 65536``,
+* output ``S'[g + k*L] = X_k`` if phi is 0, else ``twiddle(X_k, phi)``.
+
+==  ====================  ==  ====================
+m   Q8(m) = I + jQ         m   Q8(m) = I + jQ
+==  ====================  ==  ====================
+0   32768                  4   -32768
+1   23170 - 23170j         5   -23170 + 23170j
+2   -32768j                6   32768j
+3   -23170 - 23170j        7   23170 + 23170j
+==  ====================  ==  ====================
+
+The table is e^(-j*2*pi*m/8) at a scale of 2^15, with 1/sqrt(2) fixed as 23,170/2^15. The products of the constant are kept
+exactly until the rounding of ``A_k``, so that an impulse of 32,704 on input 1 of a pass-1 group gives 2,891 on output 1.
+
+``twiddle(X, phi)`` multiplies by ``c + js``, where c and s are the cos/sin map of phi (`Phase to cos/sin`_), as
+``I = sat_16(round(X.I*c - X.Q*s, 11))`` and ``Q = sat_16(round(X.I*s + X.Q*c, 11))``. Twiddle W^0 bypasses the multiplier
+because the map cannot represent 1.
+
+Pass 4 combines four neighbours ``x_n = S[4m + n]`` with ``A_k = sum over n of x_n * (-j)^(n*k)`` and stores
+``S'[4m + k] = sat_16(round(A_k, 2))``. It has no twiddle.
+
+After pass 4, bin ``d1 + 8*d2 + 64*d3 + 512*d4`` stands at position ``256*d1 + 32*d2 + 4*d3 + d4`` (d1, d2, d3 from 0 to 7 and
+d4 from 0 to 3). The spectrum is the DFT of the 16-bit samples, scaled by 1/2,048 and by the twiddles' gain of about 2047/2048
+for each pass with a twiddle.
+
+Phase to cos/sin
+~~~~~~~~~~~~~~~~
+
+A phase p is an unsigned 16-bit number, and p/65536 of a turn. The map gives 12-bit c and s within one LSB of 2047*cos and
+2047*sin (the largest error over all 65,536 phases is 0.75 LSB). It uses a quarter-wave table T of 65 entries,
+``T[i] = floor(8188*sin(pi*i/128) + 0.5)``:
+
+.. code-block:: text
+
+   0     201   402   602   803   1002  1201  1400  1597  1794  1990  2184  2377
+   2568  2758  2947  3133  3318  3501  3681  3860  4036  4209  4381  4549  4715
+   4878  5038  5194  5348  5499  5646  5790  5930  6067  6200  6329  6455  6577
+   6694  6808  6918  7023  7124  7221  7314  7402  7486  7565  7639  7709  7775
+   7835  7891  7943  7989  8031  8067  8099  8126  8149  8166  8178  8186  8188
+
+For 0 <= r <= 16384, with i = r >> 8 and f = r & 255, the quarter-wave sine is
+
+* ``v = 256*T[i] + (T[i+1] - T[i])*f`` for i < 64, and ``v = 256*T[64]`` for i = 64,
+* ``w(r) = (v + 512) >> 10``, from 0 to 2047.
+
+With quadrant q = p[15:14] and r = p[13:0]:
+
+==  ===============  ===============
+q   c                s
+==  ===============  ===============
+0   w(16384 - r)     w(r)
+1   -w(r)            w(16384 - r)
+2   -w(16384 - r)    -w(r)
+3   w(r)             -w(16384 - r)
+==  ===============  ===============
+
+Rotation and correlation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit phase ``u[k]`` of bin k is a 16-bit number that software writes. Candidate n has the signed 16-bit index
+``d = start + n*step`` and rotates bin k by the phase ``p = (d*u[k]) mod 65536``. With c and s the map of p, the rotated bin is
+``Y[k].I = sat_12(round(X.I*c - X.Q*s, 15))`` and ``Y[k].Q = sat_12(round(X.I*s + X.Q*c, 15))``. The saturation is needed, since a
+legal block can give bin 512 = 32,192(1+j), which at phase 8,192 rotates to a Q of 2,845.
+
+The correlator forms ``P[k] = Y[k] * conj(Y[k+1024])`` for k = 0 to 1,023, with 24-bit products:
+``P.I = Y[k].I*Y[k+1024].I + Y[k].Q*Y[k+1024].Q`` and ``P.Q = Y[k].Q*Y[k+1024].I - Y[k].I*Y[k+1024].Q``. In sweep cycle t
+(0 to 255) it adds the four products of the bins at positions 8t to 8t+7 (pairs at offsets 0 and 2, 1 and 3, 4 and 6, 5 and 7)
+exactly, and adds that sum to the 40-bit accumulators R and J of the candidate with saturation to the signed 40-bit range.
+Both accumulators start from 0 for each candidate.
+
+The block figure of the candidate is ``|R| + |J|``, limited to 2^40 - 1. Figures are unsigned 40-bit numbers. In block 1 of a run
+the block figure is written to the figure memory. In every later block it is added to the stored figure with the same limit.
+Nothing is carried over from an earlier run or from power-up.
+
+Best candidate
+~~~~~~~~~~~~~~
+
+After the last block the best candidate is the one with the highest total figure. A tie goes to the lowest signed index, whatever
+the sign of the step. ``est_index`` is its index and ``est_figure`` its total figure.
+
+Schedule
+--------
+
+A pass or a candidate takes 256 cycles. Passes drain their pipeline before the next pass starts, because each pass reads every
+result of the one before. Candidates do not drain: the sweep streams all candidates back to back, and the boundary between two
+candidates travels down the pipeline with the data.
+
+==============================================  ==================
+Phase                                           Cycles
+==============================================  ==================
+capture, with the sample source always valid    256
+four passes, each 256 and a drain               at most 1,184
+64 candidates                                   16,384
+sweep drain and result                          at most 56
+total                                           at most 17,880
+==============================================  ==================
+
+The requirement is 18,500 cycles for a 64-candidate sweep of one block, counted from the cycle in which the first sample beat is
+accepted to the cycle in which ``est_valid`` is asserted. The testbench measures it in its workload run.
+
+Memories
+--------
+
+=====================  =====  ==============================================================================================
+Macro                  Count  Contents
+=====================  =====  ==============================================================================================
+``fakeram_256x64``     8      spectrum sets S0 (banks 0 to 3) and S1 (banks 4 to 7), two complex values a word
+``fakeram7_256x32``    4      the unit phase of each bin, two a word, mapped like S0
+``fakeregfile_64x64``  1      the 40-bit running figure of each candidate
+=====================  =====  ==============================================================================================
+
+A word of a spectrum bank holds positions 2j (bits 31:0) and 2j+1 (bits 63:32), each as I in the low and Q in the high 16 bits.
+Position i lies in bank ``{i[9]^i[6]^i[3]^i[1], i[8]^i[5]^i[2]}`` of its set, at address ``i[10:3]``. With this map every cycle of
+capture, of each pass and of the sweep touches four words in four different banks. Passes 1 to 3 read the two groups that share a
+word (b and b+1 for even b) over two cycles, four words a cycle, and write them back over two cycles. Pass 4, capture and the sweep
+use positions 8t to 8t+7 in cycle t.
+
+Capture writes S0, pass 1 reads S0 and writes S1, and the passes alternate so that pass 4 leaves the spectrum in S0. The sweep
+reads S0 only. The phase banks hold ``u`` of the bin at each position, with the map of S0, and are read at the sweep's addresses.
+The banks are single-port and have no write mask, so a phase write through APB is a read-modify-write of its word.
+
+Clocks and resets
+-----------------
+
+=========  ========================  ==========================================================
+Clock      Period                    Domain
+=========  ========================  ==========================================================
+``clk``    741 ps, 10 ns in shift    datapath, memories, through bus, sample tap, estimate output
+``pclk``   4 ns, 10 ns in shift      APB registers, ``done``, and the ``pclk`` side of each handshake
+=========  ========================  ==========================================================
+
+The clocks are asynchronous. Configuration is copied into the ``clk`` domain when START reaches it, so APB writes during a run
+affect only the next start. START, ABORT, phase accesses and figure reads cross as four-phase level handshakes through two-flop
+synchronizers, with address and data held until the acknowledge. A side acts only on a rising request. The end of a run crosses
+back the same way, with its result held until the acknowledge. Each domain's reset state is synchronized into the other domain,
+and while either reset is asserted both sides hold their handshake flops at zero. A toggle scheme is not used, because a reset of
+one side alone would turn a stored toggle into a false start or a false completion.
+
+``rst_n`` resets the ``clk`` domain and ``prst_n`` the ``pclk`` domain. Each is asynchronous at its pin, passes through a two-flop
+synchronizer, and then acts synchronously, because no ASAP7 scan flop has an asynchronous reset. Both clocks must run during a
+reset. The minimum length of each reset is 32 ns (eight ``pclk`` cycles). It covers the synchronizer of its own domain, the
+synchronizer of the other domain, which must see the reset to clear its handshake side, and the abort of a run in the ``clk``
+domain. The synchronized reset is ORed into the enable of every clock gate, so that gated flops see clock edges while in reset.
+
+The synchronized ``pclk`` reset acts in the ``clk`` domain exactly as ABORT. Otherwise a ``pclk`` reset would clear STATUS.BUSY
+while the sequencer kept running, and a phase write after it would change the tables of a running sweep.
+
+The through-bus stage takes no functional reset, because the bus belongs to the chip and one lane's reset must not cut it for the
+lanes below.
+
+Modes
+-----
+
+In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every flop is scanned, in 16 chains.
+Chains 0 to 14 hold ``clk`` flops, with lengths within 5% of each other, and chain 15 holds the ``pclk`` flops, so that no chain
+changes clock. Clock gates are latch-based, with their test enable on ``scan_en``. Each pipeline group, the phasor generator, the
+correlator and capture have their own gate. SRAMs are disabled when idle. The scan flops are swapped in after the floorplan and
+stitched by placement after global placement, so that the RTL carries the scan ports with ``scan_out`` tied low.
+
+Floorplan
+---------
+
+The macro is a rectangle of about 4:3 with the long side east to west. The trial die is 192 by 144 um. At RTL freeze the outline
+is resized, still 4:3, so that utilization, standard cells and macros over the core area, is 62%.
+
+=========================  ==================================================================================================
+Region                     Contents
+=========================  ==================================================================================================
+north row, 42 um tall      S0 banks 0 to 3 and phase banks 0 and 1, in face-to-face pairs around pin channels that hold each
+                           bank's read and write registers
+south row, 42 um tall      S1 banks 4 to 7 and phase banks 2 and 3, arranged alike
+middle band                the eight lanes side by side, butterfly network and crossbar, the phasor generator at the centre,
+                           at most 65% dense
+middle band, mid-height    the through-bus register as a strip under its pins
+west pockets               capture and the estimate output
+east pockets               correlator, sequencer, figure register file, APB registers, handshakes, clock entry
+=========================  ==================================================================================================
+
+The macros are 16.72 by 42.0 um (256x64), 8.36 by 42.0 um (256x32) and 8.36 by 28.0 um (64x64), 7,256 um2 together. Each has its
+signal pins on M4 along its left edge and blocks M1 to M4. Macros keep orientation N or FN, so that their pins face a channel, and
+sit flush with the core edge so that no short row is left.
+
+The tap-update bus runs as straight vertical wires on M7 over the macros, which leaves M5 to the bank channels. Its pins are on
+M7, spread evenly across the north and south edges, with bit b at the same x on both. The sample tap and the estimate output are on
+the west edge, and APB, ``done``, the clocks at mid-edge, the resets and scan on the east edge, on M4 and M6. Routing uses M1 to
+M7. M8 and M9 carry the chip grid.
+
+Power grid
+~~~~~~~~~~
+
+The grid has followpin rails on M1 and M2, no core ring, straps on M5 and M6 over the whole core and the macros, whose supply pins
+are on M4, and vertical straps on M7. The M7 straps run the full height and are the block's supply pins, at fixed x, so that twins
+abut without a gap in the supply. They stand at most 10 um apart, between the through-bus wires. For IR analysis each rail is fed
+only where the chip's M8 straps cross the M7 pins, with an M8 strap of each rail every 20 um. The macros draw 2.5 mW for each
+256x64 and 1.5 mW for each 256x32 and for the register file. Static drop stays within 3% of the supply on each rail.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the east mid-edge and runs on a buffered trunk on M6 and M7 to the centre, then in a balanced tree to every
+flop and SRAM. Insertion delay stays within 380 ps at SS and skew within 60 ps, so that the chip's spine can balance eight copies.
+The tree uses LVT or SLVT cells, since an RVT tree was estimated at 430 to 480 ps. Each SRAM is clocked about 30 ps ahead of its
+channel registers, inside the 60 ps skew: the macros need 55 ps of hold with their derate, and a channel register gives about
+43 ps at FF, so a balanced tree would need a delay cell on each of the 902 SRAM inputs.
+
+Timing
+------
+
+The period is 741 ps, with 22 ps of setup and 8 ps of hold uncertainty and 5% derates. The SRAMs have one typical view, derated by
+10%, so that their clock-to-output is about 240 ps and their setup about 55 ps. Every SRAM output and input is registered in the
+channel beside the macro, with no logic between. A 16-by-12 multiply spans two stages. The correlation accumulator closes in one
+cycle, because a new product set arrives every cycle, and the adder tree before it is pipelined.
+
+Port budgets count from the mean clock arrival at the registers on port paths, as sign-off times them, and the chip's spine
+balances the copies by the insertion delay that the Liberty models report. Registers on port paths must therefore arrive within
+30 ps of their mean. Counted so, the through bus has about 290 ps from its pin to the register and 312 ps from the register's
+clock to its output pin, so its wires need buffering only. The 512 data flops are clocked every cycle with no enable and no gate,
+because an enable across the width would cost most of those 312 ps.
+
+SLVT cells may make up at most 28% of all cells. LVT is the base flavour.
+
+Size
+----
+
+The cell count is measured at the first full synthesis, and ``LANES`` is set to whichever of 8 or 4 comes nearer 80,000 cells.
+The record of that synthesis is kept in the runs table.
