@@ -89,7 +89,8 @@ m   Q8(m) = I + jQ         m   Q8(m) = I + jQ
 ==  ====================  ==  ====================
 
 The table is e^(-j*2*pi*m/8) at a scale of 2^15, with 1/sqrt(2) fixed as 23,170/2^15. The products of the constant are kept
-exactly until the rounding of ``A_k``, so that an impulse of 32,704 on input 1 of a pass-1 group gives 2,891 on output 1.
+exactly until the rounding of ``A_k``, so that an impulse of 32,704 on input 1 of pass-1 group 0, whose twiddles are all W^0,
+gives 2,891 - 2,891j on output 1.
 
 ``twiddle(X, phi)`` multiplies by ``c + js``, where c and s are the cos/sin map of phi (`Phase to cos/sin`_), as
 ``I = sat_16(round(X.I*c - X.Q*s, 11))`` and ``Q = sat_16(round(X.I*s + X.Q*c, 11))``. Twiddle W^0 bypasses the multiplier
@@ -99,8 +100,8 @@ Pass 4 combines four neighbours ``x_n = S[4m + n]`` with ``A_k = sum over n of x
 ``S'[4m + k] = sat_16(round(A_k, 2))``. It has no twiddle.
 
 After pass 4, bin ``d1 + 8*d2 + 64*d3 + 512*d4`` stands at position ``256*d1 + 32*d2 + 4*d3 + d4`` (d1, d2, d3 from 0 to 7 and
-d4 from 0 to 3). The spectrum is the DFT of the 16-bit samples, scaled by 1/2,048 and by the twiddles' gain of about 2047/2048
-for each pass with a twiddle.
+d4 from 0 to 3). The spectrum is the DFT of the 16-bit samples, scaled by 1/2,048. Each twiddle other than W^0 also has a
+gain of about 2047/2048, so a bin loses up to three such factors.
 
 Phase to cos/sin
 ~~~~~~~~~~~~~~~~
@@ -138,10 +139,11 @@ Rotation and correlation
 
 The unit phase ``u[k]`` of bin k is a 16-bit number that software writes. Candidate n has the signed 16-bit index
 ``d = start + n*step`` and rotates bin k by the phase ``p = (d*u[k]) mod 65536``. With c and s the map of p, the rotated bin is
-``Y[k].I = sat_12(round(X.I*c - X.Q*s, 15))`` and ``Y[k].Q = sat_12(round(X.I*s + X.Q*c, 15))``. The saturation is needed, since a
-legal block can give bin 512 = 32,192(1+j), which at phase 8,192 rotates to a Q of 2,845.
+``Y[k].I = sat_12(round(X.I*c - X.Q*s, 15))`` and ``Y[k].Q = sat_12(round(X.I*s + X.Q*c, 15))``. The sweep always multiplies,
+also at phase 0, where c is 2,047. The saturation is needed, since a legal block can give bin 512 = 32,192(1+j), which at phase
+8,192 rotates to a Q of 2,845.
 
-The correlator forms ``P[k] = Y[k] * conj(Y[k+1024])`` for k = 0 to 1,023, with 24-bit products:
+The correlator forms ``P[k] = Y[k] * conj(Y[k+1024])`` for k = 0 to 1,023 from 24-bit products, whose sums take 25 bits:
 ``P.I = Y[k].I*Y[k+1024].I + Y[k].Q*Y[k+1024].Q`` and ``P.Q = Y[k].Q*Y[k+1024].I - Y[k].I*Y[k+1024].Q``. In sweep cycle t
 (0 to 255) it adds the four products of the bins at positions 8t to 8t+7 (pairs at offsets 0 and 2, 1 and 3, 4 and 6, 5 and 7)
 exactly, and adds that sum to the 40-bit accumulators R and J of the candidate with saturation to the signed 40-bit range.
@@ -150,6 +152,9 @@ Both accumulators start from 0 for each candidate.
 The block figure of the candidate is ``|R| + |J|``, limited to 2^40 - 1. Figures are unsigned 40-bit numbers. In block 1 of a run
 the block figure is written to the figure memory. In every later block it is added to the stored figure with the same limit.
 Nothing is carried over from an earlier run or from power-up.
+
+The limits on R, J and the figures keep the arithmetic defined, but legal data never reaches them. A block gives at most 2^33
+in R or J, and sixteen blocks stay below 2^38.
 
 Best candidate
 ~~~~~~~~~~~~~~
@@ -295,6 +300,18 @@ balances the copies by the insertion delay that the Liberty models report. Regis
 30 ps of their mean. Counted so, the through bus has about 290 ps from its pin to the register and 312 ps from the register's
 clock to its output pin, so its wires need buffering only. The 512 data flops are clocked every cycle with no enable and no gate,
 because an enable across the width would cost most of those 312 ps.
+
+The scan ports are counted in the same way, from the registers of their chain, so chains 0 to 14 count from
+``clk`` and chain 15 from ``pclk``. Nothing shifts in ``func``, but the ports stay timed there so that no path from
+them is left unbounded. Every budget has a minimum of 0, and in ``shift`` the other ports keep their ``func``
+budgets.
+
+====================  ==============  ============
+Port                  ``func``        ``shift``
+====================  ==============  ============
+``scan_in[15:0]``     input 333 ps    input 5 ns
+``scan_out[15:0]``    output 333 ps   output 5 ns
+====================  ==============  ============
 
 SLVT cells may make up at most 28% of all cells. LVT is the base flavour.
 
