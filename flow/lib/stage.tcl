@@ -1,0 +1,83 @@
+proc read_timing_libraries {} {
+  global corners liberty threads
+
+  set_thread_count $threads
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file $liberty($corner) {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc open_netlist {netlist} {
+  global tech_lef cell_lefs macro_lefs design
+
+  read_timing_libraries
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+  }
+  read_verilog $netlist
+  link_design $design
+  apply_dont_use
+}
+
+proc open_stage {folder stage} {
+  read_timing_libraries
+  read_db $folder/$stage.odb
+  apply_dont_use
+}
+
+proc apply_dont_use {} {
+  global dont_use
+  set_dont_use $dont_use
+}
+
+proc load_constraints {sdc} {
+  global rc_file clock_wire_layer signal_layers clock_layers
+
+  read_sdc $sdc
+  source $rc_file
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {folder stage} {
+  file mkdir $folder
+  write_db $folder/$stage.odb
+  write_def $folder/$stage.def
+}
+
+proc driving_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+# the register behind a net, through buffers and inverters
+proc driving_register {net} {
+  while {$net ne "NULL"} {
+    set driver [[driving_pin $net] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match SDF* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc database_units {value} {
+  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
+}

@@ -1,0 +1,95 @@
+set design pochard_cde
+set threads 4
+
+# kit
+set platform $env(FLOW_HOME)/platforms/asap7
+set lib_folder $platform/lib/NLDM
+set site asap7sc7p5t
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macros {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
+set macro_lefs {}
+set macro_liberty {}
+foreach macro $macros {
+  lappend macro_lefs $platform/lef/$macro.lef
+  lappend macro_liberty $lib_folder/$macro.lib
+}
+
+# corners and flavours
+# LVT is the base flavour and SLVT the fast one, and the macros have a typical view only
+set corners {SS TT FF}
+set report_corner SS
+set flavours {LVT SLVT}
+foreach corner $corners {
+  set liberty($corner) {}
+  foreach vt $flavours {
+    lappend liberty($corner) \
+      $lib_folder/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_folder/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_folder/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_folder/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend liberty($corner) {*}$macro_liberty
+}
+
+# DFFHQx4 and DFFLQx4 have no scan twin with Q, and ICGs come only from the RTL
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set buffer_cell BUFx4_ASAP7_75t_L
+set inverter_cell INVx2_ASAP7_75t_L
+
+# parasitics
+set rc_file $platform/setRC.tcl
+set clock_wire_layer M5
+
+# layers
+set bottom_layer M1
+set top_layer M7
+set signal_layers M2-M7
+set clock_layers M6-M7
+set bus_pin_layer M7
+set side_pin_layers {M4 M6}
+
+# floorplan
+set die_width 192.0
+set die_height 144.0
+set core_margin 0.54
+set macro_halo 1.0
+set channel_width 10.0
+set tap_distance 25.0
+set bus_strip_height 2.16
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m5_macro_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.6}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 pitch 9.6 offset 2.4}
+set m6_m7_cut_pitch 0.078
+
+# pins
+set pin_length 0.4
+set pin_clearance 0.3
+set corner_keepout 2.0
+
+# scan
+set scan_chains 16
+set clk_chains 15
+set chain_balance 0.05
+
+# placement
+set place_density 0.68
+set band_density_limit 0.65
+
+# clock tree
+# the tree takes LVT buffers, since an RVT tree misses the insertion limit, and its skew leaves room for routing
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew_limit 45
+set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_clock_lead 30
+set hold_margin 5
+set hold_corner FF
