@@ -292,7 +292,8 @@ Timing
 
 The period is 741 ps, with 22 ps of setup and 8 ps of hold uncertainty and 5% derates. The SRAMs have one typical view, derated by
 10%, so that their clock-to-output is about 240 ps and their setup about 55 ps. Every SRAM output and input is registered in the
-channel beside the macro, with no logic between. A 16-by-12 multiply spans two stages. The correlation accumulator closes in one
+channel beside the macro. Only an inverter stands between a register and an SRAM input, because the ASAP7 scan flop has an
+inverted output alone. A 16-by-12 multiply spans two stages. The correlation accumulator closes in one
 cycle, because a new product set arrives every cycle, and the adder tree before it is pipelined.
 
 Port budgets count from the mean clock arrival at the registers on port paths, as sign-off times them, and the chip's spine
