@@ -1,0 +1,60 @@
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+TOP ?= pochard_cde
+SYNTH_DIR ?= build/synth
+EQUIV_DIR ?= build/equiv
+
+# design.json names the sources; the macros' models are for simulation only
+RTL_FILES ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v)))
+
+# slow corner libraries, as the synthesis script reads them
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach flavour,LVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,\
+	SIMPLE_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
+	OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib))
+MEMORY_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_64x64.lib)
+
+.PHONY: synth synth-modules equiv
+
+comma := ,
+space := $(subst ,, )
+
+# synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl constraints/$(TOP).sdc $(RTL_FILES)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) flat $(RTL_FILES) 2> $(SYNTH_DIR)/$(TOP).log
+	grep FLOW-040 $(SYNTH_DIR)/$(TOP).log
+	cat $(SYNTH_DIR)/$(TOP).flavours.txt
+
+# the same build with every module kept, for counts and paths by module
+synth-modules: tools/synth.tcl constraints/$(TOP).sdc $(RTL_FILES)
+	rm -rf $(SYNTH_DIR)/modules
+	mkdir -p $(SYNTH_DIR)/modules
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR)/modules modules $(RTL_FILES) 2> $(SYNTH_DIR)/modules/$(TOP).log
+	grep FLOW-040 $(SYNTH_DIR)/modules/$(TOP).log
+
+# equivalence of a netlist with the RTL
+# scan_out leaves both designs, since layout stitches the chains into it, and scan_en is held low; the findings that
+# name a value the RTL leaves open are printed, and EQUIV_GOLDEN_X=dont_care lets the netlist take any value there
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_GOLDEN_X ?= free
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MEMORY_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) 2> $(EQUIV_DIR)/ref.log
+	perl -0pe 's{(module\s+$(TOP)\s*\()([^;]*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b|\bscan_out\s*,//; "$$head$$ports$$tail"}e; s{\boutput\s*\[15:0\]\s*scan_out\s*;}{wire [15:0] scan_out;}' \
+		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
+	grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings || true
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MEMORY_LIBS)))|' -e 's|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|' \
+		tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
