@@ -48,6 +48,14 @@ module cde_bank_ctrl (
   localparam KIND_PASS4 = 3'd4;
   localparam KIND_SWEEP = 3'd5;
 
+  // twiddle timing
+  // cde_phasor answers a request PHASOR_LATENCY cycles later, and the answer meets its data as that leaves the
+  // butterfly, so a pass asks PASS_LEAD cycles before its group enters the butterfly, which takes five cycles, and the
+  // sweep reads its phases SWEEP_LEAD cycles ahead of its spectrum words, which pass the butterfly in one
+  localparam PHASOR_LATENCY = 7;
+  localparam PASS_LEAD = PHASOR_LATENCY - 5;
+  localparam SWEEP_LEAD = PHASOR_LATENCY - 1;
+
   // operation kind, decoded once because the mode flags fan out across the lanes
   reg capture;
   reg pass1;
@@ -91,13 +99,13 @@ module cde_bank_ctrl (
   wire pass_start = op_start & (op_kind != KIND_CAPTURE) & (op_kind != KIND_SWEEP);
   wire sweep_start_pulse = op_start & (op_kind == KIND_SWEEP);
 
-  // sweep phase counter, four cycles ahead of the spectrum reads
+  // sweep phase counter, ahead of the spectrum reads
   reg        phase_reading;
   reg [7:0]  phase_count;
   reg [6:0]  candidates_left;
   reg [15:0] candidate_index;
-  reg [4:1]  phase_valid;
-  reg [4:1]  phase_final;
+  reg [SWEEP_LEAD:1] phase_valid;
+  reg [SWEEP_LEAD:1] phase_final;
   reg [3:1]  phase_last;
   reg [1:0]  phase_select1;
   reg [1:0]  phase_select2;
@@ -134,12 +142,12 @@ module cde_bank_ctrl (
 
   always @(posedge clk) begin
     if (rst | abort) begin
-      phase_valid <= 4'd0;
-      phase_final <= 4'd0;
+      phase_valid <= {SWEEP_LEAD{1'b0}};
+      phase_final <= {SWEEP_LEAD{1'b0}};
       phase_last <= 3'd0;
     end else begin
-      phase_valid <= {phase_valid[3:1], phase_reading};
-      phase_final <= {phase_final[3:1], phase_reading & phase_final0};
+      phase_valid <= {phase_valid[SWEEP_LEAD-1:1], phase_reading};
+      phase_final <= {phase_final[SWEEP_LEAD-1:1], phase_reading & phase_final0};
       phase_last <= {phase_last[2:1], phase_reading & phase_last0};
     end
   end
@@ -151,7 +159,7 @@ module cde_bank_ctrl (
   end
 
   // spectrum reads
-  wire read_issue = pass_reading | (sweep & phase_valid[4]);
+  wire read_issue = pass_reading | (sweep & phase_valid[SWEEP_LEAD]);
 
   always @(posedge clk) begin
     if (rst | abort) begin
@@ -192,7 +200,7 @@ module cde_bank_ctrl (
     end else begin
       read_valid <= {read_valid[2:1], read_issue};
       read_last <= {read_last[2:1], read_issue & sweep & (read_count == 8'd255)};
-      read_final <= {read_final[2:1], read_issue & sweep & phase_final[4]};
+      read_final <= {read_final[2:1], read_issue & sweep & phase_final[SWEEP_LEAD]};
     end
   end
 
@@ -281,9 +289,12 @@ module cde_bank_ctrl (
 
   wire [15:0] pass_angle = pass1 ? {3'd0, group_count, 5'd0} : (pass2 ? {3'd0, group_count[4:0], 8'd0} : (pass3 ? {3'd0, group_count[1:0], 11'd0} : 16'd0));
 
-  // a pass requests its twiddles in the cycle in which the group enters the butterfly input register
+  // a pass requests its twiddles PASS_LEAD cycles before the group enters the butterfly input register, taken from the
+  // same read pipeline that later forms first_group and second_pending
   // pass 4 asks for phase 0 on every lane, so that the multipliers pass its results unchanged
-  wire group_next = first_group | second_pending | (pass4 & read_valid[3]);
+  wire group_next = (twiddle_pass & read_valid[3-PASS_LEAD] & read_half[3-PASS_LEAD]) |
+                    (twiddle_pass & read_valid[4-PASS_LEAD] & read_half[4-PASS_LEAD]) |
+                    (pass4 & read_valid[3-PASS_LEAD]);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -336,6 +347,7 @@ module cde_bank_ctrl (
   reg  [255:0] result_previous;
   reg  [127:0] result_held;
   wire         write_clk;
+  wire         port_clk;
 
   wire first_write = result_valid & result_parity & twiddle_pass;
   wire pass_write = first_write | second_write | (result_valid & pass4);
@@ -396,25 +408,50 @@ module cde_bank_ctrl (
   wire [1:0] write_select = {write_position[6] ^ write_position[3] ^ (twiddle_pass ? write_position[1] : write_position[0]), write_position[5] ^ write_position[2]};
 
   // bank ports
+  // writes leave through a register in the band, since their data comes from the lanes or capture and the banks sit
+  // in the macro rows
   wire read_enable0 = read_issue & ~read_set1 & ~abort;
   wire read_enable1 = read_issue & read_set1 & ~abort;
-  wire write_enable0 = write_issue & ~write_set1 & ~abort;
-  wire write_enable1 = write_issue & write_set1 & ~abort;
+  reg  write_enable0;
+  reg  write_enable1;
+
+  always @(posedge clk) begin
+    if (rst | abort) begin
+      write_enable0 <= 1'b0;
+      write_enable1 <= 1'b0;
+    end else begin
+      write_enable0 <= write_issue & ~write_set1;
+      write_enable1 <= write_issue & write_set1;
+    end
+  end
+
+  cde_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (write_issue | rst),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
 
   generate
     for (j = 0; j < 4; j = j + 1) begin : bank_port
       wire [1:0] read_source = j[1:0] ^ read_select;
       wire [1:0] write_source = j[1:0] ^ write_select;
       wire [7:0] read_address = slot_address(pass1, pass2, pass3, read_count, read_source);
-      wire [7:0] write_address = slot_address(pass1, pass2, pass3, write_position, write_source);
+      reg  [7:0]  write_address;
+      reg  [63:0] write_word;
 
-      assign spectrum_enable[j] = read_enable0 | write_enable0;
-      assign spectrum_enable[j+4] = read_enable1 | write_enable1;
-      assign spectrum_write[j] = write_enable0;
-      assign spectrum_write[j+4] = write_enable1;
+      always @(posedge port_clk) begin
+        write_address <= slot_address(pass1, pass2, pass3, write_position, write_source);
+        write_word <= slot_words[64*write_source +: 64];
+      end
+
+      assign spectrum_enable[j] = read_enable0 | (write_enable0 & ~abort);
+      assign spectrum_enable[j+4] = read_enable1 | (write_enable1 & ~abort);
+      assign spectrum_write[j] = write_enable0 & ~abort;
+      assign spectrum_write[j+4] = write_enable1 & ~abort;
       assign spectrum_address[8*j +: 8] = read_set0 ? read_address : write_address;
       assign spectrum_address[8*j+32 +: 8] = read_set1 ? read_address : write_address;
-      assign spectrum_write_data[64*j +: 64] = slot_words[64*write_source +: 64];
+      assign spectrum_write_data[64*j +: 64] = write_word;
     end
   endgenerate
 

@@ -101,8 +101,9 @@ module cde_butterfly (
   end
 
   // odd half, inputs 1 and 3 taken in units of 23170 and rotated by (1-j) and -(1+j)
+  // input 2 enters p and m as v2 in radix-4 mode and as -j v2 otherwise, a swap whose negation stays in the adder
   wire signed [16:0] w2_i = radix4 ? v2_i : v2_q;
-  wire signed [16:0] w2_q = radix4 ? v2_q : -v2_i;
+  wire signed [16:0] w2_q = radix4 ? v2_q : v2_i;
 
   wire signed [17:0] v1_i_wide = {v1_i[16], v1_i};
   wire signed [17:0] v1_q_wide = {v1_q[16], v1_q};
@@ -120,9 +121,9 @@ module cde_butterfly (
 
   always @(posedge data_clk) begin
     p_i <= v0_i + w2_i;
-    p_q <= v0_q + w2_q;
+    p_q <= radix4 ? v0_q + w2_q : v0_q - w2_q;
     m_i <= v0_i - w2_i;
-    m_q <= v0_q - w2_q;
+    m_q <= radix4 ? v0_q - w2_q : v0_q + w2_q;
     w1_i <= radix4 ? v1_i_wide : v1_i + v1_q;
     w1_q <= radix4 ? v1_q_wide : v1_q - v1_i;
     w3_i <= radix4 ? v3_i_wide : v3_q - v3_i;
@@ -167,28 +168,20 @@ module cde_butterfly (
   end
 
   // 23170 y = 32768 y - 9598 y, and radix-4 mode drops the 9598 y part
-  // only bits 32:15 of 9598 y and whether bits 14:0 are zero are kept, which is exact for the rounding at bit 18
+  // only floor(9598 y / 2^15) and whether 9598 y has a fraction are needed, which is exact for the rounding at bit 18
   wire signed [18:0] p3_i_wide = {p3_i[17], p3_i};
   wire signed [18:0] p3_q_wide = {p3_q[17], p3_q};
   wire signed [18:0] m3_i_wide = {m3_i[17], m3_i};
   wire signed [18:0] m3_q_wide = {m3_q[17], m3_q};
-  wire signed [32:0] y_s_i = {{14{s_i[18]}}, s_i};
-  wire signed [32:0] y_s_q = {{14{s_q[18]}}, s_q};
-  wire signed [32:0] y_r_i = {{14{r_i[18]}}, r_i};
-  wire signed [32:0] y_r_q = {{14{r_q[18]}}, r_q};
-  wire signed [32:0] product_s_i = (y_s_i <<< 13) + (y_s_i <<< 10) + (y_s_i <<< 8) + (y_s_i <<< 7) - (y_s_i <<< 1);
-  wire signed [32:0] product_s_q = (y_s_q <<< 13) + (y_s_q <<< 10) + (y_s_q <<< 8) + (y_s_q <<< 7) - (y_s_q <<< 1);
-  wire signed [32:0] product_r_i = (y_r_i <<< 13) + (y_r_i <<< 10) + (y_r_i <<< 8) + (y_r_i <<< 7) - (y_r_i <<< 1);
-  wire signed [32:0] product_r_q = (y_r_q <<< 13) + (y_r_q <<< 10) + (y_r_q <<< 8) + (y_r_q <<< 7) - (y_r_q <<< 1);
+  wire [43:0] scaled_s_i = scaled(s_i);
+  wire [43:0] scaled_s_q = scaled(s_q);
+  wire [43:0] scaled_r_i = scaled(r_i);
+  wire [43:0] scaled_r_q = scaled(r_q);
 
-  reg signed [17:0] high_s_i;
-  reg signed [17:0] high_s_q;
-  reg signed [17:0] high_r_i;
-  reg signed [17:0] high_r_q;
-  reg               fraction_s_i;
-  reg               fraction_s_q;
-  reg               fraction_r_i;
-  reg               fraction_r_q;
+  reg [43:0] high_s_i;
+  reg [43:0] high_s_q;
+  reg [43:0] high_r_i;
+  reg [43:0] high_r_q;
   reg signed [19:0] base1_i;
   reg signed [19:0] base1_q;
   reg signed [19:0] base3_i;
@@ -216,14 +209,10 @@ module cde_butterfly (
   wire signed [19:0] even6_q_sum = {even6_q[18], even6_q} + 20'sd4;
 
   always @(posedge data_clk) begin
-    high_s_i <= product_s_i[32:15];
-    high_s_q <= product_s_q[32:15];
-    high_r_i <= product_r_i[32:15];
-    high_r_q <= product_r_q[32:15];
-    fraction_s_i <= |product_s_i[14:0];
-    fraction_s_q <= |product_s_q[14:0];
-    fraction_r_i <= |product_r_i[14:0];
-    fraction_r_q <= |product_r_q[14:0];
+    high_s_i <= scaled_s_i & {44{~radix4}};
+    high_s_q <= scaled_s_q & {44{~radix4}};
+    high_r_i <= scaled_r_i & {44{~radix4}};
+    high_r_q <= scaled_r_q & {44{~radix4}};
     base1_i <= p3_i_wide + s_i + 20'sd4;
     base1_q <= p3_q_wide + s_q + 20'sd4;
     base5_i <= p3_i_wide - s_i + 20'sd4;
@@ -242,24 +231,16 @@ module cde_butterfly (
     round6_q <= saturate({even6_q_sum[19], even6_q_sum[19:3]});
   end
 
-  // odd outputs, base - 9598 y / 2^15 rounded down or base + 9598 y / 2^15 rounded down, then divided by 8
-  wire signed [20:0] plus_s_i = radix4 ? 21'sd0 : {{3{high_s_i[17]}}, high_s_i};
-  wire signed [20:0] plus_s_q = radix4 ? 21'sd0 : {{3{high_s_q[17]}}, high_s_q};
-  wire signed [20:0] plus_r_i = radix4 ? 21'sd0 : {{3{high_r_i[17]}}, high_r_i};
-  wire signed [20:0] plus_r_q = radix4 ? 21'sd0 : {{3{high_r_q[17]}}, high_r_q};
-  wire signed [20:0] minus_s_i = radix4 ? 21'sd0 : {{3{high_s_i[17]}}, high_s_i} + {20'd0, fraction_s_i};
-  wire signed [20:0] minus_s_q = radix4 ? 21'sd0 : {{3{high_s_q[17]}}, high_s_q} + {20'd0, fraction_s_q};
-  wire signed [20:0] minus_r_i = radix4 ? 21'sd0 : {{3{high_r_i[17]}}, high_r_i} + {20'd0, fraction_r_i};
-  wire signed [20:0] minus_r_q = radix4 ? 21'sd0 : {{3{high_r_q[17]}}, high_r_q} + {20'd0, fraction_r_q};
-
-  wire signed [20:0] odd1_i_sum = {base1_i[19], base1_i} - minus_s_i;
-  wire signed [20:0] odd1_q_sum = {base1_q[19], base1_q} - minus_s_q;
-  wire signed [20:0] odd5_i_sum = {base5_i[19], base5_i} + plus_s_i;
-  wire signed [20:0] odd5_q_sum = {base5_q[19], base5_q} + plus_s_q;
-  wire signed [20:0] odd3_i_sum = {base3_i[19], base3_i} - minus_r_q;
-  wire signed [20:0] odd3_q_sum = {base3_q[19], base3_q} + plus_r_i;
-  wire signed [20:0] odd7_i_sum = {base7_i[19], base7_i} + plus_r_q;
-  wire signed [20:0] odd7_q_sum = {base7_q[19], base7_q} - minus_r_i;
+  // odd outputs, base - 9598 y / 2^15 rounded up or base + 9598 y / 2^15 rounded down, then divided by 8
+  // the rounded-up value is subtracted as the complements of both words plus 2 less its carry and fraction bits
+  wire signed [20:0] odd1_i_sum = plus_part(base1_i, high_s_i, 1'b1);
+  wire signed [20:0] odd1_q_sum = plus_part(base1_q, high_s_q, 1'b1);
+  wire signed [20:0] odd5_i_sum = plus_part(base5_i, high_s_i, 1'b0);
+  wire signed [20:0] odd5_q_sum = plus_part(base5_q, high_s_q, 1'b0);
+  wire signed [20:0] odd3_i_sum = plus_part(base3_i, high_r_q, 1'b1);
+  wire signed [20:0] odd3_q_sum = plus_part(base3_q, high_r_i, 1'b0);
+  wire signed [20:0] odd7_i_sum = plus_part(base7_i, high_r_q, 1'b0);
+  wire signed [20:0] odd7_q_sum = plus_part(base7_q, high_r_i, 1'b1);
 
   // saturation and output register
   reg [255:0] out_q;
@@ -290,6 +271,50 @@ module cde_butterfly (
 
   assign out_valid = pass_through ? valid[0] : valid[4];
   assign out_data = out_q;
+
+  // 9598 y as a sum and a carry word modulo 2^36, whose low 15 bits are added into a carry and a fraction flag, so
+  // that floor(9598 y / 2^15) is the sum of the high words and the carry modulo 2^21
+  function [43:0] scaled;
+    input [18:0] y;
+    reg   [35:0] wide;
+    reg   [71:0] level1;
+    reg   [71:0] level2;
+    reg   [71:0] level3;
+    reg   [15:0] low;
+    begin
+      wide = {{17{y[18]}}, y};
+      level1 = compress(wide << 13, wide << 10, wide << 8);
+      level2 = compress(level1[35:0], level1[71:36], (wide << 7) | 36'd1);
+      level3 = compress(level2[35:0], level2[71:36], ~(wide << 1));
+      low = {1'b0, level3[14:0]} + {1'b0, level3[50:36]};
+      scaled = {|low[14:0], low[15], level3[71:51], level3[35:15]};
+    end
+  endfunction
+
+  function [71:0] compress;
+    input [35:0] a;
+    input [35:0] b;
+    input [35:0] c;
+    reg   [35:0] carry;
+    begin
+      carry = (a & b) | (a & c) | (b & c);
+      compress = {carry[34:0], 1'b0, a ^ b ^ c};
+    end
+  endfunction
+
+  // base + floor(9598 y / 2^15), or base - ceil(9598 y / 2^15)
+  function [20:0] plus_part;
+    input [19:0] base;
+    input [43:0] high;
+    input        subtract;
+    begin
+      if (subtract) begin
+        plus_part = {base[19], base} + ~high[20:0] + ~high[41:21] + {20'd0, ~high[42]} + {20'd0, ~high[43]};
+      end else begin
+        plus_part = {base[19], base} + high[20:0] + high[41:21] + {20'd0, high[42]};
+      end
+    end
+  endfunction
 
   function [15:0] saturate;
     input [17:0] value;

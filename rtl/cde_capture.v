@@ -13,52 +13,65 @@ module cde_capture (
   output [255:0] beat_words
 );
 
-  reg         capturing;
-  reg         aligned;
-  reg  [7:0]  beat_count;
-  reg         beat_valid_q;
-  reg  [7:0]  beat_index_q;
+  reg          capturing;
+  reg          collecting;
+  reg          offered;
+  reg          valid_q;
+  reg          first_q;
   reg  [159:0] sample_q;
-  wire        capture_clk;
-
-  // beats before the first marked one are taken and dropped
-  wire accept = capturing & smp_valid & (aligned | smp_first);
-  wire last_beat = accept & (beat_count == 8'd255);
+  reg          aligned;
+  reg  [7:0]   beat_count;
+  wire         capture_clk;
 
   cde_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | capturing | beat_valid_q | rst),
+    .enable      (start | collecting | offered | rst),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
+  // tap inputs, registered before any logic
+  always @(posedge capture_clk) begin
+    valid_q <= smp_valid;
+    first_q <= smp_first;
+    sample_q <= smp_data;
+  end
+
+  // a registered beat is taken if ready was offered with it, and beats before the first marked one are dropped
+  wire take = offered & valid_q & (aligned | first_q);
+
+  // beats transferred before this cycle are beat_count + take, and the block ends with the 256th
+  wire block_end = take & (beat_count == 8'd255);
+
+  // ready is offered only while a transfer in this cycle cannot exceed 256 beats, which it learns a cycle late; a
+  // source that holds smp_valid low just then sees ready fall for one cycle and rise again
+  wire ready_full = ((beat_count == 8'd255) & (take | capturing)) | ((beat_count == 8'd254) & take & capturing);
+
   always @(posedge capture_clk) begin
     if (rst | abort) begin
       capturing <= 1'b0;
+      collecting <= 1'b0;
+      offered <= 1'b0;
       aligned <= 1'b0;
       beat_count <= 8'd0;
-      beat_valid_q <= 1'b0;
     end else begin
-      beat_valid_q <= accept;
+      offered <= capturing;
       if (start) begin
         capturing <= 1'b1;
+        collecting <= 1'b1;
         aligned <= 1'b0;
         beat_count <= 8'd0;
       end else begin
-        if (last_beat) begin
-          capturing <= 1'b0;
+        capturing <= collecting & ~block_end & ~ready_full;
+        if (block_end) begin
+          collecting <= 1'b0;
         end
-        if (accept) begin
+        if (take) begin
           aligned <= 1'b1;
           beat_count <= beat_count + 8'd1;
         end
       end
     end
-  end
-
-  always @(posedge capture_clk) begin
-    sample_q <= smp_data;
-    beat_index_q <= beat_count;
   end
 
   // sample times 64
@@ -71,7 +84,7 @@ module cde_capture (
   endgenerate
 
   assign smp_ready = capturing;
-  assign beat_valid = beat_valid_q;
-  assign beat_index = beat_index_q;
+  assign beat_valid = take;
+  assign beat_index = beat_count;
 
 endmodule

@@ -254,28 +254,28 @@ module cde_datapath (
     end
   end
 
-  reg  [3:1]   multiply_stage;
-  reg  [3:1]   multiply_last;
-  reg  [3:1]   multiply_final;
+  reg  [5:1]   multiply_stage;
+  reg  [5:1]   multiply_last;
+  reg  [5:1]   multiply_final;
   reg          sweep_done;
 
   always @(posedge clk) begin
     if (rst | abort) begin
-      multiply_stage <= 3'd0;
-      multiply_last <= 3'd0;
-      multiply_final <= 3'd0;
+      multiply_stage <= 5'd0;
+      multiply_last <= 5'd0;
+      multiply_final <= 5'd0;
       sweep_done <= 1'b0;
     end else begin
-      multiply_stage <= {multiply_stage[2:1], butterfly_valid};
-      multiply_last <= {multiply_last[2:1], sweep_last};
-      multiply_final <= {multiply_final[2:1], sweep_final};
-      sweep_done <= multiply_stage[3] & multiply_final[3];
+      multiply_stage <= {multiply_stage[4:1], butterfly_valid};
+      multiply_last <= {multiply_last[4:1], sweep_last};
+      multiply_final <= {multiply_final[4:1], sweep_final};
+      sweep_done <= multiply_stage[5] & multiply_final[5];
     end
   end
 
   cde_clock_gate u_multiply_gate (
     .clk         (clk),
-    .enable      (butterfly_valid | multiply_stage[1] | multiply_stage[2] | rst),
+    .enable      (butterfly_valid | (|multiply_stage[4:1]) | rst),
     .test_enable (scan_en),
     .gated_clk   (multiply_clk)
   );
@@ -298,9 +298,9 @@ module cde_datapath (
     end
   endgenerate
 
-  assign result_valid = multiply_stage[3] & ~sweep;
-  assign sw_valid = multiply_stage[3] & sweep;
-  assign sw_last = multiply_last[3];
+  assign result_valid = multiply_stage[5] & ~sweep;
+  assign sw_valid = multiply_stage[5] & sweep;
+  assign sw_last = multiply_last[5];
   assign op_done = pass_done | sweep_done;
 
 endmodule
