@@ -163,6 +163,11 @@ Event                  Outcome
 both                   Both of the above.
 =====================  ==================================================================================================
 
+A run whose ``est_valid`` comes shortly before ``rst_n``, while its end is still crossing to the ``pclk`` domain, either
+ends there normally, with DONE set and the RESULT registers updated, or does not end there at all, with DONE clear and the
+RESULT registers unchanged. Which of the two happens is free, but the RESULT registers never take a value other than the
+run's result.
+
 Neither reset changes the phase memory, the figure memory or the through bus. In the first ``pclk`` cycle after ``prst_n`` ends, an
 access to a local register completes normally. An access that needs the ``clk`` domain also completes normally, as soon as the
 handshake has crossed, unless the ``clk`` domain is still in reset. In the first ``clk`` cycle after ``rst_n`` ends, the macro is

@@ -21,8 +21,8 @@ module cde_apb (
   output     [6:0]  cand_count,
   output     [4:0]  block_count,
   input             est_valid,
-  input      [15:0] est_index,
-  input      [39:0] est_figure,
+  input      [15:0] run_index,
+  input      [39:0] run_figure,
   output            fig_req,
   output     [5:0]  fig_index,
   input             fig_done,
@@ -357,8 +357,8 @@ module cde_apb (
       if (done_rise) begin
         busy <= 1'b0;
         run_done <= 1'b1;
-        result_index <= est_index;
-        result_figure <= est_figure;
+        result_index <= run_index;
+        result_figure <= run_figure;
       end
       if (core_reset) begin
         busy <= 1'b0;

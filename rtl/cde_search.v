@@ -26,7 +26,10 @@ module cde_search (
   // estimate
   output            est_valid,
   output     [15:0] est_index,
-  output     [39:0] est_figure
+  output     [39:0] est_figure,
+  // result for the pclk side
+  output     [15:0] result_index,
+  output     [39:0] result_figure
 );
 
   localparam [2:0]  OP_CAPTURE = 3'd0;
@@ -222,6 +225,18 @@ module cde_search (
     end
   end
 
+  // result held for the pclk side
+  // these have no reset, so that a clk reset while the end of a run crosses cannot hand zeros to the result registers
+  reg [15:0] held_index;
+  reg [39:0] held_figure;
+
+  always @(posedge clk) begin
+    if (running & !abort & block_finished & last_block) begin
+      held_index <= best_index;
+      held_figure <= best_figure;
+    end
+  end
+
   assign op_start = operation_start;
   assign op_kind = operation;
   assign sweep_count = run_count;
@@ -232,5 +247,7 @@ module cde_search (
   assign est_valid = estimate_valid;
   assign est_index = estimate_index;
   assign est_figure = estimate_figure;
+  assign result_index = held_index;
+  assign result_figure = held_figure;
 
 endmodule

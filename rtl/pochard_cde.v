@@ -153,6 +153,9 @@ module pochard_cde #(
     .fig_value (fig_value)
   );
 
+  wire [15:0] result_index;
+  wire [39:0] result_figure;
+
   cde_search u_search (
     .clk         (clk),
     .rst         (rst),
@@ -176,7 +179,9 @@ module pochard_cde #(
     .fig_value   (fig_value),
     .est_valid   (est_valid),
     .est_index   (est_index),
-    .est_figure  (est_figure)
+    .est_figure  (est_figure),
+    .result_index (result_index),
+    .result_figure (result_figure)
   );
 
   // registers and handshakes
@@ -201,8 +206,8 @@ module pochard_cde #(
     .cand_count  (cand_count),
     .block_count (block_count),
     .est_valid   (est_valid),
-    .est_index   (est_index),
-    .est_figure  (est_figure),
+    .run_index   (result_index),
+    .run_figure  (result_figure),
     .fig_req     (fig_req),
     .fig_index   (fig_index),
     .fig_done    (fig_done),
