@@ -320,4 +320,6 @@ Size
 ----
 
 The cell count is measured at the first full synthesis, and ``LANES`` is set to whichever of 8 or 4 comes nearer 80,000 cells.
-The record of that synthesis is kept in the runs table.
+Eight lanes gave 62,981 cells, including the 13 macros, against 80,000 planned, and four lanes would give about 37,000, so
+``LANES`` is 8. The planned size of the block is corrected to about 63,000 synthesized cells. Scan, the clock tree and repair
+add to it in layout.

@@ -7,20 +7,33 @@ LAYOUT_BLOCK := flow/$(LAYOUT_TOP)
 include tools/pnr.mk
 
 layout_env = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) PNR_DIR=$(LAYOUT_DIR)
+picture_env = QT_QPA_PLATFORM=offscreen BLOCK_SETUP=$(LAYOUT_BLOCK)/setup.tcl
+
+LAYOUT_LIBRARY := flow/lib/stage.tcl flow/lib/reports.tcl flow/lib/flavours.tcl
+STAGE_INPUTS := $(LAYOUT_SDC) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_LIBRARY) tools/pnr.mk
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_BLOCK)/floorplan.tcl \
 	$(LAYOUT_BLOCK)/scan_swap.tcl flow/lib/stage.tcl flow/lib/outline.tcl tools/pnr.mk
-PLACE_INPUTS := $(LAYOUT_SDC) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_BLOCK)/place.tcl $(LAYOUT_BLOCK)/scan_stitch.tcl \
-	flow/lib/stage.tcl flow/lib/reports.tcl tools/pnr.mk
-CLOCK_INPUTS := $(LAYOUT_SDC) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_BLOCK)/clock.tcl flow/lib/stage.tcl flow/lib/reports.tcl \
-	tools/pnr.mk
+PLACE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/place.tcl $(LAYOUT_BLOCK)/scan_stitch.tcl
+CLOCK_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/clock.tcl
+GROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/global_route.tcl
+ROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/route.tcl
+ECO_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/eco.tcl
+FINISH_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/finish.tcl
 
-.PHONY: floorplan place clock picture check-floorplan layout-inputs
+.PHONY: floorplan place clock groute route eco finish gds picture picture-final check-floorplan check-clock \
+	check-cells power-sources layout-inputs
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 clock: $(LAYOUT_DIR)/3_clock.odb
+groute: $(LAYOUT_DIR)/4_groute.odb
+route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/6_eco.odb
+finish: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
+gds: $(LAYOUT_DIR)/6_final.gds
 picture: $(LAYOUT_DIR)/place.png
+picture-final: $(LAYOUT_DIR)/final.png
 
 # a stage is redone when the content of its inputs changes, whatever their dates
 $(LAYOUT_DIR)/%.inputs: layout-inputs
@@ -31,6 +44,10 @@ $(LAYOUT_DIR)/%.inputs: layout-inputs
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 INPUTS_clock = $(CLOCK_INPUTS)
+INPUTS_groute = $(GROUTE_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_eco = $(ECO_INPUTS)
+INPUTS_finish = $(FINISH_INPUTS)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
 	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/floorplan.tcl,$(LAYOUT_DIR)/floorplan.log)
@@ -41,14 +58,55 @@ $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/place.inp
 $(LAYOUT_DIR)/3_clock.odb: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/clock.inputs
 	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/clock.tcl,$(LAYOUT_DIR)/clock.log)
 
-# each stage writes its DEF beside its database
+# the global route stops the flow where it overflows or where timing is not nearly met
+$(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_DIR)/3_clock.odb $(LAYOUT_DIR)/groute.inputs
+	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/global_route.tcl,$(LAYOUT_DIR)/groute.log)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_groute.odb $(LAYOUT_DIR)/route.inputs
+	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/route.tcl,$(LAYOUT_DIR)/route.log)
+
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/eco.inputs
+	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/eco.tcl,$(LAYOUT_DIR)/eco.log)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/finish.inputs
+	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/finish.tcl,$(LAYOUT_DIR)/finish.log)
+
+# each stage writes its DEF beside its database, and the last one the routed netlist too
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
 	@test -f $@
 
+$(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+	@test -f $@
+
+# the kit's cell layouts merged under the final DEF; the memories have no layout and stay empty
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/lib/merge_gds.py $(LAYOUT_BLOCK)/setup.tcl
+	python3 flow/lib/merge_gds.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $< --gds $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_DIR)/gds.log; rm -f $@; exit 1; }
+
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.def flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen BLOCK_SETUP=$(LAYOUT_BLOCK)/setup.tcl DEF=$(LAYOUT_DIR)/2_place.def IMAGE=$@ \
-		openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
-		|| { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
+	$(picture_env) DEF=$< IMAGE=$@ openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
+		> $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
+	$(picture_env) DEF=$< IMAGE=$@ openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
+		> $(LAYOUT_DIR)/picture_final.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture_final.log; exit 1; }
 
 check-floorplan: $(LAYOUT_DIR)/2_place.def
 	python3 $(LAYOUT_BLOCK)/check_floorplan.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(LAYOUT_DIR)/2_place.def
+
+# insertion, skew and macro lead at each corner; CHECK_CLOCK_STAGE names another database to check
+CHECK_CLOCK_STAGE ?= 6_final
+check-clock: $(LAYOUT_DIR)/$(CHECK_CLOCK_STAGE).odb
+	for corner in SS TT FF; do \
+		$(layout_env) STAGE=$(CHECK_CLOCK_STAGE) CORNER=$$corner \
+			$(call run_layout,$(LAYOUT_BLOCK)/check_clock.tcl,$(LAYOUT_DIR)/check_clock.$$corner.log) || exit 1; \
+	done
+
+# SLVT share and utilization of the final layout
+CHECK_CELLS_DEF ?= $(LAYOUT_DIR)/6_final.def
+check-cells: $(CHECK_CELLS_DEF)
+	python3 $(LAYOUT_BLOCK)/check_cells.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(CHECK_CELLS_DEF)
+
+# feed points of the supply rails for the sign-off IR check, where the chip's M8 straps cross the final layout's M7 pins
+power-sources: $(LAYOUT_DIR)/6_final.def signoff/power_sources.py
+	python3 signoff/power_sources.py --def $< --out signoff/$(LAYOUT_TOP).power.toml

@@ -53,7 +53,7 @@ proc cell_area_in {box} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || ![$inst isPlaced] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
     set cell [$inst getBBox]
     set dx [expr {min([$cell xMax], [lindex $box 2]) - max([$cell xMin], [lindex $box 0])}]
     set dy [expr {min([$cell yMax], [lindex $box 3]) - max([$cell yMin], [lindex $box 1])}]
@@ -87,8 +87,6 @@ proc report_density {} {
   set band_top [$core yMax]
   set macro_area 0.0
   set cell_area 0.0
-  set cells 0
-  set fast 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
@@ -99,12 +97,8 @@ proc report_density {} {
       } else {
         set band_top [expr {min($band_top, [$box yMin])}]
       }
-    } else {
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
       set cell_area [expr {$cell_area + double([$box dx]) * [$box dy]}]
-      incr cells
-      if {[string match *_SL [$master getName]]} {
-        incr fast
-      }
     }
   }
   set halo [database_units $macro_halo]
@@ -116,15 +110,16 @@ proc report_density {} {
   set unit [expr {double([$block getDefUnits]) ** 2}]
 
   set band_density [expr {[cell_area_in $band] / [row_area_in $band]}]
+  lassign [flavour_counts] cells fast
   return [list \
-    [format "utilization %.1f %% (cells %.0f um2 and macros %.0f um2 over a core of %.0f um2)" \
+    [format "utilization %.1f %% (cells with taps %.0f um2 and macros %.0f um2 over a core of %.0f um2)" \
       [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area / $unit}] \
       [expr {$macro_area / $unit}] [expr {$core_area / $unit}]] \
     [format "band between the macro rows, y %.2f to %.2f um: density %.1f %% (limit %.0f %%)" \
       [microns [lindex $band 1]] [microns [lindex $band 3]] [expr {100 * $band_density}] [expr {100 * $band_density_limit}]] \
     [format "north row with its channels and pockets: density %.1f %%" [expr {100 * [cell_area_in $north] / [row_area_in $north]}]] \
     [format "south row with its channels and pockets: density %.1f %%" [expr {100 * [cell_area_in $south] / [row_area_in $south]}]] \
-    [format "standard cells %d, SLVT %.1f %%" $cells [expr {100.0 * $fast / $cells}]]]
+    [format "standard cells %d without taps and fill, SLVT %.1f %%" $cells [expr {100.0 * $fast / $cells}]]]
 }
 
 # buffers and widest fanout of the tree behind an input port
@@ -176,7 +171,7 @@ proc report_clock_arrivals {} {
   foreach clock [all_clocks] {
     set arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-      if {![get_property [get_property $pin instance] is_macro]} {
+      if {![[[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster] isBlock]} {
         lappend arrivals [get_property $pin arrival_max_rise]
       }
     }
@@ -210,11 +205,16 @@ proc report_hold {corner} {
   return [list [format "hold at %s: worst slack %.1f ps, %d endpoints failing" $corner $worst [llength $failing]]]
 }
 
-proc report_clock_stage {folder stage corner hold_corner} {
+# returns the worst setup slack at corner and the worst hold slack at hold_corner
+proc report_timed_stage {folder stage corner hold_corner} {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $hold_corner -sort_by_slack] 0] slack]
   set lines [concat [report_density] [report_clock_arrivals] [report_hold $hold_corner] {""} \
     [report_timing_summary $folder $stage $corner]]
   set file [open $folder/$stage.summary.rpt w]
   puts $file [join $lines \n]
   close $file
   puts [join $lines \n]
+  return [list $setup $hold]
 }
+

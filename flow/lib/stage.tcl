@@ -81,3 +81,18 @@ proc microns {value} {
 proc database_units {value} {
   return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
 }
+
+# parasitics of the routed wires for the timer, kept as a SPEF beside the stage's database
+proc load_extracted_parasitics {folder stage} {
+  global rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $folder/$stage.spef
+  read_spef $folder/$stage.spef
+}
+
+proc count_markers {report} {
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}

@@ -2,10 +2,21 @@ set block_dir [file dirname [file normalize [info script]]]
 source $block_dir/setup.tcl
 source $block_dir/../lib/stage.tcl
 source $block_dir/../lib/reports.tcl
+source $block_dir/../lib/flavours.tcl
 
 open_stage $env(PNR_DIR) 2_place
 load_constraints $env(SDC)
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the regions held the channel registers and the through-bus strip during placement, and are dropped now so
+# that leaf buffers may stand beside those registers rather than outside the channels
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # the macros leave the clock while the tree is built, since the builder would clock them from a tree of their own,
 # far ahead of their registers
@@ -22,37 +33,50 @@ foreach inst [$block getInsts] {
   lappend macro_clocks $inst $pins
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
-
-# regions are closed to the tree's buffers, so a leaf buffer whose registers all stand in one region joins it
-foreach inst [$block getInsts] {
-  if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
-  set groups {}
-  set clocks 1
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
-      set clocks 0
+# trunk from the east pin to the centre, just north of the through-bus strip
+set port [$block findBTerm clk]
+set pin_box [$port getBBox]
+set trunk_y [expr {[microns [$pin_box yMin]] + $bus_strip_height}]
+set trunk_start [expr {[microns [$pin_box xMin]] - $clock_trunk_inset}]
+set trunk_step [expr {($trunk_start - $die_width / 2.0) / ($clock_trunk_buffers - 1)}]
+set net [$port getNet]
+set trunk {}
+for {set i 0} {$i < $clock_trunk_buffers} {incr i} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    lappend groups [[$iterm getInst] getGroup]
   }
-  set groups [lsort -unique $groups]
-  if {$clocks && [llength $groups] == 1 && $groups ne "NULL"} {
-    $groups addInst $inst
-  }
+  set buffer [insert_buffer -buffer_cell $clock_trunk_cell -load_pins $loads \
+    -location [list [expr {$trunk_start - $i * $trunk_step}] $trunk_y] -buffer_name clk_trunk_$i -net_name clk_trunk_$i]
+  set buffer [$block findInst [get_full_name $buffer]]
+  set_dont_touch [get_cells [$buffer getName]]
+  lappend trunk $buffer
+  set net [[$buffer findITerm Y] getNet]
+}
+set tap $net
+
+# the builder keeps the trunk, whose cells it may not touch, and balances the tree below its last buffer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+detailed_placement
+foreach buffer $trunk {
+  $buffer setPlacementStatus FIRM
 }
 
-# each macro takes a buffer of its own, fed from the net above the leaf buffer of most of its input registers or
-# from the net above that
+# each macro takes two buffers of its own, fed from one of the tree nets above the leaf buffer of most of its input
+# registers
 set macro_buffers {}
 foreach {inst pins} $macro_clocks {
   set registers {}
+  set inputs {}
   set leaves {}
   foreach pin [$inst getITerms] {
     if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
     set register [driving_register [$pin getNet]]
     if {$register ne {}} {
       lappend registers [$register getName]/CLK
+      lappend inputs [$inst getName]/[[$pin getMTerm] getName]
       lappend leaves [[$register findITerm CLK] getNet]
     }
   }
@@ -63,61 +87,109 @@ foreach {inst pins} $macro_clocks {
   foreach net $leaves {
     incr votes($net)
   }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get votes]] 0]
+  set net [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get votes]] 0]
+
+  # the macros take the free-running clock, so nets behind a clock gate are no feeds
   set feeds {}
-  set net $leaf
-  while {[llength $feeds] < 2} {
+  while {$net ne $tap} {
     set driver [[driving_pin $net] getInst]
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} break
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set feeds {}
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^BUF} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "[$inst getName]: the clock of its registers passes $master [$driver getName]"
+    }
     lappend feeds $net
   }
-  if {[llength $feeds] == 0} {
-    error "[$inst getName]: its registers' clock has no buffer"
-  }
+
   foreach pin $pins {
     $pin connect [lindex $feeds 0]
   }
-  set box [[lindex $pins 0] getBBox]
   set name [string map {. _ / _} [$inst getName]]_clock
-  set buffer [insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] \
+  set box [[lindex $pins 0] getBBox]
+  set near [insert_buffer -buffer_cell [lindex $macro_clock_buffers 0] \
     -load_pins [lmap pin $pins {get_pins [$inst getName]/[[$pin getMTerm] getName]}] \
     -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name $name -net_name $name]
-  set buffer [$block findInst [get_full_name $buffer]]
-  set group [[[driving_pin $leaf] getInst] getGroup]
-  if {$group ne "NULL"} {
-    $group addInst $buffer
-  }
+  set near [$block findInst [get_full_name $near]]
+  set feed_buffer [insert_buffer -buffer_cell $macro_feed_buffer -load_pins [get_pins [$near getName]/A] \
+    -buffer_name ${name}_feed -net_name ${name}_feed]
+  set feed_buffer [$block findInst [get_full_name $feed_buffer]]
   set macro_pin [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]
-  lappend macro_buffers $buffer $feeds $macro_pin [get_pins $registers]
+  lappend macro_buffers $near $feed_buffer $feeds $macro_pin [get_pins $registers] [get_pins $inputs]
 }
 detailed_placement
-estimate_parasitics -placement
 
-# feed and size of each macro's buffer are chosen so that the macro is clocked about macro_clock_lead ahead of its
-# registers, whose short wires into it then keep their hold time
-foreach {buffer feeds macro_pin register_pins} $macro_buffers {
-  set input [$buffer findITerm A]
-  set best {}
+# each macro's pair of buffers is tuned, by the feed and the size of the buffer at the macro, so that the macro is
+# clocked just far enough ahead of its input registers for their short wires into it to meet its hold time at the fast
+# corner, with derates, without delay cells. The lead stays within macro_lead_limit, and hold repair mends the rest.
+# The feed buffer stands beside the feed's driver and takes the long wire, so that the balanced tree above sees no
+# more than one more input, and the buffer at the macro drives the heavy clock pins.
+foreach {near feed_buffer feeds macro_pin register_pins input_pins} $macro_buffers {
+  set input [$feed_buffer findITerm A]
+  set choices {}
   foreach feed $feeds {
     $input disconnect
     $input connect $feed
+    set origin [[[driving_pin $feed] getInst] getLocation]
+    $feed_buffer setLocation {*}$origin
+    $feed_buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
     foreach cell $macro_clock_buffers {
-      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      $near swapMaster [$db findMaster $cell]
       set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
       set lead [expr {[mean $arrivals] - [get_property $macro_pin arrival_max_rise]}]
-      if {$best eq {} || abs($lead - $macro_clock_lead) < abs([lindex $best 2] - $macro_clock_lead)} {
-        set best [list $feed $cell $lead]
+      set hold [tcl::mathfunc::min {*}[lmap pin $input_pins {get_property $pin slack_min}]]
+      lappend choices [list $feed $origin $cell $lead $hold]
+    }
+  }
+  set met {}
+  set allowed {}
+  foreach choice $choices {
+    if {[lindex $choice 3] <= $macro_lead_limit} {
+      lappend allowed $choice
+      if {[lindex $choice 4] >= $macro_hold_margin} {
+        lappend met $choice
       }
     }
   }
-  lassign $best feed cell lead
+  if {[llength $met] > 0} {
+    set best [lindex [lsort -real -index 3 $met] 0]
+  } else {
+    set best [lindex [lsort -real -decreasing -index 4 $allowed] 0]
+  }
+  lassign $best feed origin cell lead hold
   $input disconnect
   $input connect $feed
-  $buffer swapMaster [[ord::get_db] findMaster $cell]
-  set_dont_touch [get_cells [$buffer getName]]
-  puts [format "%s: %s from %s, %.1f ps ahead of its registers" [get_full_name $macro_pin] $cell [$feed getName] $lead]
+  $feed_buffer setLocation {*}$origin
+  $near swapMaster [$db findMaster $cell]
+  puts [format "%s: %s from %s, %.1f ps ahead of its registers, hold %.1f ps" [get_full_name $macro_pin] $cell \
+    [$feed getName] $lead $hold]
 }
+detailed_placement
+
+# the repairs leave the tree as built, so that its skew stays within the limit
+set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
+set tree_cells 0
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr tree_cells
+        lappend next [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      }
+    }
+  }
+  set nets $next
+}
+puts "clock tree: $tree_cells cells"
 
 # port budgets count from the mean clock arrival at the registers once the tree stands
 set ::clock_tree_built 1
@@ -125,11 +197,13 @@ read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+restore_lvt $slvt_target $lvt_margin
+repair_timing -setup -few_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 save_stage $env(PNR_DIR) 3_clock
-report_clock_stage $env(PNR_DIR) 3_clock $report_corner $hold_corner
+report_timed_stage $env(PNR_DIR) 3_clock $report_corner $hold_corner

@@ -20,7 +20,8 @@ set core_y1 [microns [$core yMax]]
 
 # macro rows
 # each pair faces its pins into a channel between them, FN on the west side and N on the east, and
-# neighbouring pairs stand back to back
+# neighbouring pairs stand back to back, macro_gap apart, since the supply pins and obstructions at the macros' edges
+# break the spacing rules when they stand closer
 set north_row {
   {spectrum_bank0 spectrum_bank1}
   {phase_bank0 phase_bank1}
@@ -43,6 +44,7 @@ foreach pair $north_row {
   }
   set row_width [expr {$row_width + $channel_width}]
 }
+set row_width [expr {$row_width + $macro_gap * ([llength $north_row] - 1)}]
 set pocket_width [expr {($core_x1 - $core_x0 - $row_width) / 2.0}]
 puts "macro rows [format %.2f $row_width] um wide, end pockets [format %.2f $pocket_width] um"
 
@@ -62,6 +64,8 @@ foreach {row pairs} [list north $north_row south $south_row] {
       set x [expr {$x + [microns [[$macro getMaster] getWidth]]}]
       if {$orientation eq "MY"} {
         set x [expr {$x + $channel_width}]
+      } else {
+        set x [expr {$x + $macro_gap}]
       }
     }
   }
@@ -71,7 +75,7 @@ foreach {row pairs} [list north $north_row south $south_row] {
 set figure_memory [find_macro figure_memory]
 set neighbour [[find_macro spectrum_bank3] getBBox]
 set height [microns [[$figure_memory getMaster] getHeight]]
-set x [expr {ceil([microns [$neighbour xMax]] / $site_width - 1e-6) * $site_width}]
+set x [expr {ceil(([microns [$neighbour xMax]] + $macro_gap) / $site_width - 1e-6) * $site_width}]
 set y [expr {floor(($core_y1 - $height) / $pin_grid + 1e-6) * $pin_grid}]
 place_macro -macro_name [$figure_memory getName] -location [list $x $y] -orientation MY -exact
 
@@ -128,9 +132,29 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 # tap-update bus, straight down on M7 between the straps with bit b at one x on both edges
+# the pins keep clear of the pin channels, whose tops carry every wire of their bank pair and overflowed in global
+# routing where the bus crossed them too
 set bus_in [concat [bus_names tu_in_data 512] tu_in_valid]
 set bus_out [concat [bus_names tu_out_data 512] tu_out_valid]
-set bus_x [spread [llength $bus_in] [free_tracks $bus_pin_layer $corner_keepout [expr {$die_width - $corner_keepout}]]]
+set channels {}
+foreach pair $north_row {
+  lassign $pair west east
+  lappend channels [list [expr {[microns [[[find_macro $west] getBBox] xMax]] - $channel_margin}] \
+    [expr {[microns [[[find_macro $east] getBBox] xMin]] + $channel_margin}]]
+}
+set bus_tracks {}
+foreach track [free_tracks $bus_pin_layer $corner_keepout [expr {$die_width - $corner_keepout}]] {
+  set clear 1
+  foreach channel $channels {
+    if {[microns $track] > [lindex $channel 0] && [microns $track] < [lindex $channel 1]} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend bus_tracks $track
+  }
+}
+set bus_x [spread [llength $bus_in] $bus_tracks]
 foreach in $bus_in out $bus_out x $bus_x {
   place_edge_pin $in $bus_pin_layer north [microns $x]
   place_edge_pin $out $bus_pin_layer south [microns $x]

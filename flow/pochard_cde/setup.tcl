@@ -59,8 +59,12 @@ set die_height 144.0
 set core_margin 0.54
 set macro_halo 1.0
 set channel_width 10.0
+set macro_gap 0.2
 set tap_distance 25.0
 set bus_strip_height 2.16
+set channel_margin 4.0
+set mouth_depth 6.0
+set mouth_density 50
 
 # power grid
 set rail_width 0.018
@@ -85,11 +89,51 @@ set place_density 0.68
 set band_density_limit 0.65
 
 # clock tree
-# the tree takes LVT buffers, since an RVT tree misses the insertion limit, and its skew leaves room for routing
+# the trunk, the tree and the macros' buffers are LVT, since an RVT tree misses the insertion limit
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_trunk_buffers 2
+set clock_trunk_inset 4.0
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_skew_limit 45
-set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set macro_clock_lead 30
-set hold_margin 5
+set clock_skew_limit 40
+set macro_clock_buffers {}
+foreach size {2 3 4 5 6f 8 10 12 16f 24} {
+  lappend macro_clock_buffers BUFx${size}_ASAP7_75t_L
+}
+set macro_feed_buffer BUFx4_ASAP7_75t_L
+set macro_lead_limit 50
+set macro_hold_margin 5
+
+# repair
+set setup_margin 10
+set hold_margin 10
 set hold_corner FF
+set eco_hold_floor 5
+set slvt_limit 0.28
+set slvt_target 0.26
+set lvt_margin 25
+
+# routing
+# a stock share of 0.25 of each layer kept back for detailed routing left a few edges over capacity at the mouths
+# of the south pin channels
+set routing_adjustment 0.15
+set route_setup_allowance 15
+set route_threads 8
+# a gap takes fill of its neighbours' flavour, so both flavours are listed
+set fill_cells {}
+foreach tag {L SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$tag
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set rcx_rules $platform/rcx_patterns.rules
+
+# layout views
+# the memories come as abstracts without a layout, so their cells stay empty in the GDS
+set klayout_tech $platform/KLayout/asap7.lyt
+set cell_gds [list \
+  $platform/gds/asap7sc7p5t_28_L_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set empty_cells {^fake(ram|regfile)}
+set physical_cells [concat $tap_cell $fill_cells]
