@@ -265,7 +265,7 @@ signal pins on M4 along its left edge and blocks M1 to M4. Macros keep orientati
 sit flush with the core edge so that no short row is left.
 
 The tap-update bus runs as straight vertical wires on M7 over the macros, which leaves M5 to the bank channels. Its pins are on
-M7, spread evenly across the north and south edges, with bit b at the same x on both. The sample tap and the estimate output are on
+M7, spread evenly across the north and south edges outside the macros' pin channels, with bit b at the same x on both. The sample tap and the estimate output are on
 the west edge, and APB, ``done``, the clocks at mid-edge, the resets and scan on the east edge, on M4 and M6. Routing uses M1 to
 M7. M8 and M9 carry the chip grid.
 
@@ -283,9 +283,11 @@ Clock tree
 
 The clock enters at the east mid-edge and runs on a buffered trunk on M6 and M7 to the centre, then in a balanced tree to every
 flop and SRAM. Insertion delay stays within 380 ps at SS and skew within 60 ps, so that the chip's spine can balance eight copies.
-The tree uses LVT or SLVT cells, since an RVT tree was estimated at 430 to 480 ps. Each SRAM is clocked about 30 ps ahead of its
-channel registers, inside the 60 ps skew: the macros need 55 ps of hold with their derate, and a channel register gives about
-43 ps at FF, so a balanced tree would need a delay cell on each of the 902 SRAM inputs.
+The tree uses LVT or SLVT cells, since an RVT tree was estimated at 430 to 480 ps. Each SRAM is clocked ahead of its channel
+registers, inside the 60 ps skew: the macros need 55 ps of hold with their derate, and a channel register gives about 43 ps at
+FF, so a balanced tree would need a delay cell on each of the 902 SRAM inputs. A lead of about 30 ps was planned. The layout
+gives each macro the smallest lead that meets its input hold at FF with 5 ps to spare, at most 50 ps on the placement estimate,
+because the hold buffers that a uniform 30 ps needed crowded the tops of the pin channels.
 
 Timing
 ------

@@ -54,8 +54,8 @@ set bus_pin_layer M7
 set side_pin_layers {M4 M6}
 
 # floorplan
-set die_width 192.0
-set die_height 144.0
+set die_width 198.72
+set die_height 149.04
 set core_margin 0.54
 set macro_halo 1.0
 set channel_width 10.0
@@ -71,7 +71,7 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m5_macro_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.6}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 pitch 9.6 offset 2.4}
+set m7_strap {width 0.544 pitch 9.6 offset 5.76}
 set m6_m7_cut_pitch 0.078
 
 # pins
