@@ -1,0 +1,61 @@
+BENCH_DIR := build/bench
+BENCH_TOP := pochard_cde_tb
+BENCH_PERIOD_NS ?= 0.741
+
+# test:seed, one entry for each run of the testbench
+BENCH_RUNS ?= workload:1 blocks:2 config:3 apb:4 busy:5 abort:6 reset_core:7 reset_apb:8 reset_both:9 tone:10 impulse:11
+
+BENCH_DESIGN ?= $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(BENCH_DIR)/asap7_clock_gate.v
+BENCH_FILES = model/cde_model_pkg.sv $(BENCH_DESIGN) tb/pochard_cde_tb.sv
+
+.PHONY: bench bench-poppy
+
+# the kit's clock-gate models under the cell names of the L flavour, which the RTL instantiates
+BENCH_GATE_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(BENCH_DIR)/asap7_clock_gate.v: $(BENCH_GATE_SOURCE)
+	mkdir -p $(BENCH_DIR)
+	awk '/^primitive altos_latch \(/ { if (!seen) keep = 1; seen = 1 } keep { print } /^endprimitive/ { keep = 0 }' $< > $@.part
+	awk '/^module ICG/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' $< >> $@.part
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $@.part > $@
+	rm $@.part
+
+# verilator
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) \
+		-Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1 \
+		|| { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
+
+bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/$$test.log; \
+		begin=$$(date +%s.%N); \
+		$(BENCH_DIR)/verilator/$(BENCH_TOP) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		end=$$(date +%s.%N); \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		simulated=$$(sed -n 's/.*\$$finish at \([^;]*\);.*/\1/p' $$log); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; then verdict=pass; \
+		else verdict=FAIL; failed=1; fi; \
+		printf '%-4s %-11s seed %-3s simulated %-10s wall %.2f s\n' $$verdict $$test $$seed "$$simulated" \
+			$$(echo "$$end - $$begin" | bc); \
+	done; \
+	exit $$failed
+
+# poppy, four-state
+bench-poppy: $(BENCH_DIR)/asap7_clock_gate.v
+	mkdir -p $(BENCH_DIR)/poppy
+	printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+		test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_DIR)/poppy/$$test.log; \
+		poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $$seed --timescale 1ns/1ps \
+			--threads 4 --build-threads 4 --cache $(BENCH_DIR)/poppy/cache \
+			+test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; then verdict=pass; \
+		else verdict=FAIL; failed=1; fi; \
+		echo "$$verdict $$test seed $$seed"; \
+	done; \
+	exit $$failed
