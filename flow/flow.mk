@@ -21,7 +21,7 @@ ROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/route.tcl
 ECO_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/eco.tcl
 FINISH_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/finish.tcl
 
-.PHONY: floorplan place clock groute route eco finish gds picture picture-final check-floorplan check-clock \
+.PHONY: floorplan place clock groute route eco finish gds picture picture-doc picture-final check-floorplan check-clock \
 	check-cells power-sources layout-inputs
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -33,6 +33,7 @@ eco: $(LAYOUT_DIR)/6_eco.odb
 finish: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 gds: $(LAYOUT_DIR)/6_final.gds
 picture: $(LAYOUT_DIR)/place.png
+picture-doc: doc/layout.png
 picture-final: $(LAYOUT_DIR)/final.png
 
 # a stage is redone when the content of its inputs changes, whatever their dates
@@ -86,6 +87,11 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/lib/merge_gds.py $(LAY
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.def flow/lib/picture.tcl
 	$(picture_env) DEF=$< IMAGE=$@ openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
 		> $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# the picture of the readme, committed
+doc/layout.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
+	$(picture_env) DEF=$< IMAGE=$@ IMAGE_WIDTH=720 openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
+		> $(LAYOUT_DIR)/picture_doc.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture_doc.log; exit 1; }
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
 	$(picture_env) DEF=$< IMAGE=$@ openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \

@@ -104,4 +104,19 @@ if {$markers > 0 || $antennas > 0} {
 }
 save_stage $env(PNR_DIR) 6_eco
 load_extracted_parasitics $env(PNR_DIR) 6_eco
-report_timed_stage $env(PNR_DIR) 6_eco $report_corner $hold_corner
+lassign [report_timed_stage $env(PNR_DIR) 6_eco $report_corner $hold_corner] setup hold
+
+# the landing checks stop on negative slack, unless the pending list of sign-off carries the miss
+if {$setup < 0 || $hold < 0} {
+  set listed 0
+  if {[file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    set listed [regexp -line {^pochard_cde:slack} [read $pending]]
+    close $pending
+  }
+  if {!$listed} {
+    file delete $env(PNR_DIR)/6_eco.odb $env(PNR_DIR)/6_eco.def
+    error [format "negative slack after the ECO: setup %.1f ps, hold %.1f ps, and no pending row lists it" $setup $hold]
+  }
+  puts [format "negative slack after the ECO, listed as pending: setup %.1f ps, hold %.1f ps" $setup $hold]
+}
