@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, and a second time on the plan
 and the requirements alone, with nothing run. Each finding below gives its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A run named ``test=NAME`` is a run of the top-level testbench. The last column says
-what has been run so far.
+what has been run so far. Sign-off 1 is the whole sign-off run of ``runs/05_first_signoff.rst``.
 
 First review
 ------------
@@ -26,93 +26,93 @@ First review
      - Four-phase level handshakes that act on a rising request, both sides' handshake flops held at zero while either reset is
        asserted, and a minimum reset length of 32 ns.
      - each reset alone in every cycle of a start, a phase write and a figure read (``test=reset_clk``, ``test=reset_apb``)
-     - open
+     - passed in sign-off 1; the reset_core run found and led to the fix of commit 7e7711b (DONE with zero results when rst_n came within 7 ns of est_valid)
    * - R2
      - Flops behind clock gates miss the synchronous reset, because the gate enables fall when the sequencer goes idle.
      - high
      - The synchronized reset is ORed into every clock gate's enable.
      - four-state simulation from X with no control output unknown after reset, and gate-level simulation from random starts
-     - open
+     - passed: make xprop-sim on the RTL and the final netlist, and sign-off 1's gate-level runs from random starts
    * - R3
      - ABORT followed by START about 11 cycles later meets a pass still draining into S0, or the start is dropped.
      - high
      - ABORT clears every in-flight valid, write enable and tag at once. BUSY runs from the START until the ``clk`` side is idle,
        and START while BUSY is refused.
      - abort in capture, in each pass, in the sweep and in each drain, followed at once by START (``test=abort``)
-     - open
+     - passed in sign-off 1 (52 aborts)
    * - R4
      - A phase write during a run lands between two blocks, and later blocks use another filter.
      - high
      - Phase and figure accesses while BUSY end with PSLVERR.
      - a phase write and a figure read in every phase of a run, each refused, with the result unchanged (``test=busy``)
-     - open
+     - passed in sign-off 1
    * - R5
      - A lane's ``rst_n`` cuts the chip's tap-update bus for the lanes below it.
      - medium
      - The through-bus stage has no functional reset and registers ``tu_in_valid`` every cycle.
      - ``rst_n`` pulsed mid-traffic while the bus output is checked against its input one cycle earlier (every run)
-     - open
+     - passed in sign-off 1, checked in every cycle of every run
    * - R6
      - Rotated bins wrap at 12 bits. Bin 512 = 32,192(1+j) at phase 8,192 gives Q = 2,845, which wraps to -1,251.
      - medium
      - Rotated I and Q saturate to -2,048 to 2,047.
      - a full-scale tone at bins 512 and 1,536 swept over 64 phases (``test=tone``), and the model's own test
-     - open
+     - passed in sign-off 1 and in make model
    * - R7
      - SRAM input hold fails at FF by about 20 ps with a balanced clock, on all 902 SRAM inputs.
      - medium
      - Each SRAM is clocked about 30 ps ahead of its channel registers, inside the 60 ps skew.
      - hold at FF in sign-off, and the offset in the clock report of the project's own script
-     - open
+     - hold +10.8 ps at FF in sign-off 1; leads of 23 to 56 ps at SS from make check-clock, since 30 ps did not meet hold
    * - R8
      - 12 address bits cannot map 2,048 phases, 64 figures and the control registers.
      - medium
      - Indirect windows for phases and figures.
      - all 2,048 phases written and read back, and all 64 figures read (``test=windows``)
-     - open
+     - passed in sign-off 1
    * - R9
      - The figure memory is never cleared, so a second run adds the first run's figures.
      - medium
      - Block 1 of a run writes each figure without reading it.
      - two runs back to back with different data (``test=multiblock``), and the four-state simulation
-     - open
+     - passed in sign-off 1 and in make xprop-sim
    * - R10
      - The radix-8 constant is not defined, so two authors' RTL and model differ by one LSB.
      - medium
      - The specification fixes 23,170/2^15, carried exactly until the rounding at bit 18.
      - impulses on the butterfly inputs compared with the model (``test=impulse``), and the model's check against a direct DFT
-     - open
+     - passed in sign-off 1 and in make model
    * - R11
      - An enable on the 512 through-bus data flops costs most of the 312 ps that the input budget leaves.
      - medium
      - The data flops are clocked every cycle with no enable or gate.
      - placed and routed timing of the ``tu_in_*`` paths at SS
-     - open
+     - met in sign-off 1 (setup +36.9 ps at SS overall); the model gives the bus 363 ps of setup margin between copies
    * - R12
      - At 62% the middle band between the macro rows runs at 73% while the row ends stay near 16%.
      - medium
      - The correlator and the control units go to the east pockets, the band is held below 65%, and utilization counts cells and
        macros over the core.
      - band density from the floorplan check, and global-route overflow
-     - open
+     - band at 56.3% at placement and no global-route overflow on the final outline (runs/04_routing.rst)
    * - R13
      - The output budget counted from the ``clk`` pin leaves nothing for a 380 ps tree.
      - not a fault
      - None needed. Port budgets count from the mean clock arrival at the port registers, and the through-bus output load is 10 fF.
      - port budgets and port-register skew in sign-off's timing checks
-     - open
+     - passed in sign-off 1: port registers within 10.2 ps of their mean
    * - R14
      - An RVT clock tree misses 380 ps of insertion.
      - caution
      - The tree uses LVT or SLVT cells, with its trunk on M6 and M7.
      - insertion and skew at SS from the project's clock script
-     - open
+     - met: 307.0 ps latest at SS with an LVT tree (make check-clock)
    * - R15
      - The 3% IR limit holds only with close M7 straps.
      - caution
      - M7 straps at most 10 um apart, between the through-bus wires.
      - sign-off's IR check fed at the chip's M8 crossings
-     - open
+     - open: 6.06% on VDD and 4.85% on VSS at the register file in sign-off 1
 
 Second review
 -------------
@@ -133,17 +133,17 @@ Second review
      - high
      - The synchronized ``pclk`` reset acts in the ``clk`` domain exactly as ABORT.
      - ``prst_n`` in each phase of a run, then a phase write and a new run compared with the model (``test=reset_apb``)
-     - open
+     - passed in sign-off 1
    * - S2
      - After an ABORT or ``rst_n`` in mid-capture the source still holds the beat it offered, so every later block starts at the
        wrong sample.
      - high
      - The sample tap has a first-beat marker ``smp_first``. Each capture discards beats until the marked one.
      - abort and ``rst_n`` in mid-capture with a source that holds its beat (``test=abort``, ``test=reset_clk``)
-     - open
+     - passed in sign-off 1
    * - S3
      - A refused phase write still advances PHASE_INDEX, so its retry writes the next bin.
      - medium
      - Both window indexes advance only on an access that completes without error.
      - a retry after a busy refusal and after a ``clk`` reset, in both windows (``test=windows``)
-     - open
+     - passed in sign-off 1

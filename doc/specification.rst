@@ -244,8 +244,11 @@ stitched by placement after global placement, so that the RTL carries the scan p
 Floorplan
 ---------
 
-The macro is a rectangle of about 4:3 with the long side east to west. The trial die is 192 by 144 um. At RTL freeze the outline
-is resized, still 4:3, so that utilization, standard cells and macros over the core area, is 62%.
+The macro is a rectangle of 4:3 with the long side east to west. Utilization, standard cells with taps and macros over the
+core area, is 62%, which the column's height budget sets. The RTL was frozen at commit 7e7711b. On the trial die of 192 by
+144 um its routed cells with taps covered 10,788 um2 and the macros 7,256 um2, so a core of 18,044 / 0.62 = 29,100 um2 was
+needed. The die is 198.72 by 149.04 um, on the site and row grid, with a core of 197.64 by 147.96 um (29,243 um2) inside a
+margin of 0.54 um. The routed block then stands at 62.1%.
 
 =========================  ==================================================================================================
 Region                     Contents

@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is a run that decided something, with the record that gives its cause and fix. Setup is at SS and hold at FF,
+as the flow or sign-off timed them. Area is the standard-cell area with taps, without fill.
+
+=====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
+Run                    Commit     Stage reached    WNS (ps)    TNS (ns)  Hold ps   Overflow  DRC    Area um2   Record
+=====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
+first synthesis        dc3d275    synthesis        estimate    .                                    15,856     ``01_first_synthesis.rst``
+first placement        df3853b    placement        -173.2      -30.3                                9,911      ``02_placed_timing.rst``
+RTL timing rounds      cbfd48a    placement        -72.7       -0.18                                10,325     ``02_placed_timing.rst``
+first clock trees      d486a21    clock            +20.9       0         +5.5                       10,531     ``03_clock_tree.rst``
+first global route     d486a21    global route     +22.6       0         +5.5      12                          ``04_routing.rst``
+first detailed route   d486a21    detailed route   +50.1       0         +5.2      0         10     10,442     ``04_routing.rst``
+first GDS              d486a21    GDS              +74.2       0         +8.4      0         0      10,590     ``04_routing.rst``
+trial die, new RTL     7e7711b    global route     +34.2       0         +10.0     1                           ``04_routing.rst``
+resized, M7 at 2.4     a460f4a    detailed route   +24.4       0                   0         40                ``04_routing.rst``
+resized                a460f4a    GDS              +36.9       0         +10.8     0         0      10,754     ``05_first_signoff.rst``
+=====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
+
+The first GDS and the resized layout were timed by sign-off; the other rows by the flow's own timing. The first
+synthesis row gives the total area with the macros' Liberty area. The RTL timing rounds were measured on the trial die
+before commit cbfd48a, which holds their result. The first clock-tree and routing rows ran on netlists of the RTL while it
+was being pipelined; commit d486a21 holds the flow that they decided.
