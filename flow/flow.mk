@@ -36,8 +36,10 @@ picture: $(LAYOUT_DIR)/place.png
 picture-doc: doc/layout.png
 picture-final: $(LAYOUT_DIR)/final.png
 
-# a stage is redone when the content of its inputs changes, whatever their dates
-$(LAYOUT_DIR)/%.inputs: layout-inputs
+# a stage is redone when the content of its inputs changes, whatever their dates; the inputs are made first where
+# a rule makes them, as synthesis makes the netlist
+.SECONDEXPANSION:
+$(LAYOUT_DIR)/%.inputs: layout-inputs $$(INPUTS_$$*)
 	@mkdir -p $(@D)
 	@md5sum $(INPUTS_$*) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
