@@ -1,0 +1,83 @@
+Pochard-CDE verification
+========================
+
+The reference model and the testbench come from the specification and the interface description. The model is a
+SystemVerilog package that computes every result to the bit, and the testbench calls it as its scoreboard. The testbench
+was written from the two documents alone, without the RTL's internals.
+
+Reference model
+---------------
+
+``make model`` runs the model's own test in the simulator and in Verilator. It compares the transform with a direct DFT
+of the same samples on random samples, tones and impulses, the phase map with 2047 times the cosine and sine over all
+65,536 phases (largest error 0.7456 LSB), and the worked numbers of the specification, and checks the bin map, the tie
+rule, the limits and the start rules. It prints 38 passed, 0 failed. A copy of the model with 23,171 in place of 23,170
+failed two of its checks.
+
+Testbench runs
+--------------
+
+Each run is ``+test=NAME +seed=N`` of ``tb/pochard_cde_tb.sv``. All eleven take about 10 s in Verilator.
+
+================  =============================================================================================
+Run               What it checks
+================  =============================================================================================
+``workload``      one block, 64 candidates, source always valid; the estimate and all 64 figures against the model;
+                  prints ``FIGURE sweep_cycles``
+``blocks``        two runs back to back on other data, runs of 3 and 2 blocks with random stalls, junk beats before
+                  the marked beat and stray marks on beats 1 to 255
+``config``        negative steps and ties to the lowest signed index, 16 refused starts, START while BUSY, index
+                  extremes, 1 candidate over 16 blocks
+``apb``           reset values, field widths, unmapped addresses, all 2,048 phases written and read back, index wrap,
+                  all 64 figures, refusals while BUSY, ABORT when idle, START with ABORT
+``busy``          phase and figure accesses and STARTs refused in every phase of a two-block run, indexes unchanged,
+                  a retry after idle, configuration writes that reach only the next start
+``abort``         52 aborts in capture, each pass and drain, the sweep and its drain, each followed at once by START,
+                  and aborts in a stalled capture with a source that holds its beat
+``reset_core``    ``rst_n`` alone for 32 ns in every cycle of a figure read, a phase write, a START and the end of a
+                  run, in mid-run and held, and the first access after it
+``reset_apb``     the same with ``prst_n`` alone, which acts as ABORT, then a phase write and a run on the new table
+``reset_both``    the same with both resets
+``tone``          full-scale tones at bins 512 and 1,536 over 64 phases, where 104 of 256 rotated tone bins saturate
+``impulse``       an impulse on every butterfly input of every pass, and tones with odd digits
+================  =============================================================================================
+
+Every run also checks in every cycle after reset that the through bus equals its input one cycle earlier, that no
+output is unknown, that the estimate holds between results and is 0 under ``rst_n``, that ``smp_ready`` is high only
+while capturing, and that no ``est_valid`` or ``done`` comes without a run.
+
+Own checks
+----------
+
+The sign-off command covers the testbench, coverage, mutants, gate-level simulation and equivalence. These checks cover
+what it does not, and each was seen to fail on a bad input.
+
+=======================  ===================================================  ============================================
+Target                   Check                                                Seen to fail on
+=======================  ===================================================  ============================================
+scan chains              ``make scan-sim``: a pattern through all 16 chains   a netlist copy with a cut link, a skipped
+                         of the final netlist at the shift period             flop, and a clock gate's test enable low
+control outputs known    ``make xprop-sim``, ``make xprop-sim-netlist``:      an RTL copy with one reset term removed
+after reset              four-state simulation from X, each reset alone and
+                         both
+floorplan and scan       ``make check-floorplan`` on the placed DEF           a DEF copy with one bus pin moved
+clock insertion, skew    ``make check-clock`` at SS, TT and FF                the placed database, which has no tree
+SLVT share, utilization  ``make check-cells``                                 a DEF copy with every cell renamed to SLVT
+timing models            ``make check-models``                                a model copy with one hold table moved
+                                                                              by 20 ps
+=======================  ===================================================  ============================================
+
+Known limits
+------------
+
+* Three mutants survive: the write enable of the figure memory held at 1 at the macro pin, the enable of spectrum bank 0
+  held at 1, and an extra read enable in the bank control. Each only adds memory accesses whose address and data are
+  those of the last real access, or reads whose data nothing uses, so no port can show them. The bars are met (93.3% and
+  95.0%).
+* The limits on R, J and the figures cannot be reached with legal data, so their branches are reached by no run and the
+  model's own test checks them directly.
+* A one-LSB error in a 16-bit spectrum bin shows only through the figures, after the rotation drops four bits.
+* FIGURE_HI is 0 for all real data, and ``scan_out`` is checked by the scan simulation alone.
+* The scan simulation has no delays, so shift timing rests on sign-off's ``shift`` mode. Capture cycles and fault
+  coverage are not simulated.
+* The four-state simulation does not finish a run, since it feeds no samples.
