@@ -36,7 +36,7 @@ Abutment
 --------
 
 Copies abut north to south with no channel. The M7 supply straps run the full height at fixed x (VDD and VSS
-alternating, 9.6 um apart for each rail), so that abutted copies share them. The chip's M8 and M9 grid sits above, and
+alternating, 4.8 um apart for each rail), so that abutted copies share them. The chip's M8 and M9 grid sits above, and
 the macro routes nothing above M7. Bit b of ``tu_in_data`` on the north edge and of ``tu_out_data`` on the south edge
 stand at the same x on M7, so the bus of one copy meets the next one's without a jog.
 

@@ -277,7 +277,9 @@ Power grid
 
 The grid has followpin rails on M1 and M2, no core ring, straps on M5 and M6 over the whole core and the macros, whose supply pins
 are on M4, and vertical straps on M7. The M7 straps run the full height and are the block's supply pins, at fixed x, so that twins
-abut without a gap in the supply. They stand at most 10 um apart, between the through-bus wires. For IR analysis each rail is fed
+abut without a gap in the supply. They stand at most 10 um apart, between the through-bus wires, and are built with a strap
+of each rail every 4.8 um, because one strap of each rail over the register file left 6% of drop at its pins. The register
+file also has a macro grid twice as dense as the other macros'. For IR analysis each rail is fed
 only where the chip's M8 straps cross the M7 pins, with an M8 strap of each rail every 20 um. The macros draw 2.5 mW for each
 256x64 and 1.5 mW for each 256x32 and for the register file. Static drop stays within 3% of the supply on each rail.
 

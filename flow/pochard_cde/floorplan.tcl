@@ -117,6 +117,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # the stock M6-M7 cuts stand closer than the V6 spacing rule allows
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
+# register file grid, denser than the other macros'
+define_pdn_grid -name register_file -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid register_file -layer M5 -width [dict get $m5_register_file_strap width] \
+  -spacing [dict get $m5_register_file_strap spacing] -pitch [dict get $m5_register_file_strap pitch] \
+  -offset [dict get $m5_register_file_strap offset]
+add_pdn_stripe -grid register_file -layer M6 -width [dict get $m6_register_file_strap width] \
+  -spacing [dict get $m6_register_file_strap spacing] -pitch [dict get $m6_register_file_strap pitch] \
+  -offset [dict get $m6_register_file_strap offset]
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
+add_pdn_connect -grid register_file -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
 # over the macros the M5 straps start from each macro's edge and stay clear of the ends of its M4 supply pins
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid macros -layer M5 -width [dict get $m5_macro_strap width] \

@@ -68,7 +68,7 @@ foreach port [$block getBTerms] {
 
 # scan_en is held by case analysis in the functional constraints, so its tree is asked for by name
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD

@@ -71,7 +71,11 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m5_macro_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.6}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 pitch 9.6 offset 5.76}
+# the register file draws about 9 mW on 8.36 by 28 um, the most of any macro for its area, so its grid is twice as dense
+set m5_register_file_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.6}
+set m6_register_file_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+# each rail has an M7 strap every 4.8 um, since one strap a rail over the register file dropped 6% from the chip's feeds
+set m7_strap {width 0.544 pitch 4.8 offset 5.76}
 set m6_m7_cut_pitch 0.078
 
 # pins
@@ -107,6 +111,8 @@ set macro_hold_margin 5
 # repair
 set setup_margin 10
 set hold_margin 10
+# slew is repaired to 15% under the Liberty limit, since routed wires on the scan_en tree took 31 pins up to 3% over it
+set slew_margin 15
 set hold_corner FF
 set eco_hold_floor 5
 set slvt_limit 0.28
