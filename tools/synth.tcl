@@ -54,6 +54,10 @@ read_sdc -read_dir /opt/signoff constraints/$top.sdc
 # priced up to keep room under the 28% limit for repair in layout
 set_clock_latency 0 [get_clocks {clk pclk}]
 set_timing_derate -late 1.10
+
+# 40 ps more setup uncertainty on clk than layout's, since adders built to meet the estimate by a few ps lost up to
+# 120 ps after placement on the wires at their ends
+set_clock_uncertainty -setup 62 [get_clocks clk]
 set_layout_estimate -figures {leak_price 0.1}
 
 synthesize -effort high -stages $out_dir/stages
