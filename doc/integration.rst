@@ -3,7 +3,7 @@ Pochard-CDE integration notes
 
 These notes are for the owner of the chip's top level. They give the views that the macro hands over, how eight copies
 abut, and the figures that the top needs from the macro's own timing. The figures come from the final layout of commit
-a460f4a, measured by ``make handoff`` and ``make check-models``.
+ba48c1a, measured by ``make handoff`` and ``make check-models``.
 
 Views
 -----
@@ -29,8 +29,8 @@ File                                 Contents
 Each model is written in a session with only its corner loaded, from the constraints without the port drivers, since
 the clock port's driver would otherwise be counted into every arc. Its clock insertion tables are scaled by the 5% early
 and late derates of the constraints, which its port arcs already carry. ``make check-models`` compares every port arc
-and the clock insertion of each model with the macro's own timing at that corner. The largest difference is 3.2 ps
-(setup of ``apb_penable`` at SS), against a limit of 10 ps.
+and the clock insertion of each model with the macro's own timing at that corner. The largest difference is 4.4 ps
+(setup of ``apb_pwdata[1]`` at SS), against a limit of 10 ps.
 
 Abutment
 --------
@@ -43,38 +43,38 @@ stand at the same x on M7, so the bus of one copy meets the next one's without a
 Clock insertion
 ---------------
 
-The spine balances the eight copies by the insertion delay of the models. Measured on the routed layout, rise edge,
-from the clock pin to every register and memory, with the derates of the constraints:
+The spine balances the eight copies by the insertion delay of the models. Measured on the routed layout, from the
+clock pin to every register and memory, over both edges, with the derates of the constraints:
 
 =======  =======  ======================  =====================
 Corner   Clock    Earliest (ps)           Latest (ps)
 =======  =======  ======================  =====================
-SS       clk      203.6                   300.8
-SS       pclk     58.9                    71.8
-TT       clk      150.7                   224.0
-TT       pclk     44.1                    54.2
-FF       clk      120.2                   181.2
-FF       pclk     35.6                    44.1
+SS       clk      215.3                   330.7
+SS       pclk     59.6                    78.7
+TT       clk      157.4                   242.3
+TT       pclk     44.7                    56.9
+FF       clk      124.3                   193.5
+FF       pclk     36.1                    45.3
 =======  =======  ======================  =====================
 
 The earliest ``clk`` sink is a memory, which the tree clocks ahead of its registers to meet the memories' input hold.
-Port budgets count from the mean arrival at the port registers: 267.0, 199.1 and 160.5 ps for ``clk`` and 65.3, 49.3
-and 40.0 ps for ``pclk`` at SS, TT and FF.
+Port budgets count from the mean arrival at the registers, which ``make check-clock`` reads as 278.9, 207.9 and
+167.5 ps for ``clk`` at SS, TT and FF.
 
 Through bus between copies
 --------------------------
 
-From the worst arcs of the model at each corner, a bit from one copy's register to the next copy's register has a setup
-margin of 741 - 22 - (483.6 - 128.0) = 363 ps at SS and a hold margin of 197.1 - 142.4 - 8 = 47 ps at FF, before the
-spine's skew between neighbours.
+From the worst arcs of the layout's own timing at each corner, a bit from one copy's register to the next copy's
+register has a setup margin of 741 - 22 - (483.3 - 112.8) = 348 ps at SS and a hold margin of 198.1 - 140.8 - 8 = 49 ps
+at FF, before the spine's skew between neighbours.
 
 Resets
 ------
 
 ``rst_n`` and ``prst_n`` are asynchronous and reach only their two-flop synchronizers. The macro bounds them with a
 maximum delay of 741 ps. The models still give them a setup arc against ``clk`` and ``pclk`` that credits the
-synchronizer's clock latency, so a top that times them against the clocks gets about 250 ps more room on ``rst_n`` than
-the macro's own bound, whose path from the pin needs 49 ps at SS. Each reset must last at least 32 ns with both clocks
+synchronizer's clock latency, so a top that times them against the clocks gets more room on ``rst_n`` than the macro's own
+bound. Each reset must last at least 32 ns with both clocks
 running.
 
 Scan

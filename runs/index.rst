@@ -16,7 +16,8 @@ first detailed route   d486a21    detailed route   +50.1       0         +5.2   
 first GDS              d486a21    GDS              +74.2       0         +8.4      0         0      10,590     ``04_routing.rst``
 trial die, new RTL     7e7711b    global route     +34.2       0         +10.0     1                           ``04_routing.rst``
 resized, M7 at 2.4     a460f4a    detailed route   +24.4       0                   0         40                ``04_routing.rst``
-resized                a460f4a    GDS              +36.9       0         +10.8     0         0      10,754     ``05_first_signoff.rst``
+resized                a460f4a    GDS              +36.9       0         +10.8     0         0      10,754     ``05_first_signoff.rst``,
+                                                                                                                   ``06_through_bus.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS and the resized layout were timed by sign-off; the other rows by the flow's own timing. The first
