@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the plan, and a second time on the plan
 and the requirements alone, with nothing run. Each finding below gives its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A run named ``test=NAME`` is a run of the top-level testbench. The last column says
-what has been run so far. Sign-off 1 is the whole sign-off run of ``runs/05_first_signoff.rst``.
+what has been run so far. Sign-off 1 and 2 are the whole sign-off runs of ``runs/05_first_signoff.rst`` and
+``runs/07_signoff.rst``; every check that passed in sign-off 1 passed again in sign-off 2.
 
 First review
 ------------
@@ -112,7 +113,8 @@ First review
      - caution
      - M7 straps at most 10 um apart, between the through-bus wires.
      - sign-off's IR check fed at the chip's M8 crossings
-     - open: 6.06% on VDD and 4.85% on VSS at the register file in sign-off 1
+     - failed in sign-off 1 (6.06% on VDD, 4.85% on VSS at the register file); passed in sign-off 2 (2.01% and 1.40%) with
+       an M7 strap of each rail every 4.8 um and a denser grid over the register file
 
 Second review
 -------------

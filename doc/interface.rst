@@ -6,37 +6,37 @@ This is what is seen at the ports and registers of ``pochard_cde``. It is the re
 Ports
 -----
 
-=====================  =====  ==========  =========================================================================
-Port                   Dir    Clock       Function
-=====================  =====  ==========  =========================================================================
-``clk``                in                 datapath clock, 741 ps
-``pclk``               in                 APB clock, 4 ns, asynchronous to ``clk``
-``rst_n``              in     async       reset of the ``clk`` domain, active low
-``prst_n``             in     async       reset of the ``pclk`` domain, active low
-``tu_in_data[511:0]``  in     ``clk``     tap-update bus from the twin to the north
-``tu_in_valid``        in     ``clk``     qualifies ``tu_in_data``
-``tu_out_data[511:0]`` out    ``clk``     tap-update bus to the twin to the south
-``tu_out_valid``       out    ``clk``     qualifies ``tu_out_data``
-``smp_data[159:0]``    in     ``clk``     eight samples of 10-bit I and Q a beat
-``smp_first``          in     ``clk``     marks beat 0 of a block
-``smp_valid``          in     ``clk``     the source offers a beat
-``smp_ready``          out    ``clk``     the macro takes the beat
-``est_valid``          out    ``clk``     one-cycle pulse with a new estimate
-``est_index[15:0]``    out    ``clk``     signed dispersion index of the best candidate
-``est_figure[39:0]``   out    ``clk``     its total figure, unsigned
-``apb_psel``           in     ``pclk``    APB select
-``apb_penable``        in     ``pclk``    APB enable
-``apb_pwrite``         in     ``pclk``    APB write
-``apb_paddr[11:0]``    in     ``pclk``    byte address, bits 1:0 ignored
-``apb_pwdata[31:0]``   in     ``pclk``    write data
-``apb_prdata[31:0]``   out    ``pclk``    read data
-``apb_pready``         out    ``pclk``    end of the access phase
-``apb_pslverr``        out    ``pclk``    the access was refused
-``done``               out    ``pclk``    STATUS.DONE
-``scan_en``            in                 0 in ``func``, 1 in ``shift``
-``scan_in[15:0]``      in                 scan chain inputs
-``scan_out[15:0]``     out                scan chain outputs, tied low in the RTL until the chains are stitched
-=====================  =====  ==========  =========================================================================
+======================  =====  ==========  =========================================================================
+Port                    Dir    Clock       Function
+======================  =====  ==========  =========================================================================
+``clk``                 in                 datapath clock, 741 ps
+``pclk``                in                 APB clock, 4 ns, asynchronous to ``clk``
+``rst_n``               in     async       reset of the ``clk`` domain, active low
+``prst_n``              in     async       reset of the ``pclk`` domain, active low
+``tu_in_data[511:0]``   in     ``clk``     tap-update bus from the twin to the north
+``tu_in_valid``         in     ``clk``     qualifies ``tu_in_data``
+``tu_out_data[511:0]``  out    ``clk``     tap-update bus to the twin to the south
+``tu_out_valid``        out    ``clk``     qualifies ``tu_out_data``
+``smp_data[159:0]``     in     ``clk``     eight samples of 10-bit I and Q a beat
+``smp_first``           in     ``clk``     marks beat 0 of a block
+``smp_valid``           in     ``clk``     the source offers a beat
+``smp_ready``           out    ``clk``     the macro takes the beat
+``est_valid``           out    ``clk``     one-cycle pulse with a new estimate
+``est_index[15:0]``     out    ``clk``     signed dispersion index of the best candidate
+``est_figure[39:0]``    out    ``clk``     its total figure, unsigned
+``apb_psel``            in     ``pclk``    APB select
+``apb_penable``         in     ``pclk``    APB enable
+``apb_pwrite``          in     ``pclk``    APB write
+``apb_paddr[11:0]``     in     ``pclk``    byte address, bits 1:0 ignored
+``apb_pwdata[31:0]``    in     ``pclk``    write data
+``apb_prdata[31:0]``    out    ``pclk``    read data
+``apb_pready``          out    ``pclk``    end of the access phase
+``apb_pslverr``         out    ``pclk``    the access was refused
+``done``                out    ``pclk``    STATUS.DONE
+``scan_en``             in                 0 in ``func``, 1 in ``shift``
+``scan_in[15:0]``       in                 scan chain inputs
+``scan_out[15:0]``      out                scan chain outputs, tied low in the RTL until the chains are stitched
+======================  =====  ==========  =========================================================================
 
 Tap-update bus
 ~~~~~~~~~~~~~~

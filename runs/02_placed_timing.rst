@@ -19,7 +19,7 @@ port to ``u_datapath.u_capture``                       1          -121.0
 Worst slack was -173.2 ps and TNS -30.3 ns over 800 endpoints. The worst path ran from the phasor's interpolation
 register through a chain of 11 full adders, the rounding and the quadrant negation into ``sin_out``, and its last
 stage drove 17 to 20 fF of wire at 88 to 99 ps a cell, because ``sin_out`` feeds a multiplier across the band. The
-correlator's worst path formed |R|+|J| with its limit in one stage. A sample-tap input passed five or six gates before
+correlator's worst path formed ``|R|+|J|`` with its limit in one stage. A sample-tap input passed five or six gates before
 its register, after a 333 ps input budget.
 
 Changes
@@ -32,7 +32,7 @@ harness against the reference model (commit cbfd48a):
 * the phasor has a request register in each lane, its map is rebalanced over more stages and its output register has
   no logic in front (latency 5 to 7 cycles),
 * the multipliers register their data and phasor result in the lane and split the sum over two stages (latency 3 to 5),
-* |R|+|J| is split over two stages,
+* ``|R|+|J|`` is split over two stages,
 * spectrum writes pass a register in the band before the channel registers.
 
 The 64-candidate sweep went from 17,750 to 17,762 cycles. Registers went from 8,912 to 12,031 and cells from 59,253 to
@@ -47,6 +47,8 @@ Run                                         WNS (ps)    TNS (ns)    Endpoints
 first placement, commit df3853b             -173.2      -30.3       800
 after the RTL changes, commit cbfd48a       -72.7       -0.18       7
 final outline, commit a460f4a               -27.2       -0.32       23
+grid and slew margin, commit 9236f2a        -120.3      -1.34       39
+synthesis margin, commit ba48c1a            -25.2       -0.07       6
 ==========================================  ==========  ==========  =========
 
 The second row was timed on the trial die. Its worst path was the correlator's 40-bit accumulator, which must close in
@@ -54,3 +56,9 @@ one cycle. The flow adds no timing repair after placement, so those endpoints re
 RTL change moved the worst single endpoint by 30 to 40 ps. The third row is the placement of the resized outline, with
 the worst endpoints in the phasor lanes (-27.2 ps) and the correlator (-19.9 ps), within 5% of the period. The clock
 tree stage's repair closes them.
+
+The same RTL placed at -120.3 ps once the grid and the slew repair changed (commit 9236f2a). The worst path was a
+multiplier's sum stage, a ripple of eleven full adders that synthesis had sized to meet its estimate by a few ps, whose
+first flop drove 14.3 fF of wire at 120 ps and whose last adder drove 3.8 fF at 152 ps of slew. Synthesis now keeps
+40 ps more setup uncertainty on ``clk`` than layout does (62 ps in place of 22), which placed the design at -25.2 ps
+over 6 endpoints for 161 more cells (commit ba48c1a).

@@ -16,11 +16,15 @@ first detailed route   d486a21    detailed route   +50.1       0         +5.2   
 first GDS              d486a21    GDS              +74.2       0         +8.4      0         0      10,590     ``04_routing.rst``
 trial die, new RTL     7e7711b    global route     +34.2       0         +10.0     1                           ``04_routing.rst``
 resized, M7 at 2.4     a460f4a    detailed route   +24.4       0                   0         40                ``04_routing.rst``
-resized                a460f4a    GDS              +36.9       0         +10.8     0         0      10,754     ``05_first_signoff.rst``,
+resized                a460f4a    GDS              +36.9       0         +10.8     0         0      10,754     ``05_first_signoff.rst``
+IR and slew fixed      9236f2a    GDS              +42.0       0         +7.9      0         0                 ``07_signoff.rst``
+synthesis margin       ba48c1a    placement        -25.2       -0.07                                10,346     ``07_signoff.rst``
+signed off             ba48c1a    GDS              +50.0       0         +10.8     0         0      10,772     ``07_signoff.rst``,
                                                                                                                    ``06_through_bus.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
-The first GDS and the resized layout were timed by sign-off; the other rows by the flow's own timing. The first
+The first GDS, the resized layout, the fixed IR and slew and the signed-off layout were timed by sign-off; the other rows
+by the flow's own timing. The first
 synthesis row gives the total area with the macros' Liberty area. The RTL timing rounds were measured on the trial die
 before commit cbfd48a, which holds their result. The first clock-tree and routing rows ran on netlists of the RTL while it
 was being pipelined; commit d486a21 holds the flow that they decided.
