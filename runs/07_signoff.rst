@@ -52,7 +52,16 @@ The worst IR drop is still at the register file (14.1 mV on VDD). The project's 
 chains shifted, the four-state reset simulation on the RTL and the netlist, the floorplan and scan check (88 of 88), and
 the timing models within 4.4 ps of the layout at every corner (18 of 18).
 
-What the run does not cover: power and IR rest on the macros' Liberty power and the specification's figures, so they are
+Clean rebuild
+-------------
+
+``make signoff`` then ran on a clean clone of commit 891fa72, from the sources through synthesis, layout, GDS and the
+hand-off views, in 17 minutes. It gave the same figures, ``SIGNOFF PASS pochard_cde: 29 passed``, with the record check
+passing against ``runs/signoff.csv``, and the own checks printed 88, 1, 16, 9, 9 and 18 passed with none failed
+(floorplan, cells, scan shift, four-state reset on the RTL and on the netlist, timing models; the clock check passed at
+every corner).
+
+What the runs do not cover: power and IR rest on the macros' Liberty power and the specification's figures, so they are
 estimates; paths that touch the macros rest on their typical-only views with a 10% derate; DRC ran on 60 of the die's
 300 windows, and 36,220 markers in 11 rules that stock blocks break too are not judged; LVS traced metal to the cells'
 pins, since the kit has no LVS deck, and took the macros as black boxes; the kit has no antenna rules.
