@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and a second time on the plan
-and the requirements alone, with nothing run. Each finding below gives its failing case, its severity, the fix or the reason for
+The plan was reviewed twice against the requirements, before design work and again with nothing run, by working
+concrete cases through it. Each finding below gives its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A run named ``test=NAME`` is a run of the top-level testbench. The last column says
 what has been run so far. Sign-off 1 and 2 are the whole sign-off runs of ``runs/05_first_signoff.rst`` and
-``runs/07_signoff.rst``; every check that passed in sign-off 1 passed again in sign-off 2.
+``runs/07_signoff.rst``. Every check that passed in sign-off 1 passed again in sign-off 2.
 
 First review
 ------------

@@ -32,6 +32,6 @@ Decision
 
 Eight lanes give 63,000 cells, 79% of the planned 80,000. Four lanes would halve the lane logic (multipliers,
 butterfly, phasor lanes, correlator pairs and bank crossbar, about 52,000 of the 63,000 cells) and land near 37,000, so
-eight lanes are nearer the plan and ``LANES`` stays 8. Four lanes were not built. The difference from the plan lies
+eight lanes are nearer the planned size and ``LANES`` stays 8. Four lanes were not built. The difference from the planned size lies
 mostly in the phasor generator (11,000 against 18,000) and the bank control (3,400 against 10,000), whose reorder
 buffers came out smaller than planned. The specification records the measured size.

@@ -23,5 +23,5 @@ the port registers pass (``runs/07_signoff.rst``).
 
 Between two abutted copies, a bit from one copy's register to the next copy's register has 741 - 22 - (483.3 - 112.8)
 = 348 ps of setup margin at SS and 198.1 - 140.8 - 8 = 49 ps of hold margin at FF, before the spine's skew between
-neighbours. The bus therefore needed buffering only, as the plan expected. The hold margin is the one to watch at the
+neighbours. The bus therefore needed buffering only, as the specification expected. The hold margin is the one to watch at the
 top, since a spine skew of more than 49 ps between neighbours at FF would break it.
