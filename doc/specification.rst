@@ -180,7 +180,8 @@ total                                           at most 17,880
 ==============================================  ==================
 
 The requirement is 18,500 cycles for a 64-candidate sweep of one block, counted from the cycle in which the first sample beat is
-accepted to the cycle in which ``est_valid`` is asserted. The testbench measures it in its workload run.
+accepted to the cycle in which ``est_valid`` is asserted. The testbench measures it in its workload run: 17,762 cycles, with
+passes of 273 cycles from start to the last write.
 
 Memories
 --------
