@@ -85,3 +85,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 18500
+
+# outline at RTL freeze: 62% utilization over the frozen RTL, 198.72 x 149.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 29618
