@@ -1,3 +1,17 @@
+# options that the layout tool in use adds to OpenROAD's commands, by step; tools/ names them
+array set tool_options {}
+if {[info exists ::env(LAYOUT_TOOL_OPTIONS)]} {
+  source $::env(LAYOUT_TOOL_OPTIONS)
+}
+
+proc tool_option {step args} {
+  global tool_options
+  if {![info exists tool_options($step)]} {
+    return {}
+  }
+  return [concat $tool_options($step) $args]
+}
+
 proc read_timing_libraries {} {
   global corners liberty threads
 

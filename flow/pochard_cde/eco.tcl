@@ -48,11 +48,11 @@ if {$setup < 0 || $hold < $eco_hold_floor || $markers > 0 || [slvt_share] > $slv
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -few_cells
+  repair_timing -setup -setup_margin $setup_margin {*}[tool_option small_repair]
   repair_timing -hold -hold_margin $hold_margin
   if {[slvt_share] > $slvt_limit} {
     restore_lvt $slvt_limit $lvt_margin
-    repair_timing -setup -few_cells
+    repair_timing -setup {*}[tool_option small_repair]
   }
 
   # only new and resized cells move in legalizing

@@ -20,11 +20,11 @@ report_timed_stage $env(PNR_DIR) 4_groute_unrepaired $report_corner $hold_corner
 
 # repair on the global routes
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin
+repair_design {*}[tool_option case_ports] -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_lvt $slvt_target $lvt_margin
-repair_timing -setup -few_cells
+repair_timing -setup {*}[tool_option small_repair]
 detailed_placement
 check_placement -verbose
 # the first route's congestion markers are dropped, since the router would report them again as its own

@@ -30,7 +30,7 @@ foreach region [$block getRegions] {
   lappend mouths [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $mouth_density]
 }
 
-global_placement -timing_driven -virtual_cts -density $place_density
+global_placement -timing_driven {*}[tool_option tree_estimate] -density $place_density
 foreach mouth $mouths {
   odb::dbBlockage_destroy $mouth
 }
@@ -68,7 +68,7 @@ foreach port [$block getBTerms] {
 
 # scan_en is held by case analysis in the functional constraints, so its tree is asked for by name
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $slew_margin
+repair_design {*}[tool_option case_ports] -slew_margin $slew_margin
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD
