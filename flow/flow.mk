@@ -10,10 +10,10 @@ layout_env = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) PNR_DIR=$(LAYOUT_DIR)
 picture_env = QT_QPA_PLATFORM=offscreen BLOCK_SETUP=$(LAYOUT_BLOCK)/setup.tcl
 
 LAYOUT_LIBRARY := flow/lib/stage.tcl flow/lib/reports.tcl flow/lib/flavours.tcl
-STAGE_INPUTS := $(LAYOUT_SDC) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_LIBRARY) tools/pnr.mk
+STAGE_INPUTS := $(LAYOUT_SDC) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_LIBRARY) tools/pnr.mk tools/pnr_options.tcl
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_BLOCK)/floorplan.tcl \
-	$(LAYOUT_BLOCK)/scan_swap.tcl flow/lib/stage.tcl flow/lib/outline.tcl tools/pnr.mk
+	$(LAYOUT_BLOCK)/scan_swap.tcl flow/lib/stage.tcl flow/lib/outline.tcl tools/pnr.mk tools/pnr_options.tcl
 PLACE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/place.tcl $(LAYOUT_BLOCK)/scan_stitch.tcl
 CLOCK_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/clock.tcl
 GROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/global_route.tcl
@@ -102,11 +102,18 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
 check-floorplan: $(LAYOUT_DIR)/2_place.def
 	python3 $(LAYOUT_BLOCK)/check_floorplan.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(LAYOUT_DIR)/2_place.def
 
-# insertion, skew and macro lead at each corner; CHECK_CLOCK_STAGE names another database to check
+# insertion, skew over the registers and over every sink, and the memories' lead, at each corner; the clock port has
+# an ideal edge, as in the timing models; CHECK_CLOCK_STAGE names another database to check
 CHECK_CLOCK_STAGE ?= 6_final
-check-clock: $(LAYOUT_DIR)/$(CHECK_CLOCK_STAGE).odb
+CHECK_CLOCK_SDC := $(LAYOUT_DIR)/ideal_clock_edge.sdc
+
+$(CHECK_CLOCK_SDC): $(LAYOUT_SDC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+check-clock: $(LAYOUT_DIR)/$(CHECK_CLOCK_STAGE).odb $(CHECK_CLOCK_SDC)
 	for corner in SS TT FF; do \
-		$(layout_env) STAGE=$(CHECK_CLOCK_STAGE) CORNER=$$corner \
+		$(layout_env) SDC=$(CHECK_CLOCK_SDC) STAGE=$(CHECK_CLOCK_STAGE) CORNER=$$corner \
 			$(call run_layout,$(LAYOUT_BLOCK)/check_clock.tcl,$(LAYOUT_DIR)/check_clock.$$corner.log) || exit 1; \
 	done
 

@@ -33,6 +33,64 @@ foreach inst [$block getInsts] {
   lappend macro_clocks $inst $pins
 }
 
+# clock gates at the leaves
+# each gate of the RTL is copied once for every cluster of its registers and drives that cluster alone, so that its
+# clock pin is clocked within the skew limit of the registers. A gate high in the tree had its clock pin clocked up to
+# 200 ps before its registers, and its enable had that much less time.
+proc split_cluster {pins limit span} {
+  set xs [lmap pin $pins {lindex $pin 1}]
+  set ys [lmap pin $pins {lindex $pin 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $limit && max($dx, $dy) <= $span)} {
+    return [list $pins]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_cluster [lrange $sorted $half end] $limit $span]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set leaf_gates 0
+foreach gate $gates {
+  set name [$gate getName]
+  set gated [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  foreach cluster [split_cluster $pins $leaf_gate_loads [database_units $leaf_gate_span]] {
+    set clone [odb::dbInst_create $block [$db findMaster $leaf_gate_cell] ${name}_leaf_$leaf_gates]
+    set net [odb::dbNet_create $block ${name}_leaf_clock_$leaf_gates]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    foreach pin $cluster {
+      [lindex $pin 0] disconnect
+      [lindex $pin 0] connect $net
+    }
+    $clone setLocation [expr {round([mean [lmap pin $cluster {lindex $pin 1}]])}] \
+      [expr {round([mean [lmap pin $cluster {lindex $pin 2}]])}]
+    $clone setPlacementStatus PLACED
+    incr leaf_gates
+  }
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $gated
+}
+puts "clock gates: $leaf_gates at the leaves"
+global_connect
+detailed_placement
+
 # trunk from the east pin to the centre, just north of the through-bus strip
 set port [$block findBTerm clk]
 set pin_box [$port getBBox]
@@ -57,8 +115,11 @@ for {set i 0} {$i < $clock_trunk_buffers} {incr i} {
 }
 set tap $net
 
-# the builder keeps the trunk, whose cells it may not touch, and balances the tree below its last buffer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+# the builder keeps the trunk, whose cells it may not touch, and balances the tree below its last buffer; it builds
+# on the trunk and pclk alone, so that the leaf gates are sinks of the tree with their own delay and drive their
+# clusters without a buffer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -clk_nets [list [$tap getName] [[[$block findBTerm pclk] getNet] getName]] {*}[tool_option tree_skew $clock_skew_limit]
 detailed_placement
 foreach buffer $trunk {
   $buffer setPlacementStatus FIRM
@@ -197,10 +258,12 @@ read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the enables and test enables of the leaf gates
+repair_design {*}[tool_option case_ports] -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_lvt $slvt_target $lvt_margin
-repair_timing -setup -few_cells
+repair_timing -setup {*}[tool_option small_repair]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -104,8 +104,15 @@ set macro_clock_buffers {}
 foreach size {2 3 4 5 6f 8 10 12 16f 24} {
   lappend macro_clock_buffers BUFx${size}_ASAP7_75t_L
 }
+# the clock gates at the leaves drive their clusters without a buffer, so they are the strongest, whose delay then
+# stays under 35 ps at SS
+set leaf_gate_cell ICGx8DC_ASAP7_75t_L
+set leaf_gate_loads 16
+set leaf_gate_span 15.0
 set macro_feed_buffer BUFx4_ASAP7_75t_L
-set macro_lead_limit 50
+# a memory may be clocked ahead of its input registers by what the 60 ps skew limit leaves over the registers' own
+# spread (about 15 ps) and the leaf gates' delay (about 30 ps) ahead of them; hold repair mends the rest
+set macro_lead_limit 40
 set macro_hold_margin 5
 
 # repair
