@@ -14,7 +14,33 @@ include tools/checks.mk
 
 # landing checks: the testbench with coverage and mutants, the model, the layout through detailed routing and the
 # ECO, the floorplan and scan targets, the constraints on the placed layout, and the routed netlist against the RTL
-ci: function model finish check-floorplan early equiv-final
+CI_BESIDE := function model finish
+CI_AFTER := check-floorplan early equiv-final
+
+# each target in a make of its own, the first three side by side, and the tally counts the targets that passed
+ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/*.result
+	@for target in $(CI_BESIDE); do \
+		{ $(MAKE) --no-print-directory $$target > build/ci/$$target.log 2>&1 && echo pass || echo FAIL; } \
+			> build/ci/$$target.result & \
+	done; \
+	wait
+	@for target in $(CI_AFTER); do \
+		{ $(MAKE) --no-print-directory $$target > build/ci/$$target.log 2>&1 && echo pass || echo FAIL; } \
+			> build/ci/$$target.result; \
+	done
+	@passed=0; failed=""; \
+	for target in $(CI_BESIDE) $(CI_AFTER); do \
+		echo "=== make $$target"; \
+		cat build/ci/$$target.log; \
+		if [ "$$(cat build/ci/$$target.result)" = pass ]; then passed=$$((passed + 1)); else failed="$$failed $$target"; fi; \
+	done; \
+	for target in $(CI_BESIDE) $(CI_AFTER); do \
+		echo "$$(cat build/ci/$$target.result) $$target"; \
+	done; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed$$failed"; \
+	test -z "$$failed"
 
 test: ci
 
