@@ -1,3 +1,32 @@
+# ports of a module of a Verilog netlist, each as {direction range name}
+proc netlist_ports {file module} {
+  set channel [open $file]
+  set inside 0
+  set ports {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp "^\\s*module\\s+$module\\M" $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
+      lappend ports [list $direction [string trim $range] $name]
+    } elseif {$inside && [regexp {^\s*(wire|endmodule)\M} $line]} {
+      break
+    }
+  }
+  close $channel
+  if {[llength $ports] == 0} {
+    error "no ports of $module in $file"
+  }
+  return $ports
+}
+
+# an input that the mode holds by case analysis, freed and launched by every clock, so that its own paths are timed
+proc release_input {port} {
+  unset_case_analysis $port
+  foreach clock [all_clocks] {
+    set_input_delay -clock $clock 0 $port -add_delay
+  }
+}
+
 # ends of one search that start and end on the same clock, the worst for each clock
 proc clocked_ends {args} {
   set kept {}

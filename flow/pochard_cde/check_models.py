@@ -41,7 +41,12 @@ def bus_ranges(ports):
     return sorted(names)
 
 
-def compare(corner, kind, layout, model, limit):
+def label(name):
+    mode, _, corner = name.rpartition("_")
+    return f"{mode or 'func'} {corner}"
+
+
+def compare(view, kind, layout, model, limit):
     in_layout = {key for key in layout if key[0] == kind}
     in_model = {key for key in model if key[0] == kind}
     shared = in_layout & in_model
@@ -52,7 +57,7 @@ def compare(corner, kind, layout, model, limit):
         faults.append(f"{len(in_layout - in_model)} arcs missing from the model")
     if in_model - in_layout:
         faults.append(f"{len(in_model - in_layout)} arcs not in the layout")
-    text = f"{corner} {kind:<16} {len(shared):5d} arcs"
+    text = f"{view} {kind:<16} {len(shared):5d} arcs"
     if shared:
         worst = max(sorted(shared), key=lambda key: abs(model[key] - layout[key]))
         difference = model[worst] - layout[worst]
@@ -69,29 +74,30 @@ def compare(corner, kind, layout, model, limit):
 def main():
     parser = argparse.ArgumentParser(
         description="Compare the port timing and clock insertion of the timing models with the routed layout's.")
-    parser.add_argument("--layout", type=pathlib.Path, required=True, help="folder of layout_CORNER.tsv")
-    parser.add_argument("--model", type=pathlib.Path, required=True, help="folder of model_CORNER.tsv")
+    parser.add_argument("--layout", type=pathlib.Path, required=True, help="folder of layout_NAME.tsv")
+    parser.add_argument("--model", type=pathlib.Path, required=True, help="folder of model_NAME.tsv")
     parser.add_argument("--limit", type=float, required=True, help="largest difference allowed, in ps")
-    parser.add_argument("corners", nargs="+")
+    parser.add_argument("models", nargs="+", help="CORNER for a model of the func mode, MODE_CORNER for another mode")
     args = parser.parse_args()
 
     passed = 0
     failed = 0
-    for corner in args.corners:
+    for name in args.models:
+        view = label(name)
         try:
-            layout, unclocked = read_rows(args.layout / f"layout_{corner}.tsv")
-            model, _ = read_rows(args.model / f"model_{corner}.tsv")
+            layout, unclocked = read_rows(args.layout / f"layout_{name}.tsv")
+            model, _ = read_rows(args.model / f"model_{name}.tsv")
         except (OSError, ValueError) as error:
-            print(f"{corner}: FAIL: {error}")
+            print(f"{view}: FAIL: {error}")
             failed += len(KINDS)
             continue
         for kind in KINDS:
-            if compare(corner, kind, layout, model, args.limit):
+            if compare(view, kind, layout, model, args.limit):
                 passed += 1
             else:
                 failed += 1
         if unclocked:
-            print(f"{corner} not compared, without a clocked path in the layout: {' '.join(bus_ranges(unclocked))}")
+            print(f"{view} not compared, without a clocked path in the layout: {' '.join(bus_ranges(unclocked))}")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

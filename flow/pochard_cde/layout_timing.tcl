@@ -16,4 +16,9 @@ read_spef $env(PNR_DIR)/6_final.spef
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
+# scan_en is freed in the shift mode, as the shift models were written
+if {$env(SIGNOFF_MODE) eq "shift"} {
+  release_input [get_ports scan_en]
+}
+
 write_port_timing $env(ROWS)
