@@ -144,3 +144,9 @@ scheme = "qualified"
 from = ["u_search.held_index", "u_search.held_figure"]
 to = ["u_apb.result_index", "u_apb.result_figure"]
 reason = "result of a run held by the clk side until the end of the run is acknowledged, taken on the synchronized request"
+
+# unit bench of the correlator and the search, which takes R, J and the running figures to their limits
+[[extra_bench]]
+top = "cde_saturation_tb"
+files = ["model/cde_model_pkg.sv", "tb/cde_saturation_tb.sv"]
+plusargs = ["+seed=1"]
