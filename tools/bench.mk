@@ -8,7 +8,7 @@ BENCH_RUNS ?= workload:1 blocks:2 config:3 apb:4 busy:5 abort:6 reset_core:7 res
 BENCH_DESIGN ?= $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(BENCH_DIR)/asap7_clock_gate.v
 BENCH_FILES = model/cde_model_pkg.sv $(BENCH_DESIGN) tb/pochard_cde_tb.sv
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-poppy bench-saturation
 
 # the kit's clock-gate models under the cell names of the L flavour, which the RTL instantiates
 BENCH_GATE_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -42,6 +42,35 @@ bench: $(BENCH_DIR)/verilator/$(BENCH_TOP)
 			$$(echo "$$end - $$begin" | bc); \
 	done; \
 	exit $$failed
+
+# unit bench of the correlator and the search at their limits
+SATURATION_DIR ?= build/saturation
+SATURATION_TOP := cde_saturation_tb
+SATURATION_SEED ?= 1
+SATURATION_RTL ?= rtl/cde_correlator.v rtl/cde_search.v rtl/cde_clock_gate.v rtl/cde_rf_64x64.v
+SATURATION_FILES = model/cde_model_pkg.sv $(SATURATION_RTL) models/fakeregfile_64x64.v \
+	$(SATURATION_DIR)/asap7_clock_gate.v tb/cde_saturation_tb.sv
+
+$(SATURATION_DIR)/asap7_clock_gate.v: $(BENCH_GATE_SOURCE)
+	mkdir -p $(SATURATION_DIR)
+	awk '/^primitive altos_latch \(/ { if (!seen) keep = 1; seen = 1 } keep { print } /^endprimitive/ { keep = 0 }' $< > $@.part
+	awk '/^module ICG/ { keep = 1 } keep { print } /^endmodule/ { keep = 0 }' $< >> $@.part
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $@.part > $@
+	rm $@.part
+
+$(SATURATION_DIR)/verilator/$(SATURATION_TOP): $(SATURATION_FILES)
+	mkdir -p $(SATURATION_DIR)/verilator
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module $(SATURATION_TOP) \
+		-Mdir $(SATURATION_DIR)/verilator -o $(SATURATION_TOP) $(SATURATION_FILES) > $(SATURATION_DIR)/verilator.log 2>&1 \
+		|| { tail -n 30 $(SATURATION_DIR)/verilator.log; exit 1; }
+
+bench-saturation: $(SATURATION_DIR)/verilator/$(SATURATION_TOP)
+	@log=$(SATURATION_DIR)/seed$(SATURATION_SEED).log; \
+	$(SATURATION_DIR)/verilator/$(SATURATION_TOP) +seed=$(SATURATION_SEED) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep 'limits passed\|estimates,\|^BENCH' $$log | tail -n 8; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; then echo "pass saturation seed $(SATURATION_SEED)"; \
+	else echo "FAIL saturation seed $(SATURATION_SEED), see $$log"; exit 1; fi
 
 # poppy, four-state
 bench-poppy: $(BENCH_DIR)/asap7_clock_gate.v

@@ -2,7 +2,7 @@ SIM_OPTIONS := --timescale 1ns/1ps --threads 4 --build-threads 4
 
 .PHONY: scan-sim xprop-sim xprop-sim-netlist
 
-# the kit's cell models, which carry the RVT suffix, under the names of both flavours in the netlists
+# the kit's cell models, which carry the RVT suffix, under the names of every flavour in the netlists
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
 	AO_RVT_TT_201020.v OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
@@ -12,7 +12,7 @@ MACRO_MODELS := $(sort $(wildcard models/*.v))
 # the new value of the flop before it
 define copy_cell_models
 mkdir -p $(@D)
-for flavour in L SL; do \
+for flavour in R L SL; do \
 	sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
 		-e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.02 (\2, \3);/' $(CELL_MODELS) || exit 1; \
 done > $@.part

@@ -10,11 +10,12 @@ EQUIV_DIR ?= build/equiv
 # design.json names the sources; the macros' models are for simulation only
 RTL_FILES ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v)))
 
-# slow corner libraries, as the synthesis script reads them
+# slow corner libraries, as the synthesis script reads them, and the RVT flops that layout swaps in at the memories
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach flavour,LVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,\
 	SIMPLE_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz AO_$(flavour)_SS_nldm_211120.lib.gz \
-	OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib))
+	OA_$(flavour)_SS_nldm_211120.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib)) \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 MEMORY_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_64x64.lib)
 
 .PHONY: synth synth-modules equiv
