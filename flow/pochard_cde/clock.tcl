@@ -18,6 +18,23 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# channel registers
+# the registers that drive the memories' inputs are RVT, whose later clock-to-output at FF covers part of the
+# memories' hold time, so that the memories need less lead, within the skew limit, and fewer delay cells stand at
+# the crowded tops of the pin channels
+set channel_registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} continue
+    set register [driving_register [$iterm getNet]]
+    if {$register eq {} || [string match *_R [[$register getMaster] getName]]} continue
+    $register swapMaster [$db findMaster [regsub {_S?L$} [[$register getMaster] getName] _R]]
+    incr channel_registers
+  }
+}
+puts "channel registers: $channel_registers RVT"
+
 # the macros leave the clock while the tree is built, since the builder would clock them from a tree of their own,
 # far ahead of their registers
 set macro_clocks {}

@@ -8,7 +8,8 @@ set site asap7sc7p5t
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macros {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
 set macro_lefs {}
 set macro_liberty {}
@@ -18,7 +19,8 @@ foreach macro $macros {
 }
 
 # corners and flavours
-# LVT is the base flavour and SLVT the fast one, and the macros have a typical view only
+# LVT is the base flavour and SLVT the fast one; RVT flops serve only as the memories' channel registers, and the
+# macros have a typical view only
 set corners {SS TT FF}
 set report_corner SS
 set flavours {LVT SLVT}
@@ -32,11 +34,12 @@ foreach corner $corners {
       $lib_folder/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
       $lib_folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  lappend liberty($corner) {*}$macro_liberty
+  lappend liberty($corner) $lib_folder/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib {*}$macro_liberty
 }
 
-# DFFHQx4 and DFFLQx4 have no scan twin with Q, and ICGs come only from the RTL
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG*}
+# DFFHQx4 and DFFLQx4 have no scan twin with Q, ICGs come only from the RTL, and RVT cells only from the swap of
+# the channel registers
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* ICG* *_ASAP7_75t_R}
 set tap_cell TAPCELL_ASAP7_75t_L
 set buffer_cell BUFx4_ASAP7_75t_L
 set inverter_cell INVx2_ASAP7_75t_L
@@ -132,9 +135,9 @@ set lvt_margin 25
 set routing_adjustment 0.15
 set route_setup_allowance 15
 set route_threads 8
-# a gap takes fill of its neighbours' flavour, so both flavours are listed
+# a gap takes fill of its neighbours' flavour, so every flavour is listed
 set fill_cells {}
-foreach tag {L SL} {
+foreach tag {L SL R} {
   foreach size {10 6 4 2 1} {
     lappend fill_cells DECAPx${size}_ASAP7_75t_$tag
   }
@@ -147,6 +150,7 @@ set rcx_rules $platform/rcx_patterns.rules
 set klayout_tech $platform/KLayout/asap7.lyt
 set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_L_220121a.gds \
-  $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+  $platform/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $platform/gds/asap7sc7p5t_28_R_220121a.gds]
 set empty_cells {^fake(ram|regfile)}
 set physical_cells [concat $tap_cell $fill_cells]
