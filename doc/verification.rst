@@ -46,6 +46,27 @@ Every run also checks in every cycle after reset that the through bus equals its
 output is unknown, that the estimate holds between results and is 0 under ``rst_n``, that ``smp_ready`` is high only
 while capturing, and that no ``est_valid`` or ``done`` comes without a run.
 
+With ``tb/cde_memory_enables.sv`` compiled beside it, the testbench also judges the enables of all 13 memories at their
+pins in every cycle against the rule of the specification (Pochard-CDE specification, Memory enables). That file binds
+a monitor to each memory model, and the testbench plans every access of the schedule from what it started and the
+beats it saw, and of each window access from the APB. A memory enabled outside a plan, or a planned access missing,
+fails the run. The sign-off design check counts a bind as reaching inside the design, so the top-level bench runs
+without the file, and the sign-off configuration runs the bench with it as an extra bench (workload, busy, abort,
+reset_core and reset_apb). ``make bench`` compiles it in all eleven runs. A copy of the RTL with one more phase-bank
+read in each window access failed all eleven runs at its first phase write.
+
+The unit bench ``tb/cde_saturation_tb.sv`` (``make bench-saturation``) drives the correlator and the search through
+their own ports, with sequences that the units accept but a run never gives. The correlator gets candidates of up to
+47,000 cycles of products, where a block has 256. They take R and J past both of their 40-bit limits, hold them there
+and bring them back, reach 2^39 exactly, one past the top, and give ``|R| + |J|`` of 2^40, 2^40 - 1 and 2^40 - 2. The
+search gets block figures near 2^40 over up to sixteen blocks, so that running figures pass the limit by one, meet it
+exactly or pass it far, and several candidates tie at it with positive, negative and zero steps. Every correlator
+figure, estimate, result and figure read is compared with the model's ``saturate``, ``add_figure``, ``block_figure``
+and ``best_candidate``. The run takes under a second. The sign-off command counts it for coverage beside the
+testbench, though not at a release, and it catches no mutant, because mutants are made in the whole macro, which this
+bench does not instantiate. A copy of the correlator that saturated at 39 bits failed 13 of its 18 figures, and a copy
+of the search whose running limit lost its top bit failed in its first run.
+
 Own checks
 ----------
 
@@ -70,12 +91,12 @@ timing models            ``make check-models``                                a 
 Known limits
 ------------
 
-* Three mutants survive: the write enable of the figure memory held at 1 at the macro pin, the enable of spectrum bank 0
-  held at 1, and an extra read enable in the bank control. Each only adds memory accesses whose address and data are
-  those of the last real access, or reads whose data nothing uses, so no port can show them. The bars are met (93.3% and
-  95.0%).
-* The limits on R, J and the figures cannot be reached with legal data, so their branches are reached by no run and the
-  model's own test checks them directly.
+* The memory enables are judged only in the extra bench, which a release leaves out. At a release the three mutants
+  that no port can show (the figure memory's write enable and spectrum bank 0's enable held at 1, and an extra read
+  enable in the bank control) survive, and the bars are met by the top-level bench alone (93.3% and 95.0%).
+* The limits on R, J and the figures cannot be reached with legal data, so the top-level bench reaches none of their
+  branches. The unit bench reaches them all, but it counts for coverage only outside a release, and no mutant is made
+  in the units that it instantiates.
 * A one-LSB error in a 16-bit spectrum bin shows only through the figures, after the rotation drops four bits.
 * FIGURE_HI is 0 for all real data, and ``scan_out`` is checked by the scan simulation alone.
 * The scan simulation has no delays, so shift timing rests on sign-off's ``shift`` mode. Capture cycles and fault

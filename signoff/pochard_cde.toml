@@ -150,3 +150,11 @@ reason = "result of a run held by the clk side until the end of the run is ackno
 top = "cde_saturation_tb"
 files = ["model/cde_model_pkg.sv", "tb/cde_saturation_tb.sv"]
 plusargs = ["+seed=1"]
+
+# the top-level bench with a monitor bound to every memory's pins, which judges the memory enables of every cycle
+# against the schedule; the top-level bench may not reach inside the design
+[[extra_bench]]
+top = "pochard_cde_tb"
+files = ["model/cde_model_pkg.sv", "tb/pochard_cde_tb.sv", "tb/cde_memory_enables.sv"]
+plusargs = ["+test=workload +seed=1", "+test=busy +seed=5", "+test=abort +seed=6", "+test=reset_core +seed=7",
+            "+test=reset_apb +seed=8"]

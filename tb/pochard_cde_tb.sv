@@ -1,8 +1,58 @@
 `timescale 1ns/1ps
 
+// memory pins as each macro model sees them at a clk edge, published for the testbench
+package cde_enable_pkg;
+
+  // spectrum banks 0 to 7, phase banks 8 to 11, figure memory 12
+  localparam int MEMORIES = 13;
+
+  bit sampled_read [MEMORIES];
+  bit sampled_write [MEMORIES];
+  bit sampled_unknown [MEMORIES];
+  realtime sampled_time [MEMORIES];
+  int monitors [MEMORIES];
+  int unplaced_monitors = 0;
+
+  function automatic int digit_after(string path, string name);
+    int digit;
+    for (int i = 0; i + name.len() < path.len(); i++) begin
+      if (path.substr(i, i + name.len() - 1) == name) begin
+        digit = int'(path[i + name.len()]) - int'("0");
+        if (digit >= 0 && digit <= 9)
+          return digit;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit contains(string path, string name);
+    for (int i = 0; i + name.len() <= path.len(); i++)
+      if (path.substr(i, i + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
+
+  // the instance path names the memory, in the RTL and in the netlists alike
+  function automatic int memory_of_path(string path);
+    int bank;
+    bank = digit_after(path, "spectrum_bank");
+    if (bank >= 0 && bank < 8)
+      return bank;
+    bank = digit_after(path, "phase_bank");
+    if (bank >= 0 && bank < 4)
+      return 8 + bank;
+    if (contains(path, "figure_memory"))
+      return 12;
+    return -1;
+  endfunction
+
+endpackage
+
+
 module pochard_cde_tb;
 
   import cde_model_pkg::*;
+  import cde_enable_pkg::*;
 
   // register map
   localparam bit [11:0] CONTROL = 12'h000;
@@ -313,10 +363,291 @@ module pochard_cde_tb;
   bit [15:0] result_index_mirror;
   bit [39:0] result_figure_mirror;
 
+  // memory enables
+  // each access of the schedule is planned when the edge that fixes it is seen, and every memory's pins must follow
+  // the plans at every clk edge. An abort or a reset may cut the plans short but adds no access, and the plans are
+  // dropped when the ABORT completes or the reset ends.
+  localparam bit [12:0] SPECTRUM_S0 = 13'h000F;
+  localparam bit [12:0] SPECTRUM_S1 = 13'h00F0;
+  localparam bit [12:0] PHASE_BANKS = 13'h0F00;
+  localparam bit [12:0] FIGURE_MEMORY = 13'h1000;
+
+  // edges after a beat's transfer, and after the transfer of a block's 256th beat
+  localparam int BEAT_WRITE_EDGE = 3;
+  localparam int PASS_READ_EDGE = 5;
+  localparam int PASS_WRITE_EDGE = 22;
+  localparam int PASS4_WRITE_EDGE = 842;
+  localparam int PASS_PERIOD = 274;
+  localparam int SWEEP_PHASE_EDGE = 1099;
+  localparam int SWEEP_SPECTRUM_EDGE = 1105;
+  localparam int FIGURE_EDGE = 1377;
+  localparam int CANDIDATE_EDGES = 256;
+  localparam int UPDATE_WRITE_DELAY = 3;
+  localparam int WINDOW_WRITE_DELAY = 3;
+
+  localparam int WINDOW_NONE = 0;
+  localparam int WINDOW_PHASE_READ = 1;
+  localparam int WINDOW_PHASE_WRITE = 2;
+  localparam int WINDOW_FIGURE_READ = 3;
+
+  typedef struct {
+    longint first;
+    int count;
+    int stride;
+    bit [12:0] memories;
+    bit write;
+    string rule;
+  } access_plan_t;
+
+  access_plan_t plans [$];
+  bit enables_judged = 0;
+  bit enables_bound = 0;
+  bit [12:0] stopped = 0;
+  bit stop_was_open = 0;
+  bit abort_outstanding = 0;
+  longint edges_judged = 0;
+  longint accesses_matched = 0;
+  realtime last_clk_rise = 0;
+  int armed_count = 64;
+  int armed_blocks = 1;
+  bit [10:0] phase_index_mirror = 0;
+
+  // the window access in progress, or one cut by a reset, which may still act until the reset ends
+  int window_kind = WINDOW_NONE;
+  int window_memory = 0;
+  int window_steps = 0;
+  longint window_read_edge = 0;
+  bit window_cut = 0;
+
+  function automatic string memory_name(int memory);
+    if (memory < 8)
+      return $sformatf("spectrum bank %0d", memory);
+    if (memory < 12)
+      return $sformatf("phase bank %0d", memory - 8);
+    return "figure memory";
+  endfunction
+
+  function automatic void plan_access(longint first, int count, int stride, bit [12:0] memories, bit write,
+                                      string rule);
+    access_plan_t plan;
+    int last;
+    last = plans.size() - 1;
+    if (last >= 0 && stride == 1 && plans[last].stride == 1 && plans[last].memories == memories
+        && plans[last].write == write && plans[last].first + plans[last].count == first && plans[last].rule == rule) begin
+      plans[last].count += count;
+      return;
+    end
+    plan.first = first;
+    plan.count = count;
+    plan.stride = stride;
+    plan.memories = memories;
+    plan.write = write;
+    plan.rule = rule;
+    plans.push_back(plan);
+  endfunction
+
+  function automatic void plan_block(longint last_beat, bit first_block, int count);
+    for (int p = 1; p <= 4; p++) begin
+      plan_access(last_beat + PASS_READ_EDGE + PASS_PERIOD * (p - 1), 256, 1, p % 2 == 1 ? SPECTRUM_S0 : SPECTRUM_S1, 0,
+                  $sformatf("reads of pass %0d", p));
+      plan_access(last_beat + (p == 4 ? PASS4_WRITE_EDGE : PASS_WRITE_EDGE + PASS_PERIOD * (p - 1)), 256, 1,
+                  p % 2 == 1 ? SPECTRUM_S1 : SPECTRUM_S0, 1, $sformatf("writes of pass %0d", p));
+    end
+    plan_access(last_beat + SWEEP_PHASE_EDGE, CANDIDATE_EDGES * count, 1, PHASE_BANKS, 0, "phase reads of the sweep");
+    plan_access(last_beat + SWEEP_SPECTRUM_EDGE, CANDIDATE_EDGES * count, 1, SPECTRUM_S0, 0,
+                "spectrum reads of the sweep");
+    if (first_block) begin
+      plan_access(last_beat + FIGURE_EDGE, count, CANDIDATE_EDGES, FIGURE_MEMORY, 1, "figure writes of block 1");
+    end else begin
+      plan_access(last_beat + FIGURE_EDGE, count, CANDIDATE_EDGES, FIGURE_MEMORY, 0, "figure reads of a later block");
+      plan_access(last_beat + FIGURE_EDGE + UPDATE_WRITE_DELAY, count, CANDIDATE_EDGES, FIGURE_MEMORY, 1,
+                  "figure writes of a later block");
+    end
+  endfunction
+
+  function automatic int phase_bank_of_bin(int bin);
+    int position;
+    position = position_of_bin(bin);
+    return 2 * (position[9] ^ position[6] ^ position[3] ^ position[1]) + (position[8] ^ position[5] ^ position[2]);
+  endfunction
+
+  function automatic int window_length(int kind);
+    return kind == WINDOW_PHASE_WRITE ? 2 : 1;
+  endfunction
+
+  // called by the APB master as an access begins and as it ends
+  function automatic void window_begin(bit write, bit [11:0] address, bit [31:0] data);
+    if (write && address[11:2] == CONTROL[11:2] && data[1])
+      abort_outstanding = 1;
+    window_kind = WINDOW_NONE;
+    if (address[11:2] == PHASE_DATA[11:2]) begin
+      window_kind = write ? WINDOW_PHASE_WRITE : WINDOW_PHASE_READ;
+      window_memory = 8 + phase_bank_of_bin(int'(phase_index_mirror));
+    end else if (address[11:2] == FIGURE_LO[11:2] && !write) begin
+      window_kind = WINDOW_FIGURE_READ;
+      window_memory = 12;
+    end
+    window_steps = 0;
+    window_cut = rst_n !== 1'b1 || prst_n !== 1'b1;
+  endfunction
+
+  function automatic void window_end(bit write, bit [11:0] address, bit [31:0] data, int outcome);
+    if (write && address[11:2] == CONTROL[11:2] && data[1])
+      abort_outstanding = 0;
+    if (outcome == ACCESS_OK && write && address[11:2] == PHASE_INDEX[11:2])
+      phase_index_mirror = data[10:0];
+    if (outcome == ACCESS_OK && address[11:2] == PHASE_DATA[11:2])
+      phase_index_mirror = phase_index_mirror + 11'd1;
+    if (window_kind == WINDOW_NONE || !enables_bound)
+      return;
+    if (outcome == ACCESS_OK) begin
+      if (window_steps != window_length(window_kind))
+        fail($sformatf("memory enables: %s gave %0d of the %0d accesses of a window access that completed",
+                       memory_name(window_memory), window_steps, window_length(window_kind)));
+      window_kind = WINDOW_NONE;
+    end else if (!window_cut) begin
+      if (window_steps != 0)
+        fail($sformatf("memory enables: %s was enabled for a window access that was refused",
+                       memory_name(window_memory)));
+      window_kind = WINDOW_NONE;
+    end
+  endfunction
+
+  function automatic string enable_context();
+    if (rst_n !== 1'b1 || prst_n !== 1'b1)
+      return "while a reset is in effect";
+    if (window_kind != WINDOW_NONE)
+      return "beyond the window access in progress";
+    if (plans.size() == 0)
+      return "while the core is idle";
+    return "outside the schedule";
+  endfunction
+
+  function automatic string access_name(bit write);
+    string name;
+    if (write)
+      name = "write";
+    else
+      name = "read";
+    return name;
+  endfunction
+
+  // an access that no plan gives must be the next step of the window access
+  function automatic void window_access(int memory, bit write);
+    if (window_kind != WINDOW_NONE && memory == window_memory && !write && window_steps == 0) begin
+      window_steps = 1;
+      window_read_edge = clk_cycle;
+      accesses_matched++;
+    end else if (window_kind == WINDOW_PHASE_WRITE && memory == window_memory && write && window_steps == 1
+                 && clk_cycle == window_read_edge + WINDOW_WRITE_DELAY) begin
+      window_steps = 2;
+      accesses_matched++;
+    end else begin
+      fail($sformatf("memory enables: %s enabled for %s at edge %0d %s", memory_name(memory), access_name(write),
+                     clk_cycle, enable_context()));
+    end
+  endfunction
+
+  // pins of edge clk_cycle, which the monitors sampled at the rising edge
+  always @(negedge clk) begin : enable_checker
+    bit [12:0] planned_read;
+    bit [12:0] planned_write;
+    int planned_by [MEMORIES];
+    bit stop_open;
+    bit planned;
+    bit missing;
+    longint offset;
+
+    // the pins are judged once the first reset has acted
+    // the monitors are bound by the bench of the memory enables alone, and then one on every memory
+    if (!enables_judged && core_reset_edges >= RESET_SETTLE + 2) begin
+      enables_judged = 1;
+      enables_bound = monitors.sum() + unplaced_monitors > 0;
+      if (enables_bound) begin
+        for (int m = 0; m < MEMORIES; m++)
+          if (monitors[m] != 1)
+            fail($sformatf("memory enables: %0d monitors found on %s", monitors[m], memory_name(m)));
+        if (unplaced_monitors != 0)
+          fail($sformatf("memory enables: %0d monitors on memories of no known instance", unplaced_monitors));
+      end
+    end
+
+    if (enables_judged && enables_bound) begin
+      stop_open = abort_outstanding || rst_n !== 1'b1 || prst_n !== 1'b1;
+      if (stop_was_open && !stop_open) begin
+        plans.delete();
+        stopped = 0;
+        if (window_cut)
+          window_kind = WINDOW_NONE;
+      end
+      stop_was_open = stop_open;
+
+      for (int i = plans.size() - 1; i >= 0; i--)
+        if (clk_cycle > plans[i].first + longint'(plans[i].count - 1) * plans[i].stride)
+          plans.delete(i);
+      planned_read = 0;
+      planned_write = 0;
+      for (int i = 0; i < plans.size(); i++) begin
+        offset = clk_cycle - plans[i].first;
+        if (offset >= 0 && offset % plans[i].stride == 0) begin
+          for (int m = 0; m < MEMORIES; m++) begin
+            if (plans[i].memories[m]) begin
+              if (planned_read[m] || planned_write[m])
+                fail($sformatf("bench: %s and another plan both give %s at edge %0d", plans[i].rule,
+                               memory_name(m), clk_cycle));
+              planned_read[m] = !plans[i].write;
+              planned_write[m] = plans[i].write;
+              planned_by[m] = i;
+            end
+          end
+        end
+      end
+
+      for (int m = 0; m < MEMORIES; m++) begin
+        if (sampled_time[m] != last_clk_rise) begin
+          fail($sformatf("memory enables: the monitor of %s missed edge %0d", memory_name(m), clk_cycle));
+          continue;
+        end
+        if (sampled_unknown[m])
+          fail($sformatf("memory enables: unknown enable on %s at edge %0d", memory_name(m), clk_cycle));
+        planned = planned_read[m] || planned_write[m];
+        missing = (planned_read[m] && !sampled_read[m]) || (planned_write[m] && !sampled_write[m]);
+        if (missing) begin
+          if (stop_open)
+            stopped[m] = 1;
+          else
+            fail($sformatf("memory enables: %s not enabled for %s at edge %0d, which the %s give", memory_name(m),
+                           access_name(planned_write[m]), clk_cycle, plans[planned_by[m]].rule));
+        end else if (planned && stopped[m]) begin
+          fail($sformatf("memory enables: %s enabled at edge %0d by the %s after an abort or reset had stopped it",
+                         memory_name(m), clk_cycle, plans[planned_by[m]].rule));
+        end else if (planned) begin
+          accesses_matched++;
+        end
+        if (sampled_read[m] && !planned_read[m])
+          window_access(m, 0);
+        if (sampled_write[m] && !planned_write[m])
+          window_access(m, 1);
+      end
+
+      // the write of a phase window write follows its read by three edges
+      if (window_kind == WINDOW_PHASE_WRITE && window_steps == 1
+          && clk_cycle >= window_read_edge + WINDOW_WRITE_DELAY) begin
+        if (window_cut)
+          window_steps = 3;
+        else
+          fail($sformatf("memory enables: %s not enabled for write at edge %0d, three edges after the read of a phase write",
+                         memory_name(window_memory), clk_cycle));
+      end
+      edges_judged++;
+    end
+  end
+
   // clk domain monitor
   always @(posedge clk) begin : clk_monitor
     bit transfer;
     clk_cycle = clk_cycle + 1;
+    last_clk_rise = $realtime;
     if (!rst_n)
       core_reset_edges = core_reset_edges + 1;
     else
@@ -370,6 +701,7 @@ module pochard_cde_tb;
           if (transfer && smp_first) begin
             capture_state = CAPTURE_TAKE;
             capture_beats = 1;
+            plan_access(clk_cycle + BEAT_WRITE_EDGE, 1, 1, SPECTRUM_S0, 1, "capture writes");
           end
         end
         default: begin
@@ -377,7 +709,9 @@ module pochard_cde_tb;
             fail("smp_ready low during a capture from a source that is always valid");
           if (transfer) begin
             capture_beats = capture_beats + 1;
+            plan_access(clk_cycle + BEAT_WRITE_EDGE, 1, 1, SPECTRUM_S0, 1, "capture writes");
             if (capture_beats == 256) begin
+              plan_block(clk_cycle, blocks_pending == armed_blocks, armed_count);
               blocks_pending = blocks_pending - 1;
               gap_left = gap_length;
               capture_state = blocks_pending > 0 ? CAPTURE_GAP : CAPTURE_IDLE;
@@ -483,6 +817,7 @@ module pochard_cde_tb;
       apb_response_data = 0;
       apb_response_outcome = ACCESS_DROPPED;
       waits = 0;
+      window_begin(apb_request_write, apb_request_address, apb_request_data);
       if (prst_n === 1'b1) begin
         apb_psel = 1;
         apb_penable = 0;
@@ -526,6 +861,7 @@ module pochard_cde_tb;
           && !(apb_request_address[11:2] == FIGURE_LO[11:2] && !apb_request_write)
           && !(apb_request_address[11:2] == CONTROL[11:2] && apb_request_write && apb_request_data[1:0] != 0))
         fail($sformatf("access to local register %03h took %0d wait states", apb_request_address, waits));
+      window_end(apb_request_write, apb_request_address, apb_request_data, apb_response_outcome);
       last_waits = waits;
       apb_go = 0;
     end
@@ -612,6 +948,7 @@ module pochard_cde_tb;
     config_blocks = 1;
     result_index_mirror = 0;
     result_figure_mirror = 0;
+    phase_index_mirror = 0;
   endfunction
 
   // phase table
@@ -886,6 +1223,8 @@ module pochard_cde_tb;
     capture_state = CAPTURE_SEEK;
     capture_beats = 0;
     blocks_pending = int'(config_blocks);
+    armed_blocks = int'(config_blocks);
+    armed_count = int'(config_count);
     gap_length = 1024 + 256 * int'(config_count);
     run_first_seen = 0;
     run_open = 1;
@@ -1007,6 +1346,7 @@ module pochard_cde_tb;
   // resets
   task automatic reset_assert(int which);
     stop_pending = 1;
+    window_cut = 1;
     if (which & CORE)
       rst_n = 0;
     if (which & APB)
@@ -1997,6 +2337,13 @@ module pochard_cde_tb;
     endcase
     wait (test_ended);
     repeat (20) @(posedge pclk);
+    if (enables_bound) begin
+      note($sformatf("memory enables: %0d edges judged, %0d accesses as scheduled", edges_judged, accesses_matched));
+      if (edges_judged == 0)
+        fail("memory enables were never judged");
+    end else begin
+      note("memory enables: not judged, since no monitor is bound");
+    end
     finish_bench();
   end
 
