@@ -204,6 +204,58 @@ Capture writes S0, pass 1 reads S0 and writes S1, and the passes alternate so th
 reads S0 only. The phase banks hold ``u`` of the bin at each position, with the map of S0, and are read at the sweep's addresses.
 The banks are single-port and have no write mask, so a phase write through APB is a read-modify-write of its word.
 
+Memory enables
+~~~~~~~~~~~~~~
+
+A memory performs an access at a rising edge of ``clk`` when its enable is high just before that edge. For a bank this is
+``ce_in``, with ``we_in`` high for a write and low for a read. The figure memory has ``ren_in`` for reads and ``wen_in`` for
+writes. The rule below holds at these pins. Edges are counted from events at the ports, and a beat is transferred at the
+edge before which ``smp_valid`` and ``smp_ready`` are both high.
+
+Capture writes one word into each of S0 banks 0 to 3 three edges after each beat of the block is transferred, so
+each of these banks takes 256 writes. The beats that capture discards before the marked beat give no access. The rest of
+the block runs to a fixed schedule from edge E, at which the block's 256th beat is transferred. In the table, n is
+CAND_COUNT as taken at START, and c runs from 0 to n - 1.
+
+=========================  ============================  ======  =====================  ===============
+Phase                      Memories                      Access  Edges after E          Per memory
+=========================  ============================  ======  =====================  ===============
+pass 1                     S0 banks 0 to 3               read    5 to 260               256
+pass 1                     S1 banks 4 to 7               write   22 to 277              256
+pass 2                     S1 banks 4 to 7               read    279 to 534             256
+pass 2                     S0 banks 0 to 3               write   296 to 551             256
+pass 3                     S0 banks 0 to 3               read    553 to 808             256
+pass 3                     S1 banks 4 to 7               write   570 to 825             256
+pass 4                     S1 banks 4 to 7               read    827 to 1,082           256
+pass 4                     S0 banks 0 to 3               write   842 to 1,097           256
+sweep                      phase banks 0 to 3            read    1,099 to 1,098 + 256n  256n
+sweep                      S0 banks 0 to 3               read    1,105 to 1,104 + 256n  256n
+figure update, block 1     figure memory                 write   1,377 + 256c           n
+figure update, later       figure memory                 read    1,377 + 256c           n
+figure update, later       figure memory                 write   1,380 + 256c           n
+=========================  ============================  ======  =====================  ===============
+
+Every enable of a pass or of the sweep is on all four banks of its set. A pass reads in 256 consecutive edges and writes
+in 256 consecutive edges that begin 17 edges after its first read, or 15 in pass 4, which reorders neither its reads nor
+its writes. The next pass, or the sweep after pass 4, reads from the second edge after the last write. With E taken from
+the last block, ``est_valid`` is high before edge E + 1,123 + 256n, or E + 1,126 + 256n when the run has more than one
+block.
+
+The phase and figure windows enable a memory only while the core is idle, between the start and the completion of the APB
+access. A read of PHASE_DATA reads once the phase bank that holds the bin. A write of PHASE_DATA reads that bank and
+writes it three edges later. A read of FIGURE_LO reads the figure memory once. A refused access enables nothing.
+
+No other access is made. In particular, no memory is enabled while the core is idle, while capture waits for beats, or
+between the blocks of a run. Every access of the schedule carries data that the block uses, and the passes and the sweep
+issue no access for the fill or drain of their pipelines.
+
+An abort stops the schedule in the cycle in which it reaches the clk domain. The access already held in a pin register
+still takes place at the next edge, and none after it. A write there completes, while the data of that read and of every
+read still in the pipeline is dropped. A reset of the clk domain acts one edge later at the banks, because their enables
+reach the channel registers without a reset term. Their accesses continue to the second edge after the synchronized reset
+rises, and those of the figure memory to the first. A window access that a reset cuts short may have made its read, its
+read and write, or nothing.
+
 Clocks and resets
 -----------------
 
@@ -238,9 +290,10 @@ Modes
 
 In ``func``, ``scan_en`` is 0. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. Every flop is scanned, in 16 chains.
 Chains 0 to 14 hold ``clk`` flops, with lengths within 5% of each other, and chain 15 holds the ``pclk`` flops, so that no chain
-changes clock. Clock gates are latch-based, with their test enable on ``scan_en``. Each pipeline group, the phasor generator, the
-correlator and capture have their own gate. SRAMs are disabled when idle. The scan flops are swapped in after the floorplan and
-stitched by placement after global placement, so that the RTL carries the scan ports with ``scan_out`` tied low.
+changes clock. Clock gates are latch-based, with their test enable on ``scan_en``. Each pipeline group, the phasor generator,
+the correlator and capture have their own gate, which the layout copies to the leaves of the tree (see Clock tree). SRAMs
+are enabled only as Memory enables gives. The scan flops are swapped in after the floorplan and stitched by placement after
+global placement, so that the RTL carries the scan ports with ``scan_out`` tied low.
 
 Floorplan
 ---------
@@ -287,13 +340,27 @@ only where the chip's M8 straps cross the M7 pins, with an M8 strap of each rail
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the east mid-edge and runs on a buffered trunk on M6 and M7 to the centre, then in a balanced tree to every
-flop and SRAM. Insertion delay stays within 380 ps at SS and skew within 60 ps, so that the chip's spine can balance eight copies.
-The tree uses LVT or SLVT cells, since an RVT tree was estimated at 430 to 480 ps. Each SRAM is clocked ahead of its channel
-registers, inside the 60 ps skew: the macros need 55 ps of hold with their derate, and a channel register gives about 43 ps at
-FF, so a balanced tree would need a delay cell on each of the 902 SRAM inputs. A lead of about 30 ps was planned. The layout
-gives each macro the smallest lead that meets its input hold at FF with 5 ps to spare, at most 50 ps on the placement estimate,
-because the hold buffers that a uniform 30 ps needed crowded the tops of the pin channels.
+The clock enters at the east mid-edge and runs on a buffered trunk on M6 to the centre, then in a balanced tree to every
+flop, clock gate and SRAM. The tree uses LVT cells, since an RVT tree was estimated at 430 to 480 ps.
+
+Insertion delay is the latest arrival of the rising ``clk`` edge at any of its sinks (flops, clock gates and SRAM clock pins),
+from an ideal edge at the clock pin and with the 5% late derate. The Liberty models carry it as ``max_clock_tree_path``, and the
+chip's spine balances the copies by it. It stays within 380 ps at SS. Skew is the spread of the sinks' arrivals, each taken
+midway between its early and late arrival. It stays within 60 ps at SS over every sink, clock gates and SRAMs included.
+
+The clock gates of the RTL stand at the leaves of the tree. The layout copies each gate once for every cluster of at most
+16 of its flops within 15 um, and each copy drives its cluster with no buffer between. A gate at the root of its branch
+would be clocked about 200 ps before its flops, far outside the skew limit, and its enable would lose that time. The copies
+are the strongest gate of the library (ICGx8DC), whose delay stays under 35 ps at SS, and the tree balances them with that
+delay. They take about 700 um2, so the utilization rises from the 62% of the RTL freeze to about 64%.
+
+Each SRAM is clocked ahead of its channel registers, because the macros need 55 ps of hold with their derate and a
+channel register gives about 43 ps at FF, so a balanced tree would need a delay cell on each of the 902 SRAM inputs. The
+lead is bounded by the skew: 60 ps less the flops' own spread (about 15 ps) and the gates' delay ahead of them (about
+30 ps) leaves about 40 ps at most, where 30 ps was planned. The channel registers that drive SRAM inputs are RVT flops,
+about 8 ps slower from clock to output at FF than LVT ones, so that they give part of the hold time themselves. The
+layout then gives each macro the smallest lead that meets its input hold at FF with 5 ps to spare, at most 40 ps on the
+placement estimate, and hold repair mends the inputs that remain.
 
 Timing
 ------
