@@ -10,6 +10,7 @@ include tools/model.mk
 include tools/bench.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/column.mk
 include tools/checks.mk
 
 # landing checks: the testbench with coverage and mutants, the model, the layout through detailed routing and the
@@ -62,7 +63,8 @@ signoff: finish handoff
 
 own-checks: finish handoff
 	status=0; \
-	for check in check-floorplan check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models; do \
+	for check in check-floorplan check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
+			check-column column-drc column-timing; do \
 		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status
