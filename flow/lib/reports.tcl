@@ -115,7 +115,7 @@ proc report_density {} {
     [format "utilization %.1f %% (cells with taps %.0f um2 and macros %.0f um2 over a core of %.0f um2)" \
       [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {$cell_area / $unit}] \
       [expr {$macro_area / $unit}] [expr {$core_area / $unit}]] \
-    [format "band between the macro rows, y %.2f to %.2f um: density %.1f %% (limit %.0f %%)" \
+    [format "band between the macro rows, y %.2f to %.2f um: density %.1f %% (limit %.0f %% at placement)" \
       [microns [lindex $band 1]] [microns [lindex $band 3]] [expr {100 * $band_density}] [expr {100 * $band_density_limit}]] \
     [format "north row with its channels and pockets: density %.1f %%" [expr {100 * [cell_area_in $north] / [row_area_in $north]}]] \
     [format "south row with its channels and pockets: density %.1f %%" [expr {100 * [cell_area_in $south] / [row_area_in $south]}]] \

@@ -200,6 +200,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 place_side_pins east $scan_upper [expr {$apb_top + 2.0}] [expr {$die_height - $corner_keepout}]
 place_side_pins east $scan_lower $corner_keepout [expr {$apb_bottom - 2.0}]
 
+# shared edges
+# the twins abut on the north and south edges, so the layers under the M7 pins and straps keep a band along those
+# edges clear of wires, wider than their spacing rules; the router had taken the M4 track 36 nm from the edge
+set edge_band [database_units $shared_edge_band]
+set width [database_units $die_width]
+set height [database_units $die_height]
+foreach layer $shared_edge_layers {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  odb::dbObstruction_create $block $tech_layer 0 0 $width $edge_band
+  odb::dbObstruction_create $block $tech_layer 0 [expr {$height - $edge_band}] $width $height
+}
+
 # scan twins
 source $block_dir/scan_swap.tcl
 

@@ -83,6 +83,8 @@ set m6_m7_cut_pitch 0.078
 
 # pins
 set pin_length 0.4
+set shared_edge_band 0.1
+set shared_edge_layers {M1 M2 M3 M4 M5 M6}
 set pin_clearance 0.3
 set corner_keepout 2.0
 
