@@ -21,7 +21,7 @@ ROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/route.tcl
 ECO_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/eco.tcl
 FINISH_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/finish.tcl
 
-.PHONY: floorplan place clock groute route eco finish gds picture picture-doc picture-final check-floorplan check-clock \
+.PHONY: floorplan place clock groute route eco finish gds picture picture-doc picture-final check-floorplan check-clock worst-paths \
 	check-cells power-sources layout-inputs
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -125,3 +125,20 @@ check-cells: $(CHECK_CELLS_DEF)
 # feed points of the supply rails for the sign-off IR check, where the chip's M8 straps cross the final layout's M7 pins
 power-sources: $(LAYOUT_DIR)/6_final.def signoff/power_sources.py
 	python3 signoff/power_sources.py --def $< --out signoff/$(LAYOUT_TOP).power.toml
+
+# the worst clk paths of each mode at SS and FF, with the parasitics of the last whole sign-off run where it left them
+WORST_PATHS_DIR ?= build/worst_paths
+WORST_PATHS_SPEF ?= build/signoff/$(LAYOUT_TOP)/parasitics
+WORST_PATHS_RUNS := func:SS:max:5 func:FF:min:5 shift:SS:max:1 shift:FF:min:1
+
+worst-paths: $(LAYOUT_DIR)/6_final.odb flow/pochard_cde/worst_paths.tcl flow/pochard_cde/worst_paths.py
+	@mkdir -p $(WORST_PATHS_DIR)
+	@for run in $(WORST_PATHS_RUNS); do \
+		mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; check=$${rest%%:*}; count=$${rest#*:}; \
+		spef=$(WORST_PATHS_SPEF)/$$corner.spef; [ -f $$spef ] || spef=$(LAYOUT_DIR)/6_final.spef; \
+		report=$(WORST_PATHS_DIR)/$$mode.$$corner.$$check.rpt; \
+		$(layout_env) SIGNOFF_MODE=$$mode CORNER=$$corner CHECK=$$check COUNT=$$count SPEF=$$spef REPORT=$$report \
+			$(call run_layout,$(LAYOUT_BLOCK)/worst_paths.tcl,$(WORST_PATHS_DIR)/$$mode.$$corner.$$check.log) || exit 1; \
+		python3 $(LAYOUT_BLOCK)/worst_paths.py $$report \
+			--title "$$mode, $$check paths at $$corner, parasitics $$spef" || exit 1; \
+	done | tee $(WORST_PATHS_DIR)/summary.txt
