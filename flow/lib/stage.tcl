@@ -43,6 +43,24 @@ proc open_stage {folder stage} {
   apply_dont_use
 }
 
+# electrical repair with scan_en free, since under its case analysis the timer gives the nets of its tree almost no
+# slew; a BUFx2 was left on 46 fF of that tree, where sign-off, which times the tree in both modes, read 322 ps
+proc repair_electrical {} {
+  global slew_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $slew_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# whether any pin's slew comes within the repair margin of its limit, with scan_en free
+proc slew_margin_missed {} {
+  global slew_margin
+  unset_case_analysis [get_ports scan_en]
+  set missed [expr {[sta::max_slew_check_slack_limit] < $slew_margin / 100.0}]
+  set_case_analysis 0 [get_ports scan_en]
+  return $missed
+}
+
 proc apply_dont_use {} {
   global dont_use
   set_dont_use $dont_use

@@ -276,7 +276,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # the enables and test enables of the leaf gates
-repair_design {*}[tool_option case_ports] -slew_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_lvt $slvt_target $lvt_margin

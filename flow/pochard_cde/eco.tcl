@@ -41,8 +41,10 @@ set markers [count_markers $env(PNR_DIR)/5_route_eco.drc.rpt]
 puts [format "before the ECO: setup %.1f ps, hold %.1f ps, %d router violations" $setup $hold $markers]
 
 # one round of repair on the routed layout, when anything is left; hold is held to a floor above 0, since sign-off
-# read it up to 2 ps worse than this extraction
-if {$setup < 0 || $hold < $eco_hold_floor || $markers > 0 || [slvt_share] > $slvt_limit} {
+# read it up to 2 ps worse than this extraction, and slew to the margin of the earlier repairs
+set slew_missed [slew_margin_missed]
+puts "slew within the repair margin of its limit: [expr {$slew_missed ? "no" : "yes"}]"
+if {$setup < 0 || $hold < $eco_hold_floor || $markers > 0 || [slvt_share] > $slvt_limit || $slew_missed} {
   set cells_before [cell_states]
   set nets_before [net_states]
 
@@ -50,6 +52,7 @@ if {$setup < 0 || $hold < $eco_hold_floor || $markers > 0 || [slvt_share] > $slv
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin {*}[tool_option small_repair]
   repair_timing -hold -hold_margin $hold_margin
+  repair_electrical
   if {[slvt_share] > $slvt_limit} {
     restore_lvt $slvt_limit $lvt_margin
     repair_timing -setup {*}[tool_option small_repair]

@@ -20,7 +20,7 @@ report_timed_stage $env(PNR_DIR) 4_groute_unrepaired $report_corner $hold_corner
 
 # repair on the global routes
 global_route -start_incremental
-repair_design {*}[tool_option case_ports] -slew_margin $slew_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 restore_lvt $slvt_target $lvt_margin

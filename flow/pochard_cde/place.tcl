@@ -66,9 +66,9 @@ foreach port [$block getBTerms] {
     -net_name input_net
 }
 
-# scan_en is held by case analysis in the functional constraints, so its tree is asked for by name
+# scan_en is held by case analysis in the functional constraints, so its tree is repaired with the port free
 estimate_parasitics -placement
-repair_design {*}[tool_option case_ports] -slew_margin $slew_margin
+repair_electrical
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD
