@@ -18,7 +18,7 @@ CELL_LIBS := $(foreach flavour,LVT SLVT,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t
 	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 MEMORY_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x64.lib fakeram7_256x32.lib fakeregfile_64x64.lib)
 
-.PHONY: synth synth-modules equiv
+.PHONY: synth synth-modules equiv equiv-layout
 
 comma := ,
 space := $(subst ,, )
@@ -59,3 +59,20 @@ equiv: $(EQUIV_NETLIST)
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MEMORY_LIBS)))|' -e 's|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|' \
 		tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+
+# a routed netlist against the synthesized one, register by register; layout copies each clock gate once for every
+# cluster of its registers, and eqcheck takes the copies to power up alike only where the registers are paired, which
+# against the RTL they are not. With make equiv on the synthesized netlist this proves the routed netlist equal to the RTL.
+EQUIV_LAYOUT_DIR ?= build/equiv_layout
+EQUIV_LAYOUT_NETLIST ?= $(EQUIV_NETLIST)
+drop_scan_out = perl -0pe 's{(module\s+$(TOP)\s*\()([^;]*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b|\bscan_out\s*,//; "$$head$$ports$$tail"}e; s{\boutput\s*\[15:0\]\s*scan_out\s*;}{wire [15:0] scan_out;}'
+
+equiv-layout: $(EQUIV_LAYOUT_NETLIST) $(SYNTH_DIR)/$(TOP).v tools/equiv_layout.yaml
+	rm -rf $(EQUIV_LAYOUT_DIR)
+	mkdir -p $(EQUIV_LAYOUT_DIR)/in
+	$(drop_scan_out) $(SYNTH_DIR)/$(TOP).v > $(EQUIV_LAYOUT_DIR)/in/golden.v
+	$(drop_scan_out) $(EQUIV_LAYOUT_NETLIST) > $(EQUIV_LAYOUT_DIR)/in/netlist.v
+	touch $(EQUIV_LAYOUT_DIR)/in/boxes
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MEMORY_LIBS)))|' \
+		tools/equiv_layout.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_LAYOUT_DIR)) && $(EQUIV) --config job.yaml
