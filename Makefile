@@ -51,8 +51,10 @@ function:
 early: $(LAYOUT_DIR)/2_place.def
 	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def --out build/signoff/early
 
+# the synthesized netlist against the RTL, then the routed netlist against the synthesized one
 equiv-final: $(LAYOUT_DIR)/6_final.v
-	$(MAKE) equiv EQUIV_NETLIST=$(LAYOUT_DIR)/6_final.v
+	$(MAKE) equiv
+	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_final.v
 
 # sign-off from a clean build: the command, then the project's own checks of the targets that it does not measure
 signoff: finish handoff
