@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice against the requirements, before design work and again with nothing run, by working
 concrete cases through it. Each finding below gives its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A run named ``test=NAME`` is a run of the top-level testbench. The last column says
-what has been run so far. Sign-off 1 and 2 are the whole sign-off runs of ``runs/05_first_signoff.rst`` and
-``runs/07_signoff.rst``. Every check that passed in sign-off 1 passed again in sign-off 2.
+what has been run so far. Sign-off 1, 2 and 3 are the whole sign-off runs of ``runs/05_first_signoff.rst``,
+``runs/07_signoff.rst`` and ``runs/08_closure.rst``. Every check that passed in sign-off 1 passed again in sign-offs 2
+and 3.
 
 First review
 ------------
@@ -26,7 +27,7 @@ First review
      - high
      - Four-phase level handshakes that act on a rising request, both sides' handshake flops held at zero while either reset is
        asserted, and a minimum reset length of 32 ns.
-     - each reset alone in every cycle of a start, a phase write and a figure read (``test=reset_clk``, ``test=reset_apb``)
+     - each reset alone in every cycle of a start, a phase write and a figure read (``test=reset_core``, ``test=reset_apb``)
      - passed in sign-off 1; the reset_core run found and led to the fix of commit 7e7711b (DONE with zero results when rst_n came within 7 ns of est_valid)
    * - R2
      - Flops behind clock gates miss the synchronous reset, because the gate enables fall when the sequencer goes idle.
@@ -62,20 +63,22 @@ First review
    * - R7
      - SRAM input hold fails at FF by about 20 ps with a balanced clock, on all 902 SRAM inputs.
      - medium
-     - Each SRAM is clocked about 30 ps ahead of its channel registers, inside the 60 ps skew.
-     - hold at FF in sign-off, and the offset in the clock report of the project's own script
-     - hold +10.8 ps at FF in sign-off 1; leads of 23 to 56 ps at SS from make check-clock, since 30 ps did not meet hold
+     - Each SRAM is clocked ahead of its channel registers by at most 40 ps, what the 60 ps skew over every sink leaves,
+       and the channel registers that drive SRAM inputs are RVT flops, slower from clock to output.
+     - hold at FF in sign-off, and the skew over every sink and the leads in ``make check-clock``
+     - hold +11.0 ps at FF in sign-off 3; leads of 17 to 44 ps and 46.2 ps of skew over every sink at SS. Sign-offs 1 and
+       2 had leads up to 56 ps, inside the register skew but not the skew over every sink (C1)
    * - R8
      - 12 address bits cannot map 2,048 phases, 64 figures and the control registers.
      - medium
      - Indirect windows for phases and figures.
-     - all 2,048 phases written and read back, and all 64 figures read (``test=windows``)
+     - all 2,048 phases written and read back, and all 64 figures read (``test=apb``)
      - passed in sign-off 1
    * - R9
      - The figure memory is never cleared, so a second run adds the first run's figures.
      - medium
      - Block 1 of a run writes each figure without reading it.
-     - two runs back to back with different data (``test=multiblock``), and the four-state simulation
+     - two runs back to back with different data (``test=blocks``), and the four-state simulation
      - passed in sign-off 1 and in make xprop-sim
    * - R10
      - The radix-8 constant is not defined, so two authors' RTL and model differ by one LSB.
@@ -88,7 +91,8 @@ First review
      - medium
      - The data flops are clocked every cycle with no enable or gate.
      - placed and routed timing of the ``tu_in_*`` paths at SS
-     - met in sign-off 1 (setup +36.9 ps at SS overall); the model gives the bus 363 ps of setup margin between copies
+     - met in sign-off 3 (setup +40.6 ps at SS overall); between two copies, timed flat, the bus has 361.0 ps of setup
+       at SS and 68.8 ps of hold at FF (``make column-timing``)
    * - R12
      - At 62% the middle band between the macro rows runs at 73% while the row ends stay near 16%.
      - medium
@@ -107,7 +111,7 @@ First review
      - caution
      - The tree uses LVT or SLVT cells, with its trunk on M6 and M7.
      - insertion and skew at SS from the project's clock script
-     - met: 307.0 ps latest at SS with an LVT tree (make check-clock)
+     - met: 294.3 ps at SS with an LVT tree (``make check-clock``, the models' ``max_clock_tree_path``)
    * - R15
      - The 3% IR limit holds only with close M7 straps.
      - caution
@@ -141,11 +145,64 @@ Second review
        wrong sample.
      - high
      - The sample tap has a first-beat marker ``smp_first``. Each capture discards beats until the marked one.
-     - abort and ``rst_n`` in mid-capture with a source that holds its beat (``test=abort``, ``test=reset_clk``)
+     - abort and ``rst_n`` in mid-capture with a source that holds its beat (``test=abort``, ``test=reset_core``)
      - passed in sign-off 1
    * - S3
      - A refused phase write still advances PHASE_INDEX, so its retry writes the next bin.
      - medium
      - Both window indexes advance only on an access that completes without error.
-     - a retry after a busy refusal and after a ``clk`` reset, in both windows (``test=windows``)
+     - a retry after a busy refusal and after a ``clk`` reset, in both windows (``test=busy``, ``test=reset_core``)
      - passed in sign-off 1
+
+Closure review
+--------------
+
+The signed-off layout was read against its own documents, with nothing run, before the closure work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 20 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - C1
+     - Skew is measured over registers alone. The eight clock gates are clocked 90 to 180 ps at SS against registers at
+       270 to 295 ps, and the memories up to 56 ps ahead of their registers, so the spread over every ``clk`` sink is not
+       within 60 ps.
+     - high
+     - The layout copies each gate once for every cluster of at most 16 of its registers within 15 um, the tree balances
+       the copies with their own delay, and the memories' lead is held to 40 ps.
+     - skew over every sink at each corner in ``make check-clock``, which fails over 60 ps at SS
+     - 202.6 ps before; 46.2 ps at SS on the layout of sign-off 3
+   * - C2
+     - The insertion delay is given as 315.4 ps, 330.7 ps and 279.6 ps in three places, so the spine cannot tell which
+       to balance by.
+     - medium
+     - Insertion is defined once, as the latest rise at any sink with an ideal edge and the late derate, which the models
+       carry as ``max_clock_tree_path``.
+     - ``make check-clock`` and ``make check-models`` read the same figure
+     - 294.3, 219.2 and 177.6 ps at SS, TT and FF, equal in both
+   * - C3
+     - Three mutants survive that add memory enables while idle, which the specification forbids and nothing checks.
+     - medium
+     - The specification states every memory's enables by phase and edge, and the testbench judges them at the memory
+       pins in every cycle.
+     - monitors bound to the memory models in the extra bench of the sign-off configuration
+     - all three caught in sign-off 3; at a release the extra bench does not count and they survive
+   * - C4
+     - The 40-bit limits of R, J and the figures are reached by no RTL run.
+     - medium
+     - A unit bench takes the correlator and the search to and past each limit through their own ports and compares
+       with the model.
+     - ``tb/cde_saturation_tb.sv`` as an extra bench, and ``make bench-saturation``
+     - passed in sign-off 3; lines 99.8% and branches 99.7% with it
+   * - C5
+     - A wire of one copy stands 19 to 24 nm from the shared north edge, within the spacing rules of its twin's shapes.
+     - medium
+     - M1 to M6 keep a band of 0.1 um along the north and south edges clear of wires.
+     - ``make check-column`` and ``make column-drc`` on a column of eight copies
+     - found by ``make check-column`` on the layout of sign-off 2, passed on the layout of sign-off 3

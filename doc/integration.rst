@@ -1,85 +1,152 @@
 Pochard-CDE integration notes
 =============================
 
-These notes are for the owner of the chip's top level. They give the views that the macro hands over, how eight copies
-abut, and the figures that the top needs from the macro's own timing. The figures come from the final layout of commit
-ba48c1a, measured by ``make handoff`` and ``make check-models``.
+These notes are for the owner of the chip's top level. Eight copies of ``pochard_cde`` stand abutted north to south
+in a column with no channel, the tap-update bus passes straight through them, and the chip's M8 and M9 grid runs above.
+The notes give what the chip must provide, the views that the macro hands over and how each was checked, and the
+figures of the macro's own timing. The figures come from the final layout of release 1.0, measured by
+``make check-clock``, ``make check-models``, ``make check-column``, ``make column-drc`` and ``make column-timing``.
+
+What the chip provides
+----------------------
+
+======================  ==================================================================================================
+Item                    Requirement
+======================  ==================================================================================================
+``clk``                 741 ps at SS. The copy to the south may be clocked at most 68 ps later than its northern
+                        neighbour (hold of the tap-update bus at FF) and at most 358 ps earlier (setup at SS). Both
+                        figures are after the 22 ps setup and 8 ps hold uncertainty.
+``pclk``                4 ns, asynchronous to ``clk``.
+scan shift              both clocks at 100 MHz with ``scan_en`` high. ``scan_en`` is held low in ``func`` and must settle
+                        973 ps before a ``clk`` edge and hold 251 ps after it at SS, more than one ``func`` period.
+resets                  ``rst_n`` and ``prst_n`` low for at least 32 ns each, with both clocks running.
+supply                  VDD and VSS on the M7 straps of every copy, joined by one M8 strap of each rail every 20 um, as
+                        the IR analysis assumes. The macro routes nothing above M7.
+placement               copies abutted north to south at the same x, unmirrored, so that bit b of ``tu_out_data`` on a
+                        copy's south edge meets bit b of ``tu_in_data`` of the copy below.
+======================  ==================================================================================================
+
+The pins stand on all four edges. The tap-update bus is on M7, ``tu_in_*`` on the north edge and ``tu_out_*`` on the south
+edge, each bit at one x on both. The sample tap and the estimate output are on the west edge, and the clocks (at
+mid-edge), APB, resets, ``done`` and scan on the east edge, all on M4 and M6. The supply pins are the 80 M7 straps, which
+run the full height with VDD and VSS alternating, each rail every 4.8 um.
 
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff``.
+``make handoff`` writes every view into ``build/handoff`` with a ``MANIFEST`` that gives each file's size, SHA-256 and
+the commit it was built from.
 
-===================================  ================================================================================
-File                                 Contents
-===================================  ================================================================================
-``pochard_cde.lef``                  abstract, 198.72 x 149.04 um: 1,365 signal pins, VDD and VSS pins on M7, M1 to M7
-                                     blocked over the whole outline
-``pochard_cde_SS.lib``, ``_TT``,     timing models of the ``func`` mode, one corner each
+=====================================  =========================================================================  ===============================
+File                                   Contents                                                                   Checked by
+=====================================  =========================================================================  ===============================
+``pochard_cde.lef``                    abstract, 198.72 x 149.04 um, 1,365 signal pins, VDD and VSS on M7, M1 to   ``make check-column``
+                                       M7 blocked over the whole outline
+``pochard_cde.gds``                    the layout, with the 13 memories as empty cells to be replaced by their     sign-off DRC and LVS,
+                                       own layouts                                                                 ``make column-drc``
+``pochard_cde_SS.lib``, ``_TT``,       timing models of ``func``, where ``scan_en`` is held low                    ``make check-models``
 ``_FF``
-``pochard_cde.v``                    routed netlist, without tap, fill and decap cells
-``pochard_cde.spef``                 parasitics of the final layout; ASAP7 has one set of extraction rules, so each
-                                     corner's file is the same
-``pochard_cde.func.sdc``,            the constraints of each mode as read on the final layout
+``pochard_cde_shift_SS.lib``,          timing models written with ``scan_en`` free: every arc of the ``func``      ``make check-models``
+``_shift_TT``, ``_shift_FF``           models and the setup and hold of ``scan_en`` against both clocks
+``pochard_cde.v``                      routed netlist without tap, fill and decap cells                            sign-off equivalence
+``pochard_cde.spef``                   parasitics of the final layout, one file for every corner since ASAP7 has  sign-off parasitics
+                                       one set of extraction rules
+``pochard_cde.func.sdc``,              the constraints of each mode as read on the final layout
 ``pochard_cde.shift.sdc``
-``pochard_cde.gds``                  the layout; the 13 memories are empty cells, to be replaced by the memories' own
-                                     layouts
-===================================  ================================================================================
+=====================================  =========================================================================  ===============================
 
 Each model is written in a session with only its corner loaded, from the constraints without the port drivers, since
 the clock port's driver would otherwise be counted into every arc. Its clock insertion tables are scaled by the 5% early
-and late derates of the constraints, which its port arcs already carry. ``make check-models`` compares every port arc
-and the clock insertion of each model with the macro's own timing at that corner. The largest difference is 4.4 ps
-(setup of ``apb_pwdata[1]`` at SS), against a limit of 10 ps.
-
-Abutment
---------
-
-Copies abut north to south with no channel. The M7 supply straps run the full height at fixed x (VDD and VSS
-alternating, 4.8 um apart for each rail), so that abutted copies share them. The chip's M8 and M9 grid sits above, and
-the macro routes nothing above M7. Bit b of ``tu_in_data`` on the north edge and of ``tu_out_data`` on the south edge
-stand at the same x on M7, so the bus of one copy meets the next one's without a jog.
+and late derates of the constraints, which its port arcs already carry. ``make check-models`` compares every port arc and
+the clock insertion of each of the six models with the macro's own timing in its mode and corner. The largest difference
+is 5.0 ps (setup of ``apb_pwdata[1]`` at SS in ``shift``), against a limit of 10 ps. A top that times scan shift, or the
+paths of ``scan_en``, links the shift models. They give the same ``func`` arcs within 0.01 ps.
 
 Clock insertion
 ---------------
 
-The spine balances the eight copies by the insertion delay of the models. Measured on the routed layout, from the
-clock pin to every register and memory, over both edges, with the derates of the constraints:
+Insertion delay is the latest arrival of the rising ``clk`` edge at any sink (flop, clock gate or memory clock pin), from
+an ideal edge at the clock pin and with the 5% late derate. The models carry it as the first point of
+``max_clock_tree_path``, and the earliest arrival, with the 5% early derate, as ``min_clock_tree_path``. The spine
+balances the copies by it. Skew is the spread of the sinks' arrivals, each taken midway between its early and late
+arrival.
 
-=======  =======  ======================  =====================
-Corner   Clock    Earliest (ps)           Latest (ps)
-=======  =======  ======================  =====================
-SS       clk      215.3                   330.7
-SS       pclk     59.6                    78.7
-TT       clk      157.4                   242.3
-TT       pclk     44.7                    56.9
-FF       clk      124.3                   193.5
-FF       pclk     36.1                    45.3
-=======  =======  ======================  =====================
+=======  ===========  ==========  =====================  =======================
+Corner   Insertion    Earliest    Skew over every sink   Skew between registers
+=======  ===========  ==========  =====================  =======================
+SS       294.3 ps     214.9 ps    46.2 ps                24.9 ps
+TT       219.2 ps     154.7 ps    38.0 ps                17.9 ps
+FF       177.6 ps     120.0 ps    36.4 ps                15.9 ps
+=======  ===========  ==========  =====================  =======================
 
-The earliest ``clk`` sink is a memory, which the tree clocks ahead of its registers to meet the memories' input hold.
-Port budgets count from the mean arrival at the registers, which ``make check-clock`` reads as 278.9, 207.9 and
-167.5 ps for ``clk`` at SS, TT and FF.
+``pclk`` reaches its 199 flops at 74.0, 55.6 and 45.0 ps at SS, TT and FF. The earliest ``clk`` sinks are memories and
+clock gates. Each memory is clocked 17 to 44 ps ahead of its channel registers to meet its input hold, and each clock gate
+stands at the leaves, about 30 ps ahead of the flops that it drives.
+
+The column
+----------
+
+``make column`` stacks eight copies of the hand-off GDS, and ``make check-column`` checks the stack against the abstract.
+All 513 bus pins of each copy's south edge meet the same bits of the next copy's north edge on M7 over their full width,
+3,591 in the column, and all 80 straps of each copy continue rail to rail into the next, 560 in the column. No shape of
+another net lies within the deck's spacing rule of a shared edge, since M1 to M6 keep a band of 0.1 um along the north and
+south edges clear of wires. The abstract blocks M1 to M7 over the whole outline, edges included, so a tool that checks
+abutted abstracts sees each copy's M7 blockage touch the next copy's pins. The drawn layout is what the check judges.
+
+``make column-drc`` runs the kit's DRC deck, as sign-off runs it, over a strip 3 um deep on each side of the shared edge of
+two copies, and over the strips inside the north and south edges of one copy. Every rule marked in the pair's strip is
+marked as often in one copy's two strips together, and no marker touches the shared edge. All of them are rules that
+stock blocks break too.
+
+=============  ========================  ==================  ==================
+Rule           Across the shared edge    One copy, north     One copy, south
+=============  ========================  ==================  ==================
+LIG.S.4-5      13                        13                  0
+M1.S.2         15                        15                  0
+M4.S.5         4                         4                   0
+M5.S.5         8                         6                   2
+V0.S.1         1                         1                   0
+V2.M3.AUX.2    365                       175                 190
+V4.M5.AUX.2    1,134                     558                 576
+V5.M6.AUX.2    1,057                     584                 473
+V6.M7.AUX.2    3,288                     1,160               2,128
+=============  ========================  ==================  ==================
+
+With one copy shifted east by one M7 track, on the views of the layout signed off before, ``make check-column`` failed on the bus (1,026 pins apart), the supply
+(160 straps apart) and the edge, and ``make column-drc`` found 160 markers of M7.AUX.3 at the edge, a rule that one copy
+does not break.
 
 Through bus between copies
 --------------------------
 
-From the worst arcs of the layout's own timing at each corner, a bit from one copy's register to the next copy's
-register has a setup margin of 741 - 22 - (483.3 - 112.8) = 348 ps at SS and a hold margin of 198.1 - 140.8 - 8 = 49 ps
-at FF, before the spine's skew between neighbours.
+``make column-timing`` times the tap-update bus from one copy's register to the next copy's register, from the models and
+flat from both copies' routed netlists and parasitics, with the two halves of each bus net joined across the shared edge.
+The slack below is the worst over the 513 bits, after uncertainty, with both copies clocked together.
+
+=======  =========  ============  ==========
+Corner   Check      Flat (ps)     Models (ps)
+=======  =========  ============  ==========
+SS       setup      361.0         358.9
+SS       hold       127.9         127.3
+FF       setup      520.3         517.3
+FF       hold       68.8          68.9
+=======  =========  ============  ==========
+
+Slack moves one for one with the skew between neighbours, so hold at FF sets how much later the southern copy may be
+clocked. On a single bit the models and the flat timing differ by at most 4.8 ps. A spine that runs north to south
+delays every copy after the one above it, and it spends this hold margin at every copy.
 
 Resets
 ------
 
 ``rst_n`` and ``prst_n`` are asynchronous and reach only their two-flop synchronizers. The macro bounds them with a
 maximum delay of 741 ps. The models still give them a setup arc against ``clk`` and ``pclk`` that credits the
-synchronizer's clock latency, so a top that times them against the clocks gets more room on ``rst_n`` than the macro's own
-bound. Each reset must last at least 32 ns with both clocks
-running.
+synchronizer's clock latency, so a top that times them against the clocks gets more room on ``rst_n`` than the macro's
+own bound.
 
 Scan
 ----
 
-``scan_en`` selects the ``shift`` mode, with both clocks at 100 MHz. Chains 0 to 14 run on ``clk`` with 792 or 793 flops
-and chain 15 on ``pclk`` with 199 flops. A chain of 793 or 199 flops delivers its pattern inverted at ``scan_out``, and a
-chain of 792 flops delivers it true, because each scan flop of the kit has an inverting output alone.
+``scan_en`` selects the ``shift`` mode. Chains 0 to 14 run on ``clk`` with 792 or 793 flops and chain 15 on ``pclk`` with
+199 flops. A chain of 793 or 199 flops delivers its pattern inverted at ``scan_out``, and a chain of 792 flops delivers it
+true, because each scan flop of the kit has an inverting output alone.

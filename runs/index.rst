@@ -21,10 +21,15 @@ IR and slew fixed      9236f2a    GDS              +42.0       0         +7.9   
 synthesis margin       ba48c1a    placement        -25.2       -0.07                                10,346     ``07_signoff.rst``
 signed off             ba48c1a    GDS              +50.0       0         +10.8     0         0      10,772     ``07_signoff.rst``,
                                                                                                                    ``06_through_bus.rst``
+gate copies, lead 40   d9b873a    GDS              +39.4       0         +7.3      0         0      11,487     ``08_closure.rst``
+RVT channel registers  24d46f0    GDS              +31.5       0         +7.2      0         0      11,477     ``08_closure.rst``
+edge band, slew miss   9fe6417    GDS              +36.1       0         +11.2     0         0      11,594     ``08_closure.rst``
+closed                 db86e70    GDS              +40.6       0         +11.0     0         0      11,473     ``08_closure.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
-The first GDS, the resized layout, the fixed IR and slew and the signed-off layout were timed by sign-off; the other rows
-by the flow's own timing. The first
+The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies and the closed layout
+were timed by sign-off; the other rows by the flow's own timing. On the edge-band layout the whole sign-off failed one
+slew of 322 ps. The first
 synthesis row gives the total area with the macros' Liberty area. The RTL timing rounds were measured on the trial die
 before commit cbfd48a, which holds their result. The first clock-tree and routing rows ran on netlists of the RTL while it
 was being pipelined; commit d486a21 holds the flow that they decided.
