@@ -82,10 +82,18 @@ control outputs known    ``make xprop-sim``, ``make xprop-sim-netlist``:      an
 after reset              four-state simulation from X, each reset alone and
                          both
 floorplan and scan       ``make check-floorplan`` on the placed DEF           a DEF copy with one bus pin moved
-clock insertion, skew    ``make check-clock`` at SS, TT and FF                the placed database, which has no tree
+clock insertion, skew    ``make check-clock`` at SS, TT and FF, skew over     the placed database, which has no tree, and
+                         the registers and over every sink                    a layout with the gates made at the leaf
+                                                                              buffers (78.2 ps over every sink)
 SLVT share, utilization  ``make check-cells``                                 a DEF copy with every cell renamed to SLVT
-timing models            ``make check-models``                                a model copy with one hold table moved
+timing models            ``make check-models``, six models of both modes      a model copy with one hold table moved
                                                                               by 20 ps
+column pins and supply   ``make check-column`` on eight stacked copies        a column with one copy shifted by a track
+seam DRC                 ``make column-drc``, one seam against one copy       the same, with M7.AUX.3 at the seam
+bus between copies       ``make column-timing``, models against flat          an FF model copy with every hold table moved
+                                                                              by 20 ps
+routed netlist           ``make equiv-final``, through the synthesized one    a netlist with one inverter before a memory
+                                                                              pin made a buffer
 =======================  ===================================================  ============================================
 
 Known limits
