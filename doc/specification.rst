@@ -324,7 +324,9 @@ sit flush with the core edge so that no short row is left.
 The tap-update bus runs as straight vertical wires on M7 over the macros, which leaves M5 to the bank channels. Its pins are on
 M7, spread evenly across the north and south edges outside the macros' pin channels, with bit b at the same x on both. The sample tap and the estimate output are on
 the west edge, and APB, ``done``, the clocks at mid-edge, the resets and scan on the east edge, on M4 and M6. Routing uses M1 to
-M7. M8 and M9 carry the chip grid.
+M7. M8 and M9 carry the chip grid. Since the twins abut on the north and south edges, M1 to M6 keep a band of 0.1 um along
+those edges clear of wires, wider than any of their spacing rules, and only the bus pins and the supply straps on M7
+reach the edge.
 
 Power grid
 ~~~~~~~~~~
