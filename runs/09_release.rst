@@ -22,4 +22,14 @@ Its figures equal those of ``08_closure.rst``: setup +40.6 ps at SS, hold +11.0 
 the top-level bench alone, so coverage is 99.4% of lines and 98.7% of branches and the mutants caught are 93.3% and
 95.0%. The three survivors are those that the memory enable monitors of the extra bench catch.
 
+Clean rebuild
+-------------
+
+``make signoff`` then ran on a clean clone of commit ac728f9, from the sources through synthesis, layout, GDS and the
+hand-off views, in 27 minutes. It rebuilt the same layout and ended ``SIGNOFF PASS pochard_cde: 29 passed``, with the
+record check passing and the same figures. Every own check passed: the floorplan and scan check (88 of 88), the clock
+check at every corner (294.3 ps of insertion and 46.2 ps of skew over every sink at SS), SLVT 2.7%, the scan shift (16 of
+16), the four-state reset on the RTL and the netlist (9 and 9), the timing models (36 of 36), the column check, the seam
+DRC and the through bus between copies.
+
 The CI's ``make ci`` ran on a clean clone of commit 7eab437 in 7.5 minutes and passed its six targets.

@@ -25,6 +25,7 @@ gate copies, lead 40   d9b873a    GDS              +39.4       0         +7.3   
 RVT channel registers  24d46f0    GDS              +31.5       0         +7.2      0         0      11,477     ``08_closure.rst``
 edge band, slew miss   9fe6417    GDS              +36.1       0         +11.2     0         0      11,594     ``08_closure.rst``
 closed                 db86e70    GDS              +40.6       0         +11.0     0         0      11,473     ``08_closure.rst``
+release 1.0            ac728f9    GDS              +40.6       0         +11.0     0         0      11,473     ``09_release.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies and the closed layout
