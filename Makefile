@@ -1,7 +1,17 @@
 TOP := pochard_cde
-CONFIG := signoff/$(TOP).toml
 
-.PHONY: all ci test function early equiv-final signoff own-checks clean
+# speed grade in MHz: 1350 is the released grade, with the build folders and view names of release 1.0; every other
+# grade builds in folders and names views with its figure, and the constraints take it from CDE_GRADE
+GRADES := 1350 1500
+GRADE ?= 1350
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error unknown speed grade $(GRADE): one of $(GRADES))
+endif
+export CDE_GRADE := $(GRADE)
+grade_suffix := $(if $(filter 1350,$(GRADE)),,_$(GRADE))
+CONFIG := signoff/$(TOP)$(grade_suffix).toml
+
+.PHONY: all ci test function early equiv-final signoff signoff-grade own-checks clean
 
 all: finish picture-final
 
@@ -13,12 +23,13 @@ include flow/handoff.mk
 include flow/column.mk
 include tools/checks.mk
 
-# landing checks: the testbench with coverage and mutants, the model, the layout through detailed routing and the
-# ECO, the floorplan and scan targets, the constraints on the placed layout, and the routed netlist against the RTL
-CI_BESIDE := function model finish
-CI_AFTER := check-floorplan early equiv-final
+# landing checks: the testbench with coverage and mutants, the model, the layouts of both grades through detailed
+# routing and the ECO, the floorplan and scan targets of both, the constraints on both placed layouts, and the routed
+# netlist against the RTL
+CI_BESIDE := function model finish finish-1500
+CI_AFTER := check-floorplan check-floorplan-1500 early early-1500 equiv-final
 
-# each target in a make of its own, the first three side by side, and the tally counts the targets that passed
+# each target in a make of its own, the first four side by side, and the tally counts the targets that passed
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.result
@@ -45,21 +56,33 @@ ci:
 
 test: ci
 
+# any target of the 1,500 MHz grade, as make finish-1500 or make check-clock-1500
+%-1500:
+	$(MAKE) --no-print-directory GRADE=1500 $*
+
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(grade_suffix)
 
 early: $(LAYOUT_DIR)/2_place.def
-	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def --out build/signoff/early
+	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def --out build/signoff/early$(grade_suffix)
 
 # the synthesized netlist against the RTL, then the routed netlist against the synthesized one
 equiv-final: $(LAYOUT_DIR)/6_final.v
 	$(MAKE) equiv
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_final.v
 
-# sign-off from a clean build: the command, then the project's own checks of the targets that it does not measure
-signoff: finish handoff
+# sign-off of both grades from a clean build, one after the other: the command, then the project's own checks of the
+# targets that it does not measure
+signoff:
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/$(TOP) || status=1; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: finish handoff
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/$(TOP)$(grade_suffix) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

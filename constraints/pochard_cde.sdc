@@ -11,9 +11,29 @@ if {$mode ni {func shift}} {
   error "pochard_cde.sdc: unknown mode $mode"
 }
 
+# speed grade in MHz, 1350 unless named: it sets the functional clk period, from which every clk figure below
+# is derived
+set grade 1350
+if {[info exists ::CDE_GRADE]} {
+  set grade $::CDE_GRADE
+} elseif {[info exists ::env(CDE_GRADE)]} {
+  set grade $::env(CDE_GRADE)
+}
+set grade_periods {1350 741 1500 667}
+if {![dict exists $grade_periods $grade]} {
+  error "pochard_cde.sdc: unknown speed grade $grade"
+}
+set func_period [dict get $grade_periods $grade]
+
+# port budgets on clk, as shares of the functional period rounded down to the ps: 407, 333 and 296 ps at 1,350 MHz,
+# 366, 300 and 266 ps at 1,500 MHz. Every mode keeps the functional budgets of its grade.
+set through_budget [expr {int(floor(0.55 * $func_period))}]
+set sample_budget [expr {int(floor(0.45 * $func_period))}]
+set estimate_budget [expr {int(floor(0.40 * $func_period))}]
+
 # clocks
 if {$mode eq "func"} {
-  set clk_period 741
+  set clk_period $func_period
   set pclk_period 4000
 } else {
   set clk_period 10000
@@ -50,19 +70,19 @@ set at_clk [at_mean_arrival clk]
 set at_pclk [at_mean_arrival pclk]
 
 # clk: through bus
-set_input_delay {*}$at_clk -max 407 [get_ports {tu_in_data[*] tu_in_valid}]
+set_input_delay {*}$at_clk -max $through_budget [get_ports {tu_in_data[*] tu_in_valid}]
 set_input_delay {*}$at_clk -min 0 [get_ports {tu_in_data[*] tu_in_valid}]
-set_output_delay {*}$at_clk -max 407 [get_ports {tu_out_data[*] tu_out_valid}]
+set_output_delay {*}$at_clk -max $through_budget [get_ports {tu_out_data[*] tu_out_valid}]
 set_output_delay {*}$at_clk -min 0 [get_ports {tu_out_data[*] tu_out_valid}]
 
 # clk: sample tap
-set_input_delay {*}$at_clk -max 333 [get_ports {smp_data[*] smp_first smp_valid}]
+set_input_delay {*}$at_clk -max $sample_budget [get_ports {smp_data[*] smp_first smp_valid}]
 set_input_delay {*}$at_clk -min 0 [get_ports {smp_data[*] smp_first smp_valid}]
-set_output_delay {*}$at_clk -max 333 [get_ports smp_ready]
+set_output_delay {*}$at_clk -max $sample_budget [get_ports smp_ready]
 set_output_delay {*}$at_clk -min 0 [get_ports smp_ready]
 
 # clk: estimate
-set_output_delay {*}$at_clk -max 296 [get_ports {est_valid est_index[*] est_figure[*]}]
+set_output_delay {*}$at_clk -max $estimate_budget [get_ports {est_valid est_index[*] est_figure[*]}]
 set_output_delay {*}$at_clk -min 0 [get_ports {est_valid est_index[*] est_figure[*]}]
 
 # pclk: apb and done
@@ -76,7 +96,7 @@ set_output_delay {*}$at_pclk -min 0 $apb_outputs
 # scan chains, 0 to 14 on clk and 15 on pclk
 # the ports stay timed in func, where nothing shifts, so that no path from them is left unbounded
 if {$mode eq "func"} {
-  set scan_budget 333
+  set scan_budget $sample_budget
 } else {
   set scan_budget 5000
 }
@@ -93,14 +113,14 @@ set_output_delay {*}$at_pclk -min 0 [get_ports {scan_out[15]}]
 
 # crossings between clk and pclk
 # every crossing ends in a two-flop synchronizer or carries data held until the acknowledge, so its paths are bounded
-# to 741 ps, one functional clk period, instead of being timed between two unrelated clocks
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 741
+# to one functional clk period, instead of being timed between two unrelated clocks
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $func_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 741
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $func_period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # resets
 # rst_n and prst_n are asynchronous at their pins and reach only their two-flop synchronizers, so they are bounded
 # like a crossing and have no hold check
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n prst_n}] 741
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n prst_n}] $func_period
 set_false_path -hold -from [get_ports {rst_n prst_n}]

@@ -3,10 +3,10 @@
 COLUMN_SHIFT ?=
 column_shift = $(if $(COLUMN_SHIFT),--shift $(COLUMN_SHIFT))
 
-COLUMN_DIR ?= build/column$(if $(COLUMN_SHIFT),_shift$(COLUMN_SHIFT))
+COLUMN_DIR ?= build/column$(grade_suffix)$(if $(COLUMN_SHIFT),_shift$(COLUMN_SHIFT))
 COLUMN_COPIES ?= 8
-COLUMN_LEF = $(HANDOFF_DIR)/$(LAYOUT_TOP).lef
-COLUMN_VIEW = $(HANDOFF_DIR)/$(LAYOUT_TOP).gds
+COLUMN_LEF = $(HANDOFF_BASE).lef
+COLUMN_VIEW = $(HANDOFF_BASE).gds
 COLUMN_GDS = $(COLUMN_DIR)/$(LAYOUT_TOP)_column.gds
 COLUMN_PAIR = $(COLUMN_DIR)/$(LAYOUT_TOP)_pair.gds
 COLUMN_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc

@@ -1,6 +1,6 @@
 LAYOUT_TOP ?= pochard_cde
-LAYOUT_DIR ?= build/pnr
-LAYOUT_NETLIST ?= build/synth/$(LAYOUT_TOP).v
+LAYOUT_DIR ?= build/pnr$(grade_suffix)
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(LAYOUT_TOP).v
 LAYOUT_SDC ?= constraints/$(LAYOUT_TOP).sdc
 LAYOUT_BLOCK := flow/$(LAYOUT_TOP)
 
@@ -99,8 +99,13 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
 	$(picture_env) DEF=$< IMAGE=$@ openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
 		> $(LAYOUT_DIR)/picture_final.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture_final.log; exit 1; }
 
+# the floorplan and scan targets, and the outline, pins, macros, power grid and scan chains of release 1.0, which
+# every grade keeps; the record was written by the same script from the placed DEF of release 1.0
+FLOORPLAN_RECORD := $(LAYOUT_BLOCK)/release_floorplan.json
+
 check-floorplan: $(LAYOUT_DIR)/2_place.def
-	python3 $(LAYOUT_BLOCK)/check_floorplan.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(LAYOUT_DIR)/2_place.def
+	python3 $(LAYOUT_BLOCK)/check_floorplan.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(LAYOUT_DIR)/2_place.def \
+		--reference $(FLOORPLAN_RECORD)
 
 # insertion, skew over the registers and over every sink, and the memories' lead, at each corner; the clock port has
 # an ideal edge, as in the timing models; CHECK_CLOCK_STAGE names another database to check
@@ -127,8 +132,8 @@ power-sources: $(LAYOUT_DIR)/6_final.def signoff/power_sources.py
 	python3 signoff/power_sources.py --def $< --out signoff/$(LAYOUT_TOP).power.toml
 
 # the worst clk paths of each mode at SS and FF, with the parasitics of the last whole sign-off run where it left them
-WORST_PATHS_DIR ?= build/worst_paths
-WORST_PATHS_SPEF ?= build/signoff/$(LAYOUT_TOP)/parasitics
+WORST_PATHS_DIR ?= build/worst_paths$(grade_suffix)
+WORST_PATHS_SPEF ?= build/signoff/$(LAYOUT_TOP)$(grade_suffix)/parasitics
 WORST_PATHS_RUNS := func:SS:max:5 func:FF:min:5 shift:SS:max:1 shift:FF:min:1
 
 worst-paths: $(LAYOUT_DIR)/6_final.odb flow/pochard_cde/worst_paths.tcl flow/pochard_cde/worst_paths.py

@@ -1,9 +1,9 @@
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(grade_suffix)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SDC := $(HANDOFF_WORK)/$(LAYOUT_TOP).sdc
-HANDOFF_BASE := $(HANDOFF_DIR)/$(LAYOUT_TOP)
+HANDOFF_BASE := $(HANDOFF_DIR)/$(LAYOUT_TOP)$(grade_suffix)
 HANDOFF_MODELS := $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS))
 FINAL := $(LAYOUT_DIR)/6_final
 FINAL_INPUTS := $(FINAL).odb $(FINAL).spef $(LAYOUT_BLOCK)/setup.tcl flow/lib/stage.tcl
@@ -55,7 +55,7 @@ model_corner = $(patsubst shift_%,%,$(1))
 $(HANDOFF_WORK)/$(LAYOUT_TOP)_%.lib: $(FINAL_INPUTS) $(HANDOFF_SDC) $(LAYOUT_BLOCK)/timing_model.tcl \
 		flow/lib/port_timing.tcl
 	PNR_DIR=$(LAYOUT_DIR) SDC=$(HANDOFF_SDC) SIGNOFF_MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) \
-		LIBRARY=$(LAYOUT_TOP)_$* MODEL=$@ \
+		LIBRARY=$(notdir $(HANDOFF_BASE))_$* MODEL=$@ \
 		$(call run_layout,$(LAYOUT_BLOCK)/timing_model.tcl,$(HANDOFF_WORK)/timing_model_$*.log)
 
 .PRECIOUS: $(HANDOFF_WORK)/$(LAYOUT_TOP)_%.lib
@@ -103,7 +103,7 @@ $(HANDOFF_DIR)/check/layout_%.tsv: $(FINAL_INPUTS) $(HANDOFF_SDC) $(LAYOUT_BLOCK
 	PNR_DIR=$(LAYOUT_DIR) SDC=$(HANDOFF_SDC) SIGNOFF_MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) \
 		ROWS=$@ $(call run_layout,$(LAYOUT_BLOCK)/layout_timing.tcl,$(@D)/layout_$*.log)
 
-$(MODEL_DIR)/check/model_%.tsv: $(MODEL_DIR)/$(LAYOUT_TOP)_%.lib $(HANDOFF_BASE).v $(HANDOFF_SDC) \
+$(MODEL_DIR)/check/model_%.tsv: $(MODEL_DIR)/$(notdir $(HANDOFF_BASE))_%.lib $(HANDOFF_BASE).v $(HANDOFF_SDC) \
 		$(LAYOUT_BLOCK)/model_timing.tcl flow/lib/port_timing.tcl
 	@mkdir -p $(@D)
 	MODEL=$< NETLIST=$(HANDOFF_BASE).v SDC=$(HANDOFF_SDC) SIGNOFF_MODE=$(call model_mode,$*) ROWS=$@ \
@@ -117,7 +117,7 @@ check-models: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/check/layout_$(mo
 
 # the through bus between two abutted copies at the slow and fast corners, timed from the models and flat from the
 # routed netlist and parasitics of both copies, over a sweep of the spine's skew between them
-COLUMN_TIMING_DIR ?= build/column_timing
+COLUMN_TIMING_DIR ?= build/column_timing$(grade_suffix)
 COLUMN_TIMING_CORNERS := SS FF
 COLUMN_TIMING_SKEWS := -100 -50 -25 0 25 50 100
 COLUMN_TIMING_LIMIT := 10

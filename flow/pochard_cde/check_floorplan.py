@@ -2,6 +2,8 @@
 """Holds a placed DEF and the flow settings to the floorplan and scan targets of the specification."""
 
 import argparse
+import hashlib
+import json
 import re
 import sys
 import tkinter
@@ -379,6 +381,7 @@ def check_scan(checks, settings, masters, layout):
                       f"scan chain {chain} does not end on a synchronizer's first stage",
                       members[0] if members else "empty")
 
+    layout["chain_lengths"] = lengths
     clk_lengths = lengths[:CLK_CHAINS]
     spread = (max(clk_lengths) - min(clk_lengths)) / max(min(clk_lengths), 1)
     checks.expect(min(clk_lengths) > 0 and spread <= CHAIN_BALANCE,
@@ -390,11 +393,59 @@ def check_scan(checks, settings, masters, layout):
     checks.expect(enables == {"scan_en"}, "scan enable from scan_en", ", ".join(sorted(map(str, enables))))
 
 
+def floorplan_record(layout):
+    """What every grade shares with release 1.0: outline, pins, macros, power grid and the scan chains."""
+    grid = sorted(f"{net} {layer} {width:.4f} {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f}"
+                  for net, layer, width, x0, y0, x1, y1 in layout["stripes"])
+    macros = {}
+    for name, (master, _, x, y, orientation) in layout["components"].items():
+        if master.startswith(("fakeram", "fakeregfile")):
+            macros[name] = [master, round(x, 4), round(y, 4), orientation]
+    return {
+        "generated_by": "check_floorplan.py --write-reference from the placed DEF of release 1.0",
+        "die": [round(v, 4) for v in layout["die"]],
+        "pins": {name: [pin["layer"], [round(v, 4) for v in pin["box"]]] if pin["layer"] else None
+                 for name, pin in sorted(layout["pins"].items())},
+        "macros": dict(sorted(macros.items())),
+        "grid_stripes": len(grid),
+        "grid_sha256": hashlib.sha256("\n".join(grid).encode()).hexdigest(),
+        "chains": layout["chain_lengths"],
+    }
+
+
+def check_reference(checks, layout, path):
+    with open(path) as file:
+        reference = json.load(file)
+    record = floorplan_record(layout)
+    checks.expect(record["die"] == reference["die"], "outline of release 1.0",
+                  f"{record['die']} against {reference['die']}")
+    moved = sorted(name for name in set(record["pins"]) | set(reference["pins"])
+                   if record["pins"].get(name) != reference["pins"].get(name))
+    checks.expect(not moved, "pins of release 1.0, by name, layer and shape",
+                  ", ".join(moved[:5]) + (f" and {len(moved) - 5} more" if len(moved) > 5 else "")
+                  if moved else f"{len(record['pins'])} pins")
+    moved = sorted(name for name in set(record["macros"]) | set(reference["macros"])
+                   if record["macros"].get(name) != reference["macros"].get(name))
+    checks.expect(not moved, "macros of release 1.0, by master, place and orientation",
+                  ", ".join(moved) if moved else f"{len(record['macros'])} macros")
+    checks.expect(record["grid_sha256"] == reference["grid_sha256"], "power grid of release 1.0, stripe by stripe",
+                  f"{record['grid_stripes']} stripes against {reference['grid_stripes']}")
+    lengths, released = record["chains"], reference["chains"]
+    spread = (max(lengths[:CLK_CHAINS]) - min(lengths[:CLK_CHAINS])) / max(min(lengths[:CLK_CHAINS]), 1)
+    checks.expect(len(lengths) == len(released) and sum(lengths) == sum(released) and spread <= CHAIN_BALANCE,
+                  "scan chains of release 1.0, in number and balance",
+                  f"{len(lengths)} chains of {min(lengths[:CLK_CHAINS])} to {max(lengths[:CLK_CHAINS])} flops on clk, "
+                  f"{sum(lengths)} in all; release 1.0 {len(released)} chains of {min(released[:CLK_CHAINS])} to "
+                  f"{max(released[:CLK_CHAINS])}, {sum(released)} in all")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--setup", required=True, help="the block's flow settings (setup.tcl)")
     parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF")
     parser.add_argument("--utilization", type=float, help="utilization target in percent, once the outline is frozen")
+    parser.add_argument("--reference", help="the floorplan record of release 1.0, which every grade keeps")
+    parser.add_argument("--write-reference", help="write the DEF's floorplan record here instead of checking")
     options = parser.parse_args()
 
     settings = read_settings(options.setup)
@@ -407,6 +458,20 @@ def main():
     check_macros(checks, settings, masters, layout)
     check_pins(checks, settings, layout)
     check_scan(checks, settings, masters, layout)
+    if options.write_reference:
+        record = floorplan_record(layout)
+        lines = []
+        for key, value in record.items():
+            if isinstance(value, dict):
+                inner = ",\n".join(f"  {json.dumps(k)}: {json.dumps(v)}" for k, v in value.items())
+                lines.append(f" {json.dumps(key)}: {{\n{inner}\n }}")
+            else:
+                lines.append(f" {json.dumps(key)}: {json.dumps(value)}")
+        with open(options.write_reference, "w") as file:
+            file.write("{\n" + ",\n".join(lines) + "\n}\n")
+        print(f"floorplan record written to {options.write_reference}")
+    elif options.reference:
+        check_reference(checks, layout, options.reference)
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

@@ -1,0 +1,94 @@
+{
+  "top": "pochard_cde",
+  "files": [
+    "rtl/cde_sync.v",
+    "rtl/cde_reset_sync.v",
+    "rtl/cde_clock_gate.v",
+    "rtl/cde_sram_256x64.v",
+    "rtl/cde_sram_256x32.v",
+    "rtl/cde_rf_64x64.v",
+    "rtl/cde_capture.v",
+    "rtl/cde_cmul.v",
+    "rtl/cde_butterfly.v",
+    "rtl/cde_bank_ctrl.v",
+    "rtl/cde_datapath.v",
+    "rtl/cde_phasor.v",
+    "rtl/cde_correlator.v",
+    "rtl/cde_search.v",
+    "rtl/cde_apb_clk_side.v",
+    "rtl/cde_apb.v",
+    "rtl/cde_through_bus.v",
+    "rtl/pochard_cde.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.667,
+      "target_ns": 0.667
+    },
+    {
+      "port": "pclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "prst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pochard_cde_tb",
+    "files": [
+      "model/cde_model_pkg.sv",
+      "tb/pochard_cde_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=blocks +seed=2",
+      "+test=config +seed=3",
+      "+test=apb +seed=4",
+      "+test=busy +seed=5",
+      "+test=abort +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=tone +seed=10",
+      "+test=impulse +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cde_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pochard_cde/setup.tcl",
+    "sdc": [
+      "constraints/pochard_cde.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sweep_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

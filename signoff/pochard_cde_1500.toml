@@ -1,0 +1,69 @@
+# sign-off of the 1,500 MHz grade
+include = ["signoff/pochard_cde_1500.limits.toml", "signoff/pochard_cde.power.toml", "signoff/pochard_cde.common.toml"]
+design = "designs/pochard_cde_1500.json"
+patience = 4
+
+[vars]
+layout = "build/pnr_1500"
+
+[files]
+synth = "build/synth_1500/pochard_cde.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# modes; the constraints take the grade's functional clk period and derive every clk figure from it
+[[mode]]
+name = "func"
+sdc = ["constraints/pochard_cde.sdc"]
+vars = { SIGNOFF_MODE = "func", CDE_GRADE = "1500" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pochard_cde.sdc"]
+vars = { SIGNOFF_MODE = "shift", CDE_GRADE = "1500" }
+
+# port budgets that the specification adds: the scan ports in both modes, and the functional budgets of the grade
+# kept in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "tu_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.366]
+
+[[timing.port]]
+name = "tu_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.366]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "est_*"
+modes = ["shift"]
+output_ns = [0.0, 0.266]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "done"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
