@@ -134,7 +134,7 @@ power-sources: $(LAYOUT_DIR)/6_final.def signoff/power_sources.py
 # the worst clk paths of each mode at SS and FF, with the parasitics of the last whole sign-off run where it left them
 WORST_PATHS_DIR ?= build/worst_paths$(grade_suffix)
 WORST_PATHS_SPEF ?= build/signoff/$(LAYOUT_TOP)$(grade_suffix)/parasitics
-WORST_PATHS_RUNS := func:SS:max:5 func:FF:min:5 shift:SS:max:1 shift:FF:min:1
+WORST_PATHS_RUNS := func:SS:max:5 func:FF:min:5 shift:SS:max:3 shift:FF:min:3
 
 worst-paths: $(LAYOUT_DIR)/6_final.odb flow/pochard_cde/worst_paths.tcl flow/pochard_cde/worst_paths.py
 	@mkdir -p $(WORST_PATHS_DIR)

@@ -1,4 +1,4 @@
-"""Summarizes a timing report as start, end, slack and the stage with the largest delay of each path."""
+"""Summarizes a timing report as start, end, slack and the stage with the largest delay of each path, worst first."""
 import argparse
 import re
 
@@ -29,7 +29,10 @@ def main():
     found = list(paths(open(options.report).read()))
     if not found:
         raise SystemExit(f"{options.report}: no path")
+    # the report lists each path group in turn; sorted, the first path is the one that sets the mode's figure
+    found.sort(key=lambda path: path[2])
     print(options.title)
+    print(f"  worst {found[0][2]:.1f} ps, which sets the figure of this mode and corner")
     for start, end, slack, (delay, pin, cell) in found:
         print(f"  {slack:7.1f} ps  {start} -> {end}")
         print(f"             largest stage {delay:.1f} ps at {pin} ({cell})")

@@ -10,7 +10,10 @@ load_constraints $env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $env(SPEF)
 
-# the worst paths of clk, one for each endpoint
+# the worst paths of the mode into registers and memories, one for each endpoint, from registers, memories and
+# inputs, under every bound of the constraints, the crossings' included: the endpoints of sign-off's setup and hold
+# figures, whose paths into output ports it reports apart
+set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "direction == input"]
 report_checks -path_delay $env(CHECK) -scenes $env(CORNER) -group_path_count $env(COUNT) -endpoint_path_count 1 \
-  -from [all_registers -clock clk] -to [all_registers -clock clk] -fields {slew capacitance fanout} -digits 1 \
+  -to [concat [all_registers -data_pins] $memory_inputs] -fields {slew capacitance fanout} -digits 1 \
   > $env(REPORT)
