@@ -22,7 +22,7 @@ ECO_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/eco.tcl
 FINISH_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/finish.tcl
 
 .PHONY: floorplan place clock groute route eco finish gds picture picture-doc picture-final check-floorplan check-clock worst-paths \
-	check-cells power-sources layout-inputs
+	check-cells power-sources layout-inputs leakage
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
@@ -134,16 +134,31 @@ power-sources: $(LAYOUT_DIR)/6_final.def signoff/power_sources.py
 # the worst clk paths of each mode at SS and FF, with the parasitics of the last whole sign-off run where it left them
 WORST_PATHS_DIR ?= build/worst_paths$(grade_suffix)
 WORST_PATHS_SPEF ?= build/signoff/$(LAYOUT_TOP)$(grade_suffix)/parasitics
+# the functional setup paths are also summed up by register group over this window above the worst
+WORST_PATHS_WINDOW ?= 74
 WORST_PATHS_RUNS := func:SS:max:5 func:FF:min:5 shift:SS:max:3 shift:FF:min:3
 
-worst-paths: $(LAYOUT_DIR)/6_final.odb flow/pochard_cde/worst_paths.tcl flow/pochard_cde/worst_paths.py
+worst-paths: $(LAYOUT_DIR)/6_final.odb flow/pochard_cde/worst_paths.tcl flow/pochard_cde/worst_paths.py \
+		flow/pochard_cde/endpoint_groups.py
 	@mkdir -p $(WORST_PATHS_DIR)
 	@for run in $(WORST_PATHS_RUNS); do \
 		mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; rest=$${rest#*:}; check=$${rest%%:*}; count=$${rest#*:}; \
 		spef=$(WORST_PATHS_SPEF)/$$corner.spef; [ -f $$spef ] || spef=$(LAYOUT_DIR)/6_final.spef; \
 		report=$(WORST_PATHS_DIR)/$$mode.$$corner.$$check.rpt; \
 		$(layout_env) SIGNOFF_MODE=$$mode CORNER=$$corner CHECK=$$check COUNT=$$count SPEF=$$spef REPORT=$$report \
+			ENDPOINTS=$(WORST_PATHS_DIR)/$$mode.$$corner.$$check.endpoints ENDPOINT_WINDOW=$(WORST_PATHS_WINDOW) \
 			$(call run_layout,$(LAYOUT_BLOCK)/worst_paths.tcl,$(WORST_PATHS_DIR)/$$mode.$$corner.$$check.log) || exit 1; \
 		python3 $(LAYOUT_BLOCK)/worst_paths.py $$report \
 			--title "$$mode, $$check paths at $$corner, parasitics $$spef" || exit 1; \
+		if [ $$mode:$$check = func:max ]; then \
+			python3 $(LAYOUT_BLOCK)/endpoint_groups.py $(WORST_PATHS_DIR)/$$mode.$$corner.$$check.endpoints \
+				--window $(WORST_PATHS_WINDOW) || exit 1; \
+		fi; \
 	done | tee $(WORST_PATHS_DIR)/summary.txt
+
+# leakage of the final layout at TT, the corner of sign-off's power figure, by flavour, with the macros apart
+LEAKAGE_CORNER ?= TT
+leakage: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_BLOCK)/leakage.tcl
+	$(layout_env) CORNER=$(LEAKAGE_CORNER) REPORT=$(LAYOUT_DIR)/leakage.$(LEAKAGE_CORNER).txt \
+		$(call run_layout,$(LAYOUT_BLOCK)/leakage.tcl,$(LAYOUT_DIR)/leakage.$(LEAKAGE_CORNER).log)
+	@cat $(LAYOUT_DIR)/leakage.$(LEAKAGE_CORNER).txt

@@ -17,3 +17,10 @@ set memory_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] 
 report_checks -path_delay $env(CHECK) -scenes $env(CORNER) -group_path_count $env(COUNT) -endpoint_path_count 1 \
   -to [concat [all_registers -data_pins] $memory_inputs] -fields {slew capacitance fanout} -digits 1 \
   > $env(REPORT)
+
+# the slack of every endpoint within ENDPOINT_WINDOW ps of the worst, for the summary by register group
+if {[info exists env(ENDPOINTS)]} {
+  report_checks -path_delay $env(CHECK) -scenes $env(CORNER) -group_path_count 100000 -endpoint_path_count 1 \
+    -to [concat [all_registers -data_pins] $memory_inputs] -slack_max [expr {[worst_slack -$env(CHECK)] + \
+    $env(ENDPOINT_WINDOW)}] -format end -digits 1 > $env(ENDPOINTS)
+}
