@@ -123,8 +123,9 @@ COLUMN_TIMING_SKEWS := -100 -50 -25 0 25 50 100
 COLUMN_TIMING_LIMIT := 10
 COLUMN_TIMING_TOP := $(COLUMN_TIMING_DIR)/$(LAYOUT_TOP)_column.v
 COLUMN_TIMING_PARASITICS := $(COLUMN_TIMING_DIR)/$(LAYOUT_TOP)_column.spef
-COLUMN_TIMING_SCRIPTS := flow/column/column.tcl flow/column/constraints.tcl
-column_timing_env = BLOCK_SETUP=$(LAYOUT_BLOCK)/setup.tcl COLUMN_TOP=$(COLUMN_TIMING_TOP) SKEWS="$(COLUMN_TIMING_SKEWS)"
+COLUMN_TIMING_SCRIPTS := flow/column/column.tcl flow/column/constraints.tcl $(HANDOFF_BASE).func.sdc
+column_timing_env = BLOCK_SETUP=$(LAYOUT_BLOCK)/setup.tcl COLUMN_TOP=$(COLUMN_TIMING_TOP) SKEWS="$(COLUMN_TIMING_SKEWS)" \
+	COLUMN_FUNC_SDC=$(HANDOFF_BASE).func.sdc
 
 .PHONY: column-timing
 

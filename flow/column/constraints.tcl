@@ -1,6 +1,15 @@
 # clocks
+# the functional clk period of the grade, as the hand-off constraints of the func mode give it
+set sdc_file [open $::env(COLUMN_FUNC_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp -line {^create_clock -name clk -period ([0-9.]+)} $sdc_text -> clk_period]} {
+  error "no clk period in $::env(COLUMN_FUNC_SDC)"
+}
+puts "column: clk period $clk_period ps from $::env(COLUMN_FUNC_SDC)"
+
 # each copy takes clk on a port of its own, so that the spine's skew can be set between them
-create_clock -name clk -period 741 [get_ports {clk_0 clk_1}]
+create_clock -name clk -period $clk_period [get_ports {clk_0 clk_1}]
 create_clock -name pclk -period 4000 [get_ports pclk]
 set_clock_uncertainty -setup 22 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
