@@ -1,6 +1,6 @@
 BENCH_DIR := build/bench
 BENCH_TOP := pochard_cde_tb
-BENCH_PERIOD_NS ?= 0.741
+BENCH_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 # test:seed, one entry for each run of the testbench
 BENCH_RUNS ?= workload:1 blocks:2 config:3 apb:4 busy:5 abort:6 reset_core:7 reset_apb:8 reset_both:9 tone:10 impulse:11
