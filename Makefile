@@ -10,6 +10,8 @@ endif
 export CDE_GRADE := $(GRADE)
 grade_suffix := $(if $(filter 1350,$(GRADE)),,_$(GRADE))
 CONFIG := signoff/$(TOP)$(grade_suffix).toml
+# the grade's design description, which gives the bench its clk period
+DESIGN_JSON := $(if $(grade_suffix),designs/$(TOP)$(grade_suffix).json,design.json)
 
 .PHONY: all ci test function early equiv-final signoff signoff-grade own-checks clean
 
