@@ -3,6 +3,7 @@ LAYOUT_DIR ?= build/pnr$(grade_suffix)
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(LAYOUT_TOP).v
 LAYOUT_SDC ?= constraints/$(LAYOUT_TOP).sdc
 LAYOUT_BLOCK := flow/$(LAYOUT_TOP)
+DOC_PICTURE := doc/layout$(grade_suffix).png
 
 include tools/pnr.mk
 
@@ -33,7 +34,7 @@ eco: $(LAYOUT_DIR)/6_eco.odb
 finish: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 gds: $(LAYOUT_DIR)/6_final.gds
 picture: $(LAYOUT_DIR)/place.png
-picture-doc: doc/layout.png
+picture-doc: $(DOC_PICTURE)
 picture-final: $(LAYOUT_DIR)/final.png
 
 # a stage is redone when the content of its inputs changes, whatever their dates; the inputs are made first where
@@ -90,8 +91,8 @@ $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/2_place.def flow/lib/picture.tcl
 	$(picture_env) DEF=$< IMAGE=$@ openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
 		> $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture.log; exit 1; }
 
-# the picture of the readme, committed
-doc/layout.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
+# the picture of each grade's final layout in the readme, committed
+$(DOC_PICTURE): $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
 	$(picture_env) DEF=$< IMAGE=$@ IMAGE_WIDTH=720 openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
 		> $(LAYOUT_DIR)/picture_doc.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture_doc.log; exit 1; }
 
