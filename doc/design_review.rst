@@ -206,3 +206,47 @@ The signed-off layout was read against its own documents, with nothing run, befo
      - M1 to M6 keep a band of 0.1 um along the north and south edges clear of wires.
      - ``make check-column`` and ``make column-drc`` on a column of eight copies
      - found by ``make check-column`` on the layout of sign-off 2, passed on the layout of sign-off 3
+
+Speed grade review
+------------------
+
+The plan's section "Speed grade of 1,500 MHz" was reviewed against the requirements, with nothing run, before the
+second implementation. Sign-off 4 is the whole sign-off of the 1,500 MHz configuration in ``runs/10_speed_grade_1500.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 20 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The grade's shift-mode and scan port budgets are unstated. A 1,500 MHz configuration that reuses the released
+       ``shift`` budgets (407, 333 and 296 ps) and ``scan_*`` at 333 ps in ``func`` fails sign-off's SDC check in
+       ``shift`` against constraints of 366, 300 and 266 ps, or leaves the two modes on budgets of different grades.
+     - medium
+     - In ``shift`` every functional port keeps its ``func`` budget of the grade, ``scan_*`` keep 5 ns, and ``scan_*``
+       take 300 ps in ``func``. The SDC derives every ``clk`` figure from the grade's period, the crossing and reset
+       bound included, and each grade's configuration states its own ``shift`` and scan budgets.
+     - sign-off's sdc and port-budget items in both modes of the 1,500 MHz configuration
+     - passed in sign-off 4 (sdc 21 of 21); the 1,350 MHz constraints are unchanged, its layout rebuilt bit for bit
+   * - G2
+     - The correlator's worst path cannot be pipelined: its largest stage is an OR3 of the one-cycle accumulator, which
+       the requirements fix at one cycle, so the plan's fallback of pipelining could not reach it.
+     - caution
+     - The plan says so; the cone closes on cells and placement alone.
+     - setup at SS of the 1,500 MHz layout, worst paths listed by register group (``make worst-paths-1500``)
+     - closed without pipelining: the accumulator's totals went from -25.8 ps (release 1.0's layout at 667 ps) to
+       +57.6 ps (``total_real``) and +81.2 ps (``total_imag``)
+   * - G3
+     - Hold at FF is named at the wrong registers: the phasor's register group launches both the worst setup path and
+       the worst hold path with logic (+11.1 ps at FF), while the memories' channel registers are RVT and off the
+       critical cones.
+     - caution
+     - The plan's risk names the phasor and the through bus's scan hops.
+     - hold at FF of the 1,500 MHz layout in both modes
+     - +8.5 ps at FF in sign-off 4, set by the scan input ``scan_in[15]`` into ``u_apb.start_req``; the through bus's
+       inputs follow at 8.3 to 9.2 ps in ``make worst-paths-1500``, and no phasor path is among the ten worst

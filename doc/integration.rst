@@ -7,6 +7,12 @@ The notes give what the chip must provide, the views that the macro hands over a
 figures of the macro's own timing. The figures come from the final layout of release 1.0, measured by
 ``make check-clock``, ``make check-models``, ``make check-column``, ``make column-drc`` and ``make column-timing``.
 
+The macro comes in two speed grades, built from the same RTL on the same outline, pins, macro placement and power grid,
+so that a column of either grade abuts and meets the chip's grid in the same way. A chip holds one grade only, and the
+cell is named ``pochard_cde`` in both. The 1,350 MHz grade is release 1.0; the 1,500 MHz grade is a second implementation
+closed at 667 ps, whose views carry ``_1500`` in their file names. The section "Speed grade of 1,500 MHz" at the end
+gives the figures in which it differs, measured by the same checks on its final layout.
+
 What the chip provides
 ----------------------
 
@@ -150,3 +156,55 @@ Scan
 ``scan_en`` selects the ``shift`` mode. Chains 0 to 14 run on ``clk`` with 792 or 793 flops and chain 15 on ``pclk`` with
 199 flops. A chain of 793 or 199 flops delivers its pattern inverted at ``scan_out``, and a chain of 792 flops delivers it
 true, because each scan flop of the kit has an inverting output alone.
+
+Speed grade of 1,500 MHz
+------------------------
+
+``make handoff-1500`` writes the views of the 1,500 MHz grade into ``build/handoff_1500``, named as above with
+``_1500`` after ``pochard_cde`` (``pochard_cde_1500.lef``, ``pochard_cde_1500_SS.lib``, ``pochard_cde_1500_shift_FF.lib``,
+``pochard_cde_1500.func.sdc`` and so on), with a ``MANIFEST``. The cell in every view is ``pochard_cde`` and the
+libraries are named ``pochard_cde_1500_SS`` and so on. ``make check-models-1500`` found all 36 model and mode pairs
+within 10 ps of that layout's own timing; ``make check-column-1500`` and ``make column-drc-1500`` passed on its views as
+on those of release 1.0. What the chip provides differs from the table at the top in these items:
+
+======================  ==================================================================================================
+Item                    1,500 MHz grade
+======================  ==================================================================================================
+``clk``                 667 ps at SS. The copy to the south may be clocked at most 53 ps later than its northern
+                        neighbour (hold of the tap-update bus at FF) and at most 284 ps earlier (setup at SS), after the
+                        22 ps setup and 8 ps hold uncertainty.
+port budgets            ``tu_*`` 366 ps, ``smp_*`` 300 ps, ``est_*`` 266 ps, ``scan_*`` 300 ps in ``func``; APB and
+                        ``done`` 2 ns; in ``shift`` the same functional budgets, and 5 ns on ``scan_*``.
+scan shift              ``scan_en`` must settle 838 ps before a ``clk`` edge and hold 242 ps after it at SS, more than one
+                        ``func`` period: it is static in ``func``.
+resets                  bounded by a maximum delay of 667 ps, one functional period.
+======================  ==================================================================================================
+
+Clock insertion, with the definition above, on the final layout of the 1,500 MHz grade:
+
+=======  ===========  ==========  =====================  =======================
+Corner   Insertion    Earliest    Skew over every sink   Skew between registers
+=======  ===========  ==========  =====================  =======================
+SS       285.3 ps     207.7 ps    46.3 ps                23.5 ps
+TT       212.0 ps     151.5 ps    37.6 ps                17.0 ps
+FF       172.4 ps     119.2 ps    34.4 ps                15.0 ps
+=======  ===========  ==========  =====================  =======================
+
+``pclk`` reaches its flops at 72.8, 54.8 and 44.5 ps at SS, TT and FF. The memories are clocked 13 to 46 ps ahead of
+their channel registers at SS.
+
+The through bus between two copies of the grade, timed by ``make column-timing-1500`` at 667 ps, with both copies
+clocked together:
+
+=======  =========  ============  ==========
+Corner   Check      Flat (ps)     Models (ps)
+=======  =========  ============  ==========
+SS       setup      284.4         282.3
+SS       hold       98.5          100.7
+FF       setup      435.8         434.1
+FF       hold       53.4          55.0
+=======  =========  ============  ==========
+
+On a single bit the models and the flat timing differ by at most 5.0 ps. The hold margin between neighbours at FF is
+53.4 ps, against 68.8 ps in release 1.0; the cause of the difference was not traced. A spine that delays each copy after
+the one above it spends this margin at every copy.

@@ -8,7 +8,8 @@ summed over one to sixteen blocks, and the candidate with the highest figure is 
 the estimate at link bring-up and after fiber switchovers.
 
 The block is an ASAP7 hard macro named ``pochard_cde``, built flat as one level. It closes at 741 ps (1.35 GHz) at the slow corner
-(SS, 0.63 V, 100 C). Eight copies stand in a column on the chip, abutted north to south with no channel, and the chip's 513-bit
+(SS, 0.63 V, 100 C), and a second speed grade of the same RTL closes at 667 ps (1.5 GHz) on the same outline, pins and
+grid (Timing, Speed grades). Eight copies stand in a column on the chip, abutted north to south with no channel, and the chip's 513-bit
 tap-update bus passes through each copy with exactly one register stage.
 
 Ports, registers and the outcome of every request are given in the interface description (Pochard-CDE interface). This document
@@ -259,12 +260,13 @@ read and write, or nothing.
 Clocks and resets
 -----------------
 
-=========  ========================  ==========================================================
-Clock      Period                    Domain
-=========  ========================  ==========================================================
-``clk``    741 ps, 10 ns in shift    datapath, memories, through bus, sample tap, estimate output
-``pclk``   4 ns, 10 ns in shift      APB registers, ``done``, and the ``pclk`` side of each handshake
-=========  ========================  ==========================================================
+=========  ===========================  ==========================================================
+Clock      Period                       Domain
+=========  ===========================  ==========================================================
+``clk``    741 ps or 667 ps by grade,   datapath, memories, through bus, sample tap, estimate output
+           10 ns in shift
+``pclk``   4 ns, 10 ns in shift         APB registers, ``done``, and the ``pclk`` side of each handshake
+=========  ===========================  ==========================================================
 
 The clocks are asynchronous. Configuration is copied into the ``clk`` domain when START reaches it, so APB writes during a run
 affect only the next start. START, ABORT, phase accesses and figure reads cross as four-phase level handshakes through two-flop
@@ -392,6 +394,32 @@ Port                  ``func``        ``shift``
 ====================  ==============  ============
 
 SLVT cells may make up at most 28% of all cells. LVT is the base flavour.
+
+Speed grades
+~~~~~~~~~~~~
+
+The 1,500 MHz grade is a second implementation of the same RTL, with the same ports, memories, schedule and results.
+Both grades share the outline, the pin positions, the macro placement and orientation, the power grid and the number
+and balance of the scan chains. The port budgets on ``clk`` keep the share of the period that the 1,350 MHz budgets
+take, rounded down to the ps, and the constraints derive them, the bound on crossings and resets included, from the
+grade's period. Uncertainty, insertion and skew are the chip's and do not change. The memories' power for the IR
+analysis scales with the frequency.
+
+=======================================  ==================  ==================
+Item                                     1,350 MHz           1,500 MHz
+=======================================  ==================  ==================
+``clk`` period at SS                     741 ps              667 ps
+``tu_in_*`` input, ``tu_out_*`` output   407 ps              366 ps
+``smp_*`` input and output               333 ps              300 ps
+``est_*`` output                         296 ps              266 ps
+``scan_*`` in ``func``                   333 ps              300 ps
+crossings and asynchronous resets        741 ps              667 ps
+APB and ``done`` on ``pclk``             2.0 ns              2.0 ns
+``tu_*``, ``smp_*``, ``est_*`` in shift   as in ``func``      as in ``func``
+``scan_*`` in ``shift``                  5 ns                5 ns
+memory power for IR, 256x64 / 256x32 /   2.5 / 1.5 / 1.5 mW  2.78 / 1.67 /
+64x64                                                        1.67 mW
+=======================================  ==================  ==================
 
 Size
 ----

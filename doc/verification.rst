@@ -82,6 +82,9 @@ control outputs known    ``make xprop-sim``, ``make xprop-sim-netlist``:      an
 after reset              four-state simulation from X, each reset alone and
                          both
 floorplan and scan       ``make check-floorplan`` on the placed DEF           a DEF copy with one bus pin moved
+floorplan of release     ``make check-floorplan`` also compares the outline,  a record copy with ``tu_in_data[5]`` moved
+1.0 in every grade       pins, macros, grid stripes and scan chains with the  east by 36 nm
+                         committed record of release 1.0
 clock insertion, skew    ``make check-clock`` at SS, TT and FF, skew over     the placed database, which has no tree, and
                          the registers and over every sink                    a layout with the gates made at the leaf
                                                                               buffers (78.2 ps over every sink)
@@ -110,3 +113,6 @@ Known limits
 * The scan simulation has no delays, so shift timing rests on sign-off's ``shift`` mode. Capture cycles and fault
   coverage are not simulated.
 * The four-state simulation does not finish a run, since it feeds no samples.
+* Both speed grades run the same testbench, at the period of each grade's design description, and the same own checks
+  on their own layouts (``make TARGET-1500`` for the 1,500 MHz grade). The RTL and the schedule are the same, so the
+  testbench's cycle figures are too.

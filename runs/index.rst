@@ -26,10 +26,16 @@ RVT channel registers  24d46f0    GDS              +31.5       0         +7.2   
 edge band, slew miss   9fe6417    GDS              +36.1       0         +11.2     0         0      11,594     ``08_closure.rst``
 closed                 db86e70    GDS              +40.6       0         +11.0     0         0      11,473     ``08_closure.rst``
 release 1.0            ac728f9    GDS              +40.6       0         +11.0     0         0      11,473     ``09_release.rst``
+release 1.0 at 667 ps  ac728f9    GDS              -33.8                                            11,473     ``10_speed_grade_1500.rst``
+1,500 MHz synthesis    17230da    synthesis        estimate    .                                    16,282     ``10_speed_grade_1500.rst``
+1,500 MHz groute       17230da    global route     +26.2       0         +10.0     0                           ``10_speed_grade_1500.rst``
+1,500 MHz signed off   17230da    GDS              +34.9       0         +8.5      0         0      11,586     ``10_speed_grade_1500.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
-The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies and the closed layout
-were timed by sign-off; the other rows by the flow's own timing. On the edge-band layout the whole sign-off failed one
+The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout and
+the signed-off 1,500 MHz layout were timed by sign-off; release 1.0 at 667 ps by ``make worst-paths`` with sign-off's
+parasitics against the constraints of the 1,500 MHz grade; the other rows by the flow's own timing. The rows from
+release 1.0 on are at 741 ps unless they name 667 ps or the 1,500 MHz grade. On the edge-band layout the whole sign-off failed one
 slew of 322 ps. The first
 synthesis row gives the total area with the macros' Liberty area. The RTL timing rounds were measured on the trial die
 before commit cbfd48a, which holds their result. The first clock-tree and routing rows ran on netlists of the RTL while it
