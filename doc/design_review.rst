@@ -249,4 +249,4 @@ second implementation. Sign-off 4 is the whole sign-off of the 1,500 MHz configu
      - The plan's risk names the phasor and the through bus's scan hops.
      - hold at FF of the 1,500 MHz layout in both modes
      - +8.5 ps at FF in sign-off 4, set by the scan input ``scan_in[15]`` into ``u_apb.start_req``; the through bus's
-       inputs follow at 8.3 to 9.2 ps in ``make worst-paths-1500``, and no phasor path is among the ten worst
+       inputs lie at 8.3 to 9.2 ps in ``make worst-paths-1500``, and no phasor path is among the ten worst there

@@ -30,6 +30,7 @@ release 1.0 at 667 ps  ac728f9    GDS              -33.8                        
 1,500 MHz synthesis    17230da    synthesis        estimate    .                                    16,282     ``10_speed_grade_1500.rst``
 1,500 MHz groute       17230da    global route     +26.2       0         +10.0     0                           ``10_speed_grade_1500.rst``
 1,500 MHz signed off   17230da    GDS              +34.9       0         +8.5      0         0      11,586     ``10_speed_grade_1500.rst``
+release 1.1, 1,500     1e437f2    GDS              +34.9       0         +8.5      0         0      11,586     ``11_release_1_1.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout and
