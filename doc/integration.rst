@@ -206,5 +206,9 @@ FF       hold       53.4          55.0
 =======  =========  ============  ==========
 
 On a single bit the models and the flat timing differ by at most 5.0 ps. The hold margin between neighbours at FF is
-53.4 ps, against 68.8 ps in release 1.0; the cause of the difference was not traced. A spine that delays each copy after
-the one above it spends this margin at every copy.
+53.4 ps, against 68.8 ps in release 1.0. Traced on bit 360 of each layout alone at FF, counted from the clock edge at
+the registers: the input of the 1,500 MHz grade reaches its register 17 ps sooner, with one hold buffer behind the input
+buffer where release 1.0 has two (hold repair mends the input only to its 10 ps margin against a minimum input delay of
+0), and its output reaches the pin 10 ps sooner, driven by an SLVT INVx5 where release 1.0 has an LVT INVx2. The
+column's figure also holds the two copies' clock arrivals and wires, so these do not add up to its 15 ps. A spine that
+delays each copy after the one above it spends this margin at every copy.
