@@ -1,5 +1,5 @@
 Skew over every clock sink, and the sign-off that passed on it
-=============================================================
+==============================================================
 
 The layout signed off in ``07_signoff.rst`` kept its register skew within 60 ps, but ``make check-clock`` then
 measured registers alone. Measured over every ``clk`` sink, with the same definition (the spread of the arrivals taken
@@ -64,7 +64,7 @@ margin of its limit.
 Equivalence
 -----------
 
-eqcheck, which had proved the routed netlist against the RTL in under three minutes, found no relation between the RTL's
+The equivalence checker, which had proved the routed netlist against the RTL in under three minutes, found no relation between the RTL's
 registers and those behind the 993 copies, in every mode tried, within 25 minutes. With the eight gates merged back and
 named as in the RTL it passed in two minutes, so the copies are the cause. ``make equiv-final`` now proves the
 synthesized netlist against the RTL (20 s) and the routed netlist against the synthesized one register by register,

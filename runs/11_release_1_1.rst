@@ -27,7 +27,7 @@ and 95.0%, as in release 1.0; the three survivors are those that the memory enab
 Clean rebuild
 -------------
 
-``make signoff`` then ran on a clean clone of commit 1e437f2, which has no ``../shared`` beside it, in 52 minutes. For
+``make signoff`` then ran on a clean clone of commit 1e437f2, in a folder with no locked limits beside it, in 52 minutes. For
 each grade in turn it rebuilt synthesis, the layout, the GDS and the hand-off views from the sources, ran the whole
 sign-off and the project's own checks:
 
@@ -36,7 +36,7 @@ sign-off and the project's own checks:
    SIGNOFF PASS pochard_cde: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS pochard_cde_1500: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The lock check had nothing to compare in the clone (``there is no ../shared/lock``); in the working copy it passed
+The lock check had nothing to compare in the clone, which has no locked limits beside it; in the working copy it passed
 (``signoff lock``: 0 of 6 locked files missing or changed). The record check passed in both grades, 16 of 16 items.
 Both final DEFs equal, by MD5, those of the runs recorded in ``08_closure.rst`` and ``10_speed_grade_1500.rst``. Every own
 check passed in both grades: the floorplan and release 1.0's floorplan record (93 of 93), the clock check at every corner,
