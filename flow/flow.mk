@@ -15,7 +15,7 @@ STAGE_INPUTS := $(LAYOUT_SDC) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_LIBRARY) tools/
 
 FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_BLOCK)/floorplan.tcl \
 	$(LAYOUT_BLOCK)/scan_swap.tcl flow/lib/stage.tcl flow/lib/outline.tcl tools/pnr.mk tools/pnr_options.tcl
-PLACE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/place.tcl $(LAYOUT_BLOCK)/scan_stitch.tcl
+PLACE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/place.tcl $(LAYOUT_BLOCK)/spares.tcl $(LAYOUT_BLOCK)/scan_stitch.tcl
 CLOCK_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/clock.tcl
 GROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/global_route.tcl
 ROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/route.tcl

@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
 foreach kind {register gate memory} {
   set middle($kind) {}
 }
+set spares {}
 foreach {kind pin} $sinks {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -47,6 +48,9 @@ foreach {kind pin} $sinks {
     error "[get_full_name $pin] has no clk arrival"
   }
   lappend middle($kind) [expr {($early + $late) / 2.0}]
+  if {[regexp {^spare_clk_} [get_full_name $pin]]} {
+    lappend spares [expr {($early + $late) / 2.0}]
+  }
 }
 if {[llength $middle(register)] == 0 || [llength $middle(memory)] != 13} {
   error "[llength $middle(register)] registers and [llength $middle(memory)] memories are timed on clk"
@@ -69,6 +73,10 @@ set lines [list "clk at $env(CORNER), $stage, parasitics $parasitics" \
 foreach kind {register gate memory} {
   lappend lines [format "  %-8s arrivals %.1f to %.1f ps, midway between early and late" $kind \
     [tcl::mathfunc::min {*}$middle($kind)] [tcl::mathfunc::max {*}$middle($kind)]]
+}
+if {[llength $spares] > 0} {
+  lappend lines [format "  of the registers %d are spare flops, arrivals %.1f to %.1f ps" [llength $spares] \
+    [tcl::mathfunc::min {*}$spares] [tcl::mathfunc::max {*}$spares]]
 }
 if {$env(CORNER) eq $limit_corner} {
   foreach {figure value} [list insertion $insertion "skew over every sink" $sink_skew "skew between registers" $register_skew] {

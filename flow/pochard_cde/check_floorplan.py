@@ -18,6 +18,7 @@ STRAP_GAP_UM = 10.0
 
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 FIRST_STAGE = re.compile(r"(^|[./])stage1([\[$_.]|$)")
+SPARE = re.compile(r"^spare_p?clk_\d+_")
 
 
 def read_settings(path):
@@ -382,6 +383,7 @@ def check_scan(checks, settings, masters, layout):
                       members[0] if members else "empty")
 
     layout["chain_lengths"] = lengths
+    layout["spare_flops"] = sum(1 for inst in chained if SPARE.match(inst))
     clk_lengths = lengths[:CLK_CHAINS]
     spread = (max(clk_lengths) - min(clk_lengths)) / max(min(clk_lengths), 1)
     checks.expect(min(clk_lengths) > 0 and spread <= CHAIN_BALANCE,
@@ -430,13 +432,15 @@ def check_reference(checks, layout, path):
                   ", ".join(moved) if moved else f"{len(record['macros'])} macros")
     checks.expect(record["grid_sha256"] == reference["grid_sha256"], "power grid of release 1.0, stripe by stripe",
                   f"{record['grid_stripes']} stripes against {reference['grid_stripes']}")
+    # spare flops join the chains from release 1.2, so the function's flops are counted apart
     lengths, released = record["chains"], reference["chains"]
+    spares = layout["spare_flops"]
     spread = (max(lengths[:CLK_CHAINS]) - min(lengths[:CLK_CHAINS])) / max(min(lengths[:CLK_CHAINS]), 1)
-    checks.expect(len(lengths) == len(released) and sum(lengths) == sum(released) and spread <= CHAIN_BALANCE,
+    checks.expect(len(lengths) == len(released) and sum(lengths) - spares == sum(released) and spread <= CHAIN_BALANCE,
                   "scan chains of release 1.0, in number and balance",
                   f"{len(lengths)} chains of {min(lengths[:CLK_CHAINS])} to {max(lengths[:CLK_CHAINS])} flops on clk, "
-                  f"{sum(lengths)} in all; release 1.0 {len(released)} chains of {min(released[:CLK_CHAINS])} to "
-                  f"{max(released[:CLK_CHAINS])}, {sum(released)} in all")
+                  f"{sum(lengths) - spares} of the function and {spares} spares; release 1.0 {len(released)} chains "
+                  f"of {min(released[:CLK_CHAINS])} to {max(released[:CLK_CHAINS])}, {sum(released)} in all")
 
 
 def main():

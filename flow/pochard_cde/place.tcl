@@ -35,6 +35,9 @@ foreach mouth $mouths {
   odb::dbBlockage_destroy $mouth
 }
 
+# spare groups, in the gaps that global placement left, before the stitch and the tree take their flops
+source $block_dir/spares.tcl
+
 # scan chains by location
 source $block_dir/scan_stitch.tcl
 
@@ -70,6 +73,11 @@ foreach port [$block getBTerms] {
 estimate_parasitics -placement
 repair_electrical
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_p?clk_\d+_} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

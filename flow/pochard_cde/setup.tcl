@@ -97,6 +97,27 @@ set chain_balance 0.05
 set place_density 0.68
 set band_density_limit 0.65
 
+# spare cells
+# a group of LVT cells at each grid point, each kind under a short name that the cells of a fix are looked up by
+set spare_cells {
+  sdf SDFHx1_ASAP7_75t_L 2
+  inv INVx2_ASAP7_75t_L 2
+  nand2 NAND2xp5_ASAP7_75t_L 2
+  nor2 NOR2xp33_ASAP7_75t_L 2
+  and2 AND2x2_ASAP7_75t_L 1
+  or2 OR2x2_ASAP7_75t_L 1
+  xor2 XOR2xp5_ASAP7_75t_L 1
+  xnor2 XNOR2xp5_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 1
+  oai21 OAI21xp5_ASAP7_75t_L 1
+  buf BUFx4f_ASAP7_75t_L 1
+  hold HB1xp67_ASAP7_75t_L 2
+  tiehi TIEHIx1_ASAP7_75t_L 1
+  tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_pitch 20.0
+set spare_search 4.0
+
 # clock tree
 # the trunk, the tree and the macros' buffers are LVT, since an RVT tree misses the insertion limit
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
