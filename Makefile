@@ -26,10 +26,10 @@ include flow/column.mk
 include tools/checks.mk
 
 # landing checks: the testbench with coverage and mutants, the model, the layouts of both grades through detailed
-# routing and the ECO, the floorplan and scan targets of both, the constraints on both placed layouts, and the routed
-# netlist against the RTL
+# routing and the ECO, the floorplan, scan and spare targets of both, the constraints on both placed layouts, and the
+# routed netlist against the RTL
 CI_BESIDE := function model finish finish-1500
-CI_AFTER := check-floorplan check-floorplan-1500 early early-1500 equiv-final
+CI_AFTER := check-floorplan check-floorplan-1500 check-spares-placed check-spares-placed-1500 early early-1500 equiv-final
 
 # each target in a make of its own, the first four side by side, and the tally counts the targets that passed
 ci:
@@ -90,7 +90,7 @@ signoff-grade: finish handoff
 
 own-checks: finish handoff
 	status=0; \
-	for check in check-floorplan check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
+	for check in check-floorplan check-spares check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
 			check-column column-drc column-timing; do \
 		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \

@@ -4,6 +4,7 @@ LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(LAYOUT_TOP).v
 LAYOUT_SDC ?= constraints/$(LAYOUT_TOP).sdc
 LAYOUT_BLOCK := flow/$(LAYOUT_TOP)
 DOC_PICTURE := doc/layout$(grade_suffix).png
+SPARE_PICTURE := doc/spares$(grade_suffix).png
 
 include tools/pnr.mk
 
@@ -34,7 +35,7 @@ eco: $(LAYOUT_DIR)/6_eco.odb
 finish: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 gds: $(LAYOUT_DIR)/6_final.gds
 picture: $(LAYOUT_DIR)/place.png
-picture-doc: $(DOC_PICTURE)
+picture-doc: $(DOC_PICTURE) $(SPARE_PICTURE)
 picture-final: $(LAYOUT_DIR)/final.png
 
 # a stage is redone when the content of its inputs changes, whatever their dates; the inputs are made first where
@@ -96,6 +97,11 @@ $(DOC_PICTURE): $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
 	$(picture_env) DEF=$< IMAGE=$@ IMAGE_WIDTH=720 openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
 		> $(LAYOUT_DIR)/picture_doc.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture_doc.log; exit 1; }
 
+# the spare groups over the placed layout, committed beside the layout pictures
+$(SPARE_PICTURE): $(LAYOUT_DIR)/2_place.def $(LAYOUT_BLOCK)/spare_picture.py $(LAYOUT_BLOCK)/check_floorplan.py
+	QT_QPA_PLATFORM=offscreen python3 $(LAYOUT_BLOCK)/spare_picture.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $< \
+		--image $@ --width 720
+
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
 	$(picture_env) DEF=$< IMAGE=$@ openroad -no_splash -no_init -threads 4 -exit flow/lib/picture.tcl \
 		> $(LAYOUT_DIR)/picture_final.log 2>&1 || { tail -n 30 $(LAYOUT_DIR)/picture_final.log; exit 1; }
@@ -127,6 +133,25 @@ check-clock: $(LAYOUT_DIR)/$(CHECK_CLOCK_STAGE).odb $(CHECK_CLOCK_SDC)
 CHECK_CELLS_DEF ?= $(LAYOUT_DIR)/6_final.def
 check-cells: $(CHECK_CELLS_DEF)
 	python3 $(LAYOUT_BLOCK)/check_cells.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(CHECK_CELLS_DEF)
+
+# spare cells: the placed layout alone, which CI checks on both grades, and the final one against it, with the spare
+# flops' clock arrivals at SS from the final parasitics; spare-list also writes the list for the hand-off
+.PHONY: check-spares check-spares-placed spare-list
+SPARES_CORNER := SS
+SPARES_ARRIVALS := $(LAYOUT_DIR)/6_final.spare_arrivals.$(SPARES_CORNER).txt
+check_spares = python3 $(LAYOUT_BLOCK)/check_spares.py --setup $(LAYOUT_BLOCK)/setup.tcl
+
+check-spares-placed: $(LAYOUT_DIR)/2_place.def
+	$(check_spares) --def $(LAYOUT_DIR)/2_place.def
+
+check-spares: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/2_place.def
+	$(layout_env) STAGE=6_final CORNER=$(SPARES_CORNER) ARRIVALS=$(SPARES_ARRIVALS) \
+		$(call run_layout,$(LAYOUT_BLOCK)/spare_arrivals.tcl,$(LAYOUT_DIR)/spare_arrivals.$(SPARES_CORNER).log)
+	$(check_spares) --def $(LAYOUT_DIR)/6_final.def --placed $(LAYOUT_DIR)/2_place.def --arrivals $(SPARES_ARRIVALS) \
+		$(SPARE_LIST_OPTION)
+
+spare-list: SPARE_LIST_OPTION = --list $(LAYOUT_DIR)/spares.csv
+spare-list: check-spares
 
 # feed points of the supply rails for the sign-off IR check, where the chip's M8 straps cross the final layout's M7 pins
 power-sources: $(LAYOUT_DIR)/6_final.def signoff/power_sources.py

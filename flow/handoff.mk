@@ -11,7 +11,7 @@ FINAL_INPUTS := $(FINAL).odb $(FINAL).spef $(LAYOUT_BLOCK)/setup.tcl flow/lib/st
 HANDOFF_VIEWS := $(HANDOFF_BASE).lef $(HANDOFF_BASE).gds $(HANDOFF_BASE).v $(HANDOFF_BASE).spef \
 	$(foreach model,$(HANDOFF_MODELS),$(HANDOFF_BASE)_$(model).lib) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE).$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE).$(mode).sdc) $(HANDOFF_BASE).spares.csv
 
 .PHONY: handoff check-models
 
@@ -73,6 +73,12 @@ $(HANDOFF_BASE).%.sdc: $(FINAL_INPUTS) $(LAYOUT_SDC) $(LAYOUT_BLOCK)/mode_sdc.tc
 	@mkdir -p $(HANDOFF_WORK)
 	PNR_DIR=$(LAYOUT_DIR) SDC=$(LAYOUT_SDC) SIGNOFF_MODE=$* MODE_SDC=$@ \
 		$(call run_layout,$(LAYOUT_BLOCK)/mode_sdc.tcl,$(HANDOFF_WORK)/mode_sdc_$*.log)
+	$(record_commit)
+
+# the spare cells, by group and kind, with their places, clocks and chains, as the spare check reads them
+$(HANDOFF_BASE).spares.csv: $(FINAL).def $(LAYOUT_DIR)/2_place.def $(LAYOUT_BLOCK)/check_spares.py
+	$(MAKE) --no-print-directory spare-list
+	cp $(LAYOUT_DIR)/spares.csv $@
 	$(record_commit)
 
 $(HANDOFF_BASE).gds: $(FINAL).gds
