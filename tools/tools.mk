@@ -67,11 +67,23 @@ EQUIV_LAYOUT_DIR ?= build/equiv_layout$(grade_suffix)
 EQUIV_LAYOUT_NETLIST ?= $(EQUIV_NETLIST)
 drop_scan_out = perl -0pe 's{(module\s+$(TOP)\s*\()([^;]*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b|\bscan_out\s*,//; "$$head$$ports$$tail"}e; s{\boutput\s*\[15:0\]\s*scan_out\s*;}{wire [15:0] scan_out;}'
 
+# the spare cells are taken out of the routed copy, since their flops have no partner in the synthesized netlist and
+# eqcheck pairs every register one to one; each spare flop leaves a buffer on its place in the scan chain, so that no
+# scan input is left undriven. The spares hold no state of the function, make check-spares holds their inputs on their
+# own ties and their outputs open, and sign-off's equiv compares the netlist with them in.
+drop_spares = perl -ne 'if (/^\s*(\w+)\s+(spare_p?clk_\d+_\w+)\s*\(/) { ($$master, $$name, $$pins, $$open) = ($$1, $$2, $$_, 1) } elsif ($$open) { $$pins .= $$_ } else { print; next } if (/\);\s*$$/) { $$open = 0; print " BUFx2_ASAP7_75t_L $$name (.A(" . ($$pins =~ /\.SI\(([^()]*)\)/)[0] . "), .Y(" . ($$pins =~ /\.QN\(([^()]*)\)/)[0] . "));\n" if $$master =~ /^SDF/ }'
+
 equiv-layout: $(EQUIV_LAYOUT_NETLIST) $(SYNTH_DIR)/$(TOP).v tools/equiv_layout.yaml
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	$(drop_scan_out) $(SYNTH_DIR)/$(TOP).v > $(EQUIV_LAYOUT_DIR)/in/golden.v
-	$(drop_scan_out) $(EQUIV_LAYOUT_NETLIST) > $(EQUIV_LAYOUT_DIR)/in/netlist.v
+	$(drop_scan_out) $(EQUIV_LAYOUT_NETLIST) | $(drop_spares) > $(EQUIV_LAYOUT_DIR)/in/netlist.v
+	@before=$$(grep -cE '^\s*\w+\s+spare_p?clk_[0-9]+_\w+\s*\(' $(EQUIV_LAYOUT_NETLIST) || true); \
+		left=$$(grep -cE '^\s*\w+\s+spare_p?clk_[0-9]+_\w+\s*\(' $(EQUIV_LAYOUT_DIR)/in/netlist.v || true); \
+		buffers=$$(grep -cE '^\s*BUFx2_ASAP7_75t_L\s+spare_p?clk_[0-9]+_sdf_[0-9]+\s*\(\.A\([^()]+\), \.Y\([^()]+\)\);' \
+			$(EQUIV_LAYOUT_DIR)/in/netlist.v || true); \
+		echo "spare cells in the routed netlist: $$before; in its copy: $$left, all of them buffers in place of flops: $$buffers"; \
+		test "$$left" = "$$buffers"
 	touch $(EQUIV_LAYOUT_DIR)/in/boxes
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MEMORY_LIBS)))|' \
 		tools/equiv_layout.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
