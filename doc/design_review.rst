@@ -250,3 +250,70 @@ second implementation. Sign-off 4 is the whole sign-off of the 1,500 MHz configu
      - hold at FF of the 1,500 MHz layout in both modes
      - +8.5 ps at FF in sign-off 4, set by the scan input ``scan_in[15]`` into ``u_apb.start_req``; the through bus's
        inputs lie at 8.3 to 9.2 ps in ``make worst-paths-1500``, and no phasor path is among the ten worst there
+
+Spare cell review
+-----------------
+
+The plan's section "Spare cells for metal-only changes" was reviewed against the requirements, with nothing run, before
+the spares were built, by working a fix that uses a spare flop and gate through the pin channels, the clocks and the
+budgets. Sign-off 5 and 6 are the whole sign-offs of both grades with the spares in ``runs/12_spare_cells.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 20 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - The east pockets had no ``clk`` spare flops. The sequencer, the correlator and the ``clk`` side of the handshakes
+       stand there, and a sequencer flop at the pocket's north edge was at least 42 um from a ``clk`` group; a fix on a
+       ``pclk`` spare fails equivalence on the register's clock and adds an unlisted crossing.
+     - serious
+     - Each east-pocket grid point has one group on ``clk`` and one on ``pclk``, and the 20 um rule holds per clock.
+     - ``make check-spares`` and ``make check-spares-placed``: the largest distance from a register to a full group of
+       its own clock, by clock and region
+     - passed in both grades: farthest ``clk`` register 17.0 um (1,350 MHz) and 16.2 um (1,500 MHz), farthest ``pclk``
+       register 12.8 and 16.1 um
+   * - E2
+     - The spare flops were not scan flops. A fix that adds a state bit on a ``DFFHQNx1`` leaves a flop that no metal
+       change can put on a chain, against full scan in 16 chains.
+     - serious
+     - The spare flops are ``SDFHx1`` with D tied low, scan enable on ``scan_en``, stitched into a chain of their own
+       clock, so that a fix moves D alone.
+     - ``make scan-sim``, the chains' balance in ``make check-floorplan``, and the spare check's chain items
+     - passed in both grades: 172 spare flops on chains of their own clock, ``clk`` chains of 802 to 803 flops (0.1%),
+       16 of 16 chains shifting
+   * - E3
+     - The 20 um grid missed most pin channels. A grid column falls in all three channels of a row for about a quarter of
+       the grid offsets, so a channel register at the die edge was 42 um from any group.
+     - medium
+     - Each of the six channels has two groups of its own, at about a quarter and three quarters of its length.
+     - the spare check's distance for the registers of each channel
+     - passed in both grades: at most 13.6 um in any channel
+   * - E4
+     - A spare used as a port register could miss sign-off's 30 ps window: a fix that moves ``est_valid`` onto a spare
+       clocked 45 ps after the port registers' mean fails the clocks item by 15 ps.
+     - medium
+     - Every ``clk`` spare flop arrives within 30 ps of the port registers' mean.
+     - the spare check's arrivals at SS on the final layout; ``make check-clock`` with the spares among the sinks
+     - passed in both grades: ``clk`` spares from -6.0 to +9.9 ps (1,350 MHz) and from -3.8 to +13.2 ps (1,500 MHz) of
+       the mean
+   * - E5
+     - A short path into a spare flop could not be repaired: at FF a function flop and one ``NAND2xp5`` into a spare
+       clocked 60 ps later miss hold by about 22 ps, and a metal-only fix cannot add a delay cell.
+     - caution
+     - Each group has two ``HB1xp67`` hold buffers, and the spares are balanced like registers.
+     - hold at FF in both grades; the spare check counts the hold buffers
+     - 172 hold buffers in both grades; hold at FF in sign-off 5 and 6 as ``runs/12_spare_cells.rst`` gives
+   * - E6
+     - The section's counts were off: the table added to 17 cells, not 18, and the pockets give about 15 grid points
+       more than counted.
+     - caution
+     - The table and totals are corrected to 19 cells and 2.04 um2 a group.
+     - the spare check's counts by master against the specification
+     - passed in both grades: 86 groups of 19 cells, 1,634 cells. The built grid gives 46 points and 28 second groups
+       where the plan estimated about 55 and 15, since the pockets run the full height of the die

@@ -421,6 +421,93 @@ memory power for IR, 256x64 / 256x32 /   2.5 / 1.5 / 1.5 mW  2.78 / 1.67 /
 64x64                                                        1.67 mW
 =======================================  ==================  ==================
 
+Spare cells
+-----------
+
+From release 1.2 both grades carry spare cells in their base layers, so that a later fix can be made in the metal and
+via masks alone. The spares serve no function until a fix uses them, and the RTL, the outline, the pins, the macros, the
+power grid and the number of scan chains stay those of release 1.0.
+
+The spare group
+~~~~~~~~~~~~~~~
+
+A group is a cluster of 19 LVT cells in two neighbouring rows. Its mix covers the small changes that control logic
+usually needs: a new state bit, a changed condition, a gated or inverted signal, a changed read-back bit, a buffer for a
+longer wire, and delay for a short path.
+
+=========================  =====  ===========  ===========  ============================================================
+Cell                       Count  Kind         Area um2     Use
+=========================  =====  ===========  ===========  ============================================================
+``SDFHx1``                 2      ``sdf``      0.729        a register, already scanned, as the function's flops are
+``INVx2``                  2      ``inv``      0.117        inversion
+``NAND2xp5``               2      ``nand2``    0.117        conditions
+``NOR2xp33``               2      ``nor2``     0.117        conditions
+``AND2x2``, ``OR2x2``      1 each ``and2``,    0.175        gating
+                                  ``or2``
+``XOR2xp5``, ``XNOR2xp5``  1 each ``xor2``,    0.262        compares and read-back bits
+                                  ``xnor2``
+``AO22x1``                 1      ``ao22``     0.131        a 2-to-1 select, with one inverter
+``OAI21xp5``               1      ``oai21``    0.073        a compound condition
+``BUFx4f``                 1      ``buf``      0.117        a longer wire
+``HB1xp67``                2      ``hold``     0.117        hold delay
+``TIEHIx1``, ``TIELOx1``   1 each ``tiehi``,   0.087        the group's constants
+                                  ``tielo``
+a group                    19                  2.04
+=========================  =====  ===========  ===========  ============================================================
+
+Every gate input is tied to the ``TIEHIx1`` or the ``TIELOx1`` of its own group, alternately, and every gate output is
+left open, so that a fix cuts a tie in metal and nothing outside the group moves. The two flops have D on the group's
+``TIELOx1``, scan enable on ``scan_en``, and scan input and output stitched into a chain of their own clock, so that a fix
+moves D alone and the flop it takes is already on a chain. They are sinks of the balanced tree of their clock, so that a
+fix that uses one leaves the tree, its insertion and its skew as signed off. A ``clk`` spare flop arrives within 30 ps of
+the mean arrival of the registers on port paths, so that a fix may use it for a port register within sign-off's window.
+A ``pclk`` spare flop likewise arrives within the spread of the ``pclk`` registers' arrivals (about 4 ps) of the mean of
+the ``pclk`` registers on port paths. Both are measured at SS, midway between early and late. The gates and ties are kept from repair,
+resizing and buffer removal, and every spare is fixed in place once placement is legal.
+
+A spare is named by its group and kind, as ``spare_clk_07_nand2_1``: the group's clock, its index, the kind of the table
+and the count within the group. The ties drive the nets ``spare_clk_07_high`` and ``spare_clk_07_low``.
+
+Number and placement
+~~~~~~~~~~~~~~~~~~~~
+
+Groups stand on a grid over the core, 10 columns by 7 rows of 19.76 by 21.14 um, at every point that lies over standard
+cells and not over a macro or a pin channel. The pockets, the ends of the die beyond the macro rows from the south edge
+to the north, hold the control logic, where most fixes fall, and take two groups at each point: both on ``clk`` in the
+west, and one on ``clk`` and one on ``pclk`` in the east, where the APB registers and the ``pclk`` side of the handshakes
+stand. The grid misses the six 10 um pin channels, so each channel gets two ``clk`` groups of its own at about a quarter
+and three quarters of its 42 um length, kept to the channel's middle so that the channel registers keep their reach to
+the macro pins.
+
+=============================  ======  ======  ===========================================
+Place                          Points  Groups  Clock
+=============================  ======  ======  ===========================================
+middle band                    18      18      ``clk``
+west pocket                    14      28      ``clk``
+east pocket                    14      28      14 on ``clk`` and 14 on ``pclk``
+pin channels                   6       12      ``clk``
+all                                    86      72 on ``clk`` and 14 on ``pclk``
+=============================  ======  ======  ===========================================
+
+That is 1,634 cells and 175.4 um2, 172 spare flops of which 28 are on ``pclk``, and 172 hold buffers. Every register of
+the function has a full group of its own clock within 20 um of it, measured centre to centre on the placed layout.
+
+The groups are placed after global placement and before the scan stitch and the clock tree. Each grid point takes the
+least occupied footprint within 4 um of it, on the rows and clear of the macros' halos and of the placement regions of
+other cells, and the groups are legalized with the rest. The scan stitch then takes the spare flops into the chains by
+location like any other flop: chains 0 to 14 hold 802 or 803 flops each, and chain 15 on ``pclk`` holds 227, so a shift
+takes about ten cycles more than in release 1.1.
+
+How a fix uses them
+~~~~~~~~~~~~~~~~~~~
+
+A fix is synthesized from the changed RTL, and each new or changed gate is mapped onto the nearest free spare of its kind,
+whose ties are cut. Only the nets whose pins change are routed again, with the base layers, the cells, their places and
+the fill unchanged. A short path into a spare flop takes the group's hold buffers, since no cell can be added. Sign-off's
+frozen check then compares the fixed layout with the released one, keeping the base layers, the pins, their order and the
+outline, and lists the metal and via layers that changed, and the equivalence check compares the fixed netlist with the
+resynthesized RTL. ``make check-spares`` holds the released layout of each grade to all of this section.
+
 Size
 ----
 

@@ -89,14 +89,19 @@ clock insertion, skew    ``make check-clock`` at SS, TT and FF, skew over     th
                          the registers and over every sink                    a layout with the gates made at the leaf
                                                                               buffers (78.2 ps over every sink)
 SLVT share, utilization  ``make check-cells``                                 a DEF copy with every cell renamed to SLVT
+spare cells              ``make check-spares`` on the final layout against    a final DEF copy with one spare gate input
+                         the placed one: the mix, the ties, the open          moved onto a function net, and a placed DEF
+                         outputs, chains and clocks of the spare flops,       copy without one group
+                         spares unchanged, reach and arrivals; ``make
+                         check-spares-placed`` in CI
 timing models            ``make check-models``, six models of both modes      a model copy with one hold table moved
                                                                               by 20 ps
 column pins and supply   ``make check-column`` on eight stacked copies        a column with one copy shifted by a track
 seam DRC                 ``make column-drc``, one seam against one copy       the same, with M7.AUX.3 at the seam
 bus between copies       ``make column-timing``, models against flat          an FF model copy with every hold table moved
                                                                               by 20 ps
-routed netlist           ``make equiv-final``, through the synthesized one    a netlist with one inverter before a memory
-                                                                              pin made a buffer
+routed netlist           ``make equiv-final``, through the synthesized one,   a netlist with one inverter before a memory
+                         with the spare cells taken out of the routed copy    pin made a buffer
 =======================  ===================================================  ============================================
 
 Known limits
@@ -113,6 +118,10 @@ Known limits
 * The scan simulation has no delays, so shift timing rests on sign-off's ``shift`` mode. Capture cycles and fault
   coverage are not simulated.
 * The four-state simulation does not finish a run, since it feeds no samples.
+* ``make equiv-final`` compares a copy of the routed netlist without its spare cells, a buffer standing in each spare
+  flop's place in its chain, since the equivalence checker pairs every register one to one and the spare flops have no
+  partner. That the spares touch no net of the function rests on ``make check-spares``; sign-off's equiv and rtl
+  checks compare the whole netlist with the spares in.
 * Both speed grades run the same testbench, at the period of each grade's design description, and the same own checks
   on their own layouts (``make TARGET-1500`` for the 1,500 MHz grade). The RTL and the schedule are the same, so the
   testbench's cycle figures are too.
