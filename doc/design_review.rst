@@ -308,7 +308,8 @@ budgets. Sign-off 5 and 6 are the whole sign-offs of both grades with the spares
      - caution
      - Each group has two ``HB1xp67`` hold buffers, and the spares are balanced like registers.
      - hold at FF in both grades; the spare check counts the hold buffers
-     - 172 hold buffers in both grades; hold at FF in sign-off 5 and 6 as ``runs/12_spare_cells.rst`` gives
+     - 172 hold buffers in both grades; hold at FF +11.0 ps (1,350 MHz) and +7.4 ps (1,500 MHz) in sign-off 5 and 6,
+       whose spare flops are sinks of the balanced tree. No fix has used a spare, so no path into one was timed
    * - E6
      - The section's counts were off: the table added to 17 cells, not 18, and the pockets give about 15 grid points
        more than counted.

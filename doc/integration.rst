@@ -4,13 +4,14 @@ Pochard-CDE integration notes
 These notes are for the owner of the chip's top level. Eight copies of ``pochard_cde`` stand abutted north to south
 in a column with no channel, the tap-update bus passes straight through them, and the chip's M8 and M9 grid runs above.
 The notes give what the chip must provide, the views that the macro hands over and how each was checked, and the
-figures of the macro's own timing. The figures come from the final layout of release 1.0, measured by
+figures of the macro's own timing. The figures come from the final layout of release 1.2, measured by
 ``make check-clock``, ``make check-models``, ``make check-column``, ``make column-drc`` and ``make column-timing``.
 
 The macro comes in two speed grades, built from the same RTL on the same outline, pins, macro placement and power grid,
 so that a column of either grade abuts and meets the chip's grid in the same way. A chip holds one grade only, and the
 cell is named ``pochard_cde`` in both. The 1,350 MHz grade is release 1.0; the 1,500 MHz grade is a second implementation
-closed at 667 ps, whose views carry ``_1500`` in their file names. The section "Speed grade of 1,500 MHz" at the end
+closed at 667 ps, whose views carry ``_1500`` in their file names. From release 1.2 both carry spare cells (see
+Spare cells). The section "Speed grade of 1,500 MHz" at the end
 gives the figures in which it differs, measured by the same checks on its final layout.
 
 What the chip provides
@@ -19,12 +20,12 @@ What the chip provides
 ======================  ==================================================================================================
 Item                    Requirement
 ======================  ==================================================================================================
-``clk``                 741 ps at SS. The copy to the south may be clocked at most 68 ps later than its northern
-                        neighbour (hold of the tap-update bus at FF) and at most 358 ps earlier (setup at SS). Both
+``clk``                 741 ps at SS. The copy to the south may be clocked at most 72 ps later than its northern
+                        neighbour (hold of the tap-update bus at FF) and at most 346 ps earlier (setup at SS). Both
                         figures are after the 22 ps setup and 8 ps hold uncertainty.
 ``pclk``                4 ns, asynchronous to ``clk``.
 scan shift              both clocks at 100 MHz with ``scan_en`` high. ``scan_en`` is held low in ``func`` and must settle
-                        973 ps before a ``clk`` edge and hold 251 ps after it at SS, more than one ``func`` period.
+                        1,118 ps before a ``clk`` edge and hold 254 ps after it at SS, more than one ``func`` period.
 resets                  ``rst_n`` and ``prst_n`` low for at least 32 ns each, with both clocks running.
 supply                  VDD and VSS on the M7 straps of every copy, joined by one M8 strap of each rail every 20 um, as
                         the IR analysis assumes. The macro routes nothing above M7.
@@ -57,6 +58,8 @@ File                                   Contents                                 
 ``pochard_cde.v``                      routed netlist without tap, fill and decap cells                            sign-off equivalence
 ``pochard_cde.spef``                   parasitics of the final layout, one file for every corner since ASAP7 has  sign-off parasitics
                                        one set of extraction rules
+``pochard_cde.spares.csv``             the spare cells: instance, master, group, kind and place, and for a spare   ``make check-spares``
+                                       flop its clock, chain and position from ``scan_in``
 ``pochard_cde.func.sdc``,              the constraints of each mode as read on the final layout
 ``pochard_cde.shift.sdc``
 =====================================  =========================================================================  ===============================
@@ -65,7 +68,7 @@ Each model is written in a session with only its corner loaded, from the constra
 the clock port's driver would otherwise be counted into every arc. Its clock insertion tables are scaled by the 5% early
 and late derates of the constraints, which its port arcs already carry. ``make check-models`` compares every port arc and
 the clock insertion of each of the six models with the macro's own timing in its mode and corner. The largest difference
-is 5.0 ps (setup of ``apb_pwdata[1]`` at SS in ``shift``), against a limit of 10 ps. A top that times scan shift, or the
+is 5.1 ps (setup of ``apb_paddr[4]`` at SS in both modes), against a limit of 10 ps. A top that times scan shift, or the
 paths of ``scan_en``, links the shift models. They give the same ``func`` arcs within 0.01 ps.
 
 Clock insertion
@@ -80,14 +83,16 @@ arrival.
 =======  ===========  ==========  =====================  =======================
 Corner   Insertion    Earliest    Skew over every sink   Skew between registers
 =======  ===========  ==========  =====================  =======================
-SS       294.3 ps     214.9 ps    46.2 ps                24.9 ps
-TT       219.2 ps     154.7 ps    38.0 ps                17.9 ps
-FF       177.6 ps     120.0 ps    36.4 ps                15.9 ps
+SS       295.7 ps     216.0 ps    48.1 ps                24.9 ps
+TT       222.5 ps     158.3 ps    39.4 ps                18.5 ps
+FF       181.2 ps     123.3 ps    38.1 ps                15.8 ps
 =======  ===========  ==========  =====================  =======================
 
-``pclk`` reaches its 199 flops at 74.0, 55.6 and 45.0 ps at SS, TT and FF. The earliest ``clk`` sinks are memories and
-clock gates. Each memory is clocked 17 to 44 ps ahead of its channel registers to meet its input hold, and each clock gate
-stands at the leaves, about 30 ps ahead of the flops that it drives.
+The sinks include the 144 ``clk`` spare flops. ``pclk`` reaches its 227 flops, 28 of them spares, at 90.7, 68.2 and
+55.8 ps at SS, TT and FF; release 1.1 reached its 199 flops at 74.0 ps at SS, and the tree now also spans the spare
+groups at the north and south ends of the east pocket. The earliest ``clk`` sinks are memories and clock gates. Each
+memory is clocked 6 to 40 ps ahead of its channel registers to meet its input hold, and each clock gate stands at the
+leaves, about 30 ps ahead of the flops that it drives.
 
 The column
 ----------
@@ -108,13 +113,13 @@ stock blocks break too.
 Rule           Across the shared edge    One copy, north     One copy, south
 =============  ========================  ==================  ==================
 LIG.S.4-5      13                        13                  0
-M1.S.2         15                        15                  0
-M4.S.5         4                         4                   0
-M5.S.5         8                         6                   2
+M1.S.2         14                        14                  0
+M4.S.5         2                         2                   0
+M5.S.5         8                         8                   0
 V0.S.1         1                         1                   0
 V2.M3.AUX.2    365                       175                 190
 V4.M5.AUX.2    1,134                     558                 576
-V5.M6.AUX.2    1,057                     584                 473
+V5.M6.AUX.2    1,037                     594                 443
 V6.M7.AUX.2    3,288                     1,160               2,128
 =============  ========================  ==================  ==================
 
@@ -132,14 +137,14 @@ The slack below is the worst over the 513 bits, after uncertainty, with both cop
 =======  =========  ============  ==========
 Corner   Check      Flat (ps)     Models (ps)
 =======  =========  ============  ==========
-SS       setup      361.0         358.9
-SS       hold       127.9         127.3
-FF       setup      520.3         517.3
-FF       hold       68.8          68.9
+SS       setup      351.1         346.0
+SS       hold       122.1         121.5
+FF       setup      510.8         506.6
+FF       hold       72.7          72.6
 =======  =========  ============  ==========
 
 Slack moves one for one with the skew between neighbours, so hold at FF sets how much later the southern copy may be
-clocked. On a single bit the models and the flat timing differ by at most 4.8 ps. A spine that runs north to south
+clocked. On a single bit the models and the flat timing differ by at most 5.0 ps. A spine that runs north to south
 delays every copy after the one above it, and it spends this hold margin at every copy.
 
 Resets
@@ -153,9 +158,30 @@ own bound.
 Scan
 ----
 
-``scan_en`` selects the ``shift`` mode. Chains 0 to 14 run on ``clk`` with 792 or 793 flops and chain 15 on ``pclk`` with
-199 flops. A chain of 793 or 199 flops delivers its pattern inverted at ``scan_out``, and a chain of 792 flops delivers it
-true, because each scan flop of the kit has an inverting output alone.
+``scan_en`` selects the ``shift`` mode. Chains 0 to 14 run on ``clk`` with 802 or 803 flops and chain 15 on ``pclk`` with
+227 flops, the spare flops among them. A chain of 803 or 227 flops delivers its pattern inverted at ``scan_out``, and a
+chain of 802 flops delivers it true, because each scan flop of the kit has an inverting output alone.
+
+Spare cells
+-----------
+
+From release 1.2 both grades carry 86 groups of spare cells in their base layers, 1,634 cells in all, for fixes that
+change only the metal and via masks. The specification's section "Spare cells" gives the mix and the places. Each
+group has two scan flops, gates of eleven kinds, two hold buffers and a tie cell of each polarity; every gate input
+is tied to the group's own ties and every gate output is open. 72 groups are on ``clk`` and 14, in the east pocket, on
+``pclk``. ``pochard_cde.spares.csv`` (``pochard_cde_1500.spares.csv`` in the other grade) lists every spare with its
+master, group, kind and place, and every spare flop with its clock, chain and position from ``scan_in``.
+
+A fix is synthesized from the changed RTL, and each new or changed gate is mapped onto the nearest free spare of its
+kind in a group of its clock: the spare's ties are cut and its pins joined to the fix's nets. A register of the fix
+takes a spare flop, whose D is moved from its tie; it is already on its chain and on the balanced tree, so the chain
+order, the tree and the insertion of the views stay as released. A short path into a spare flop takes the group's hold
+buffers. Only the nets whose pins change are routed again, and sign-off's frozen check compares the fixed layout with
+the released one, keeping the base layers, the pins, their order and the outline. The views then change only in the
+timing of the fixed paths, and a fix hands over a new ``MANIFEST``.
+
+Spare flops are sinks of the tree, so the insertion and skew below count them. Every ``clk`` spare flop arrives within
+30 ps of the mean of the port registers at SS, so a fix may use one for a port register within sign-off's window.
 
 Speed grade of 1,500 MHz
 ------------------------
@@ -164,18 +190,18 @@ Speed grade of 1,500 MHz
 ``_1500`` after ``pochard_cde`` (``pochard_cde_1500.lef``, ``pochard_cde_1500_SS.lib``, ``pochard_cde_1500_shift_FF.lib``,
 ``pochard_cde_1500.func.sdc`` and so on), with a ``MANIFEST``. The cell in every view is ``pochard_cde`` and the
 libraries are named ``pochard_cde_1500_SS`` and so on. ``make check-models-1500`` found all 36 model and mode pairs
-within 10 ps of that layout's own timing; ``make check-column-1500`` and ``make column-drc-1500`` passed on its views as
+within 10 ps of that layout's own timing, the largest difference 0.8 ps; ``make check-column-1500`` and ``make column-drc-1500`` passed on its views as
 on those of release 1.0. What the chip provides differs from the table at the top in these items:
 
 ======================  ==================================================================================================
 Item                    1,500 MHz grade
 ======================  ==================================================================================================
-``clk``                 667 ps at SS. The copy to the south may be clocked at most 53 ps later than its northern
-                        neighbour (hold of the tap-update bus at FF) and at most 284 ps earlier (setup at SS), after the
+``clk``                 667 ps at SS. The copy to the south may be clocked at most 59 ps later than its northern
+                        neighbour (hold of the tap-update bus at FF) and at most 285 ps earlier (setup at SS), after the
                         22 ps setup and 8 ps hold uncertainty.
 port budgets            ``tu_*`` 366 ps, ``smp_*`` 300 ps, ``est_*`` 266 ps, ``scan_*`` 300 ps in ``func``; APB and
                         ``done`` 2 ns; in ``shift`` the same functional budgets, and 5 ns on ``scan_*``.
-scan shift              ``scan_en`` must settle 838 ps before a ``clk`` edge and hold 242 ps after it at SS, more than one
+scan shift              ``scan_en`` must settle 995 ps before a ``clk`` edge and hold 255 ps after it at SS, more than one
                         ``func`` period: it is static in ``func``.
 resets                  bounded by a maximum delay of 667 ps, one functional period.
 ======================  ==================================================================================================
@@ -185,12 +211,12 @@ Clock insertion, with the definition above, on the final layout of the 1,500 MHz
 =======  ===========  ==========  =====================  =======================
 Corner   Insertion    Earliest    Skew over every sink   Skew between registers
 =======  ===========  ==========  =====================  =======================
-SS       285.3 ps     207.7 ps    46.3 ps                23.5 ps
-TT       212.0 ps     151.5 ps    37.6 ps                17.0 ps
-FF       172.4 ps     119.2 ps    34.4 ps                15.0 ps
+SS       294.7 ps     214.5 ps    46.8 ps                22.7 ps
+TT       220.9 ps     154.8 ps    42.6 ps                17.2 ps
+FF       178.9 ps     120.5 ps    39.5 ps                14.2 ps
 =======  ===========  ==========  =====================  =======================
 
-``pclk`` reaches its flops at 72.8, 54.8 and 44.5 ps at SS, TT and FF. The memories are clocked 13 to 46 ps ahead of
+``pclk`` reaches its flops at 86.7, 64.8 and 52.2 ps at SS, TT and FF. The memories are clocked 17 to 40 ps ahead of
 their channel registers at SS.
 
 The through bus between two copies of the grade, timed by ``make column-timing-1500`` at 667 ps, with both copies
@@ -199,16 +225,16 @@ clocked together:
 =======  =========  ============  ==========
 Corner   Check      Flat (ps)     Models (ps)
 =======  =========  ============  ==========
-SS       setup      284.4         282.3
-SS       hold       98.5          100.7
-FF       setup      435.8         434.1
-FF       hold       53.4          55.0
+SS       setup      288.5         285.4
+SS       hold       110.2         110.7
+FF       setup      441.7         437.2
+FF       hold       58.8          59.8
 =======  =========  ============  ==========
 
-On a single bit the models and the flat timing differ by at most 5.0 ps. The hold margin between neighbours at FF is
-53.4 ps, against 68.8 ps in release 1.0. Traced on bit 360 of each layout alone at FF, counted from the clock edge at
-the registers: the input of the 1,500 MHz grade reaches its register 17 ps sooner, with one hold buffer behind the input
-buffer where release 1.0 has two (hold repair mends the input only to its 10 ps margin against a minimum input delay of
-0), and its output reaches the pin 10 ps sooner, driven by an SLVT INVx5 where release 1.0 has an LVT INVx2. The
-column's figure also holds the two copies' clock arrivals and wires, so these do not add up to its 15 ps. A spine that
-delays each copy after the one above it spends this margin at every copy.
+On a single bit the models and the flat timing differ by at most 4.6 ps. The hold margin between neighbours at FF is
+58.8 ps, against 72.7 ps in the 1,350 MHz grade. In release 1.1 the two were 53.4 and 68.8 ps; traced then on bit 360
+of each layout alone at FF, the input of the 1,500 MHz grade reached its register 17 ps sooner, with one hold buffer
+behind the input buffer where the 1,350 MHz grade has two (hold repair mends the input only to its 10 ps margin
+against a minimum input delay of 0), and its output reached the pin 10 ps sooner, driven by an SLVT INVx5 where the
+1,350 MHz grade has an LVT INVx2. The margins of release 1.2 were not traced bit by bit. A spine that delays each copy
+after the one above it spends this margin at every copy.

@@ -31,10 +31,14 @@ release 1.0 at 667 ps  ac728f9    GDS              -33.8                        
 1,500 MHz groute       17230da    global route     +26.2       0         +10.0     0                           ``10_speed_grade_1500.rst``
 1,500 MHz signed off   17230da    GDS              +34.9       0         +8.5      0         0      11,586     ``10_speed_grade_1500.rst``
 release 1.1, 1,500     1e437f2    GDS              +34.9       0         +8.5      0         0      11,586     ``11_release_1_1.rst``
+spares, 1,350 groute   089ca72    global route     +20.1       0         +10.0     0                           ``12_spare_cells.rst``
+spares, 1,350          089ca72    GDS              +35.8       0         +11.0     0         0      11,662     ``12_spare_cells.rst``
+spares, 1,500 groute   089ca72    global route     +22.0       0         +10.0     0                           ``12_spare_cells.rst``
+spares, 1,500          089ca72    GDS              +32.1       0         +7.4      0         0      11,724     ``12_spare_cells.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
-The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout and
-the signed-off 1,500 MHz layout were timed by sign-off; release 1.0 at 667 ps by ``make worst-paths`` with sign-off's
+The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,
+the signed-off 1,500 MHz layout and the GDS rows with spares were timed by sign-off; release 1.0 at 667 ps by ``make worst-paths`` with sign-off's
 parasitics against the constraints of the 1,500 MHz grade; the other rows by the flow's own timing. The rows from
 release 1.0 on are at 741 ps unless they name 667 ps or the 1,500 MHz grade. On the edge-band layout the whole sign-off failed one
 slew of 322 ps. The first
