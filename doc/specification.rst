@@ -503,7 +503,9 @@ How a fix uses them
 
 A fix is synthesized from the changed RTL, and each new or changed gate is mapped onto the nearest free spare of its kind,
 whose ties are cut. Only the nets whose pins change are routed again, with the base layers, the cells, their places and
-the fill unchanged. A short path into a spare flop takes the group's hold buffers, since no cell can be added. Sign-off's
+the fill unchanged. The routing runs on M2 to M7 and reaches the cells' M1 pins through V1, so a fix changes M2 to M7
+and the vias V1 to V6 alone; everything up to M1, V0 included, is the cells' own layout and stays as released. A tie is
+cut in those layers too, since each spare input reaches its tie through the routing. A short path into a spare flop takes the group's hold buffers, since no cell can be added. Sign-off's
 frozen check then compares the fixed layout with the released one, keeping the base layers, the pins, their order and the
 outline, and lists the metal and via layers that changed, and the equivalence check compares the fixed netlist with the
 resynthesized RTL. ``make check-spares`` holds the released layout of each grade to all of this section.
