@@ -35,6 +35,8 @@ spares, 1,350 groute   089ca72    global route     +20.1       0         +10.0  
 spares, 1,350          089ca72    GDS              +35.8       0         +11.0     0         0      11,662     ``12_spare_cells.rst``
 spares, 1,500 groute   089ca72    global route     +22.0       0         +10.0     0                           ``12_spare_cells.rst``
 spares, 1,500          089ca72    GDS              +32.1       0         +7.4      0         0      11,724     ``12_spare_cells.rst``
+release 1.2, 1,350     aac6d67    GDS              +35.8       0         +11.0     0         0      11,662     ``13_release_1_2.rst``
+release 1.2, 1,500     aac6d67    GDS              +32.1       0         +7.4      0         0      11,724     ``13_release_1_2.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,
