@@ -49,3 +49,8 @@ Both final DEFs equal, by MD5, those of sign-off 5 and 6 in ``12_spare_cells.rst
 own check passed in both grades: the spare check (52 of 52), the floorplan and release 1.0's record (93 of 93), the clock check at every corner, the SLVT share, the
 scan shift (16 of 16), the four-state reset on the RTL and the netlist (9 and 9), the timing models (36 of 36), the
 column check, the seam DRC and the through bus between copies.
+
+``.ci/run`` on a clean clone of commit c7802f9, whose flow and sources equal those of aac6d67, with an empty home, took
+6.4 minutes and passed its eleven targets: the testbench, the model, both layouts through detailed routing, both
+floorplan checks, the spare check on both placed layouts, both early sign-offs and the equivalence of the released
+grade's routed netlist.
