@@ -6,7 +6,9 @@ BENCH_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(DESI
 BENCH_RUNS ?= workload:1 blocks:2 config:3 apb:4 busy:5 abort:6 reset_core:7 reset_apb:8 reset_both:9 tone:10 impulse:11
 
 BENCH_DESIGN ?= $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(BENCH_DIR)/asap7_clock_gate.v
-BENCH_FILES = model/cde_model_pkg.sv $(BENCH_DESIGN) tb/pochard_cde_tb.sv tb/cde_memory_enables.sv
+BENCH_MODEL ?= model/cde_model_pkg.sv
+BENCH_TESTBENCH ?= tb/pochard_cde_tb.sv tb/cde_memory_enables.sv
+BENCH_FILES = $(BENCH_MODEL) $(BENCH_DESIGN) $(BENCH_TESTBENCH)
 
 .PHONY: bench bench-poppy bench-saturation
 
