@@ -173,3 +173,42 @@ Neither reset changes the phase memory, the figure memory or the through bus. In
 access to a local register completes normally. An access that needs the ``clk`` domain also completes normally, as soon as the
 handshake has crossed, unless the ``clk`` domain is still in reset. In the first ``clk`` cycle after ``rst_n`` ends, the macro is
 idle and ready for a START.
+
+Metal revision 1
+----------------
+
+Revision 1 of each speed grade changes two behaviours, and everything else stays as described above for release 1.2. It is
+built from release 1.2 by a change in the metal and via layers alone, so the ports, the pin positions, the register map and
+the timing of every access are those of release 1.2.
+
+Estimate of a run with a best figure of 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A run whose result figure is 0 gives no ``est_valid``. ``est_index`` and ``est_figure`` still change to the result of the run in
+the cycle in which ``est_valid`` would have been high, so ``est_figure`` becomes 0 and ``est_index`` the best index by the usual
+rule, which among equal figures is the lowest signed index. The run ends in the ``pclk`` domain like any other: BUSY is cleared,
+DONE is set, the ``done`` port rises and the RESULT registers take the result. A run with a result figure above 0 gives
+``est_valid`` in the same cycle as in release 1.2. A zero figure arises when every sample of the blocks is 0, for example from a
+lane whose receiver is off.
+
+DONE cleared by software
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision 1, STATUS bit 1 is write-1-to-clear.
+
+======  ================  =======  ==============================================================  =====
+Offset  Name              Access   Fields                                                          Reset
+======  ================  =======  ==============================================================  =====
+0x04    STATUS            R, W1C   [0] BUSY (R), [1] DONE (R, W1C), [2] CORE_RESET (R)             0
+======  ================  =======  ==============================================================  =====
+
+A write to STATUS with bit 1 set clears DONE, and the ``done`` port falls with it, at the ``pclk`` edge that ends the setup
+phase of the write. The write completes without wait states and without error, as every write to STATUS does. A write with
+bit 1 clear changes nothing, and the other bits of the written word are ignored. A write while BUSY is set changes nothing,
+since DONE is then already clear, and does not affect the run. A write to STATUS while CORE_RESET is set clears DONE like any
+other. While ``prst_n`` is in effect the port completes no access, and a write in the first ``pclk`` cycle after ``prst_n`` ends
+acts normally.
+
+If a run ends in the ``pclk`` domain at the same ``pclk`` edge as the one that ends the setup phase of a clearing write, the run
+end wins: DONE is set and stays set, and the next clearing write clears it. A clearing write whose setup phase ends at an
+earlier edge leaves DONE set by the run end that follows it, and one that ends later clears it.
