@@ -24,6 +24,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include flow/column.mk
 include tools/checks.mk
+include flow/revision.mk
 
 # landing checks: the testbench with coverage and mutants, the model, the layouts of both grades through detailed
 # routing and the ECO, the floorplan, scan and spare targets of both, the constraints on both placed layouts, and the
