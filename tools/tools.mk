@@ -70,8 +70,10 @@ drop_scan_out = perl -0pe 's{(module\s+$(TOP)\s*\()([^;]*?)(\)\s*;)}{my ($$head,
 # the spare cells are taken out of the routed copy, since their flops have no partner in the synthesized netlist and
 # eqcheck pairs every register one to one; each spare flop leaves a buffer on its place in the scan chain, so that no
 # scan input is left undriven. The spares hold no state of the function, make check-spares holds their inputs on their
-# own ties and their outputs open, and sign-off's equiv compares the netlist with them in.
-drop_spares = perl -ne 'if (/^\s*(\w+)\s+(spare_p?clk_\d+_\w+)\s*\(/) { ($$master, $$name, $$pins, $$open) = ($$1, $$2, $$_, 1) } elsif ($$open) { $$pins .= $$_ } else { print; next } if (/\);\s*$$/) { $$open = 0; print " BUFx2_ASAP7_75t_L $$name (.A(" . ($$pins =~ /\.SI\(([^()]*)\)/)[0] . "), .Y(" . ($$pins =~ /\.QN\(([^()]*)\)/)[0] . "));\n" if $$master =~ /^SDF/ }'
+# own ties and their outputs open, and sign-off's equiv compares the netlist with them in. The spares that carry a
+# metal revision's change stay in, with the ties of their groups, named one a line in EQUIV_USED_SPARES.
+EQUIV_USED_SPARES ?= /dev/null
+drop_spares = perl -ne 'BEGIN { open(my $$used, "<", "$(EQUIV_USED_SPARES)") or die; %keep = map { chomp; ($$_, 1) } <$$used>; %group = map { /^(spare_p?clk_\d+)_/ ? ($$1, 1) : () } keys %keep } if (/^\s*(\w+)\s+(spare_p?clk_\d+_\w+)\s*\(/ && !$$keep{$$2} && !($$2 =~ /^(spare_p?clk_\d+)_tie(hi|lo)_\d+$$/ && $$group{$$1})) { ($$master, $$name, $$pins, $$open) = ($$1, $$2, $$_, 1) } elsif ($$open) { $$pins .= $$_ } else { print; next } if (/\);\s*$$/) { $$open = 0; print " BUFx2_ASAP7_75t_L $$name (.A(" . ($$pins =~ /\.SI\(([^()]*)\)/)[0] . "), .Y(" . ($$pins =~ /\.QN\(([^()]*)\)/)[0] . "));\n" if $$master =~ /^SDF/ }'
 
 equiv-layout: $(EQUIV_LAYOUT_NETLIST) $(SYNTH_DIR)/$(TOP).v tools/equiv_layout.yaml
 	rm -rf $(EQUIV_LAYOUT_DIR)
@@ -82,8 +84,10 @@ equiv-layout: $(EQUIV_LAYOUT_NETLIST) $(SYNTH_DIR)/$(TOP).v tools/equiv_layout.y
 		left=$$(grep -cE '^\s*\w+\s+spare_p?clk_[0-9]+_\w+\s*\(' $(EQUIV_LAYOUT_DIR)/in/netlist.v || true); \
 		buffers=$$(grep -cE '^\s*BUFx2_ASAP7_75t_L\s+spare_p?clk_[0-9]+_sdf_[0-9]+\s*\(\.A\([^()]+\), \.Y\([^()]+\)\);' \
 			$(EQUIV_LAYOUT_DIR)/in/netlist.v || true); \
-		echo "spare cells in the routed netlist: $$before; in its copy: $$left, all of them buffers in place of flops: $$buffers"; \
-		test "$$left" = "$$buffers"
+		kept=$$(grep -c . $(EQUIV_USED_SPARES) || true); \
+		ties=$$(grep -cE '^\s*TIE(HI|LO)x1_ASAP7_75t_L\s+spare_p?clk_[0-9]+_tie(hi|lo)_[0-9]+\s*\(' $(EQUIV_LAYOUT_DIR)/in/netlist.v || true); \
+		echo "spare cells in the routed netlist: $$before; in its copy: $$left, buffers in place of flops: $$buffers, ties: $$ties, spares of the change kept: $$kept"; \
+		test "$$left" = "$$((buffers + ties + kept))"
 	touch $(EQUIV_LAYOUT_DIR)/in/boxes
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MEMORY_LIBS)))|' \
 		tools/equiv_layout.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
