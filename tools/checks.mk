@@ -32,7 +32,7 @@ echo "$$tally"
 endef
 
 # scan shift on the routed netlist
-SCAN_SIM_DIR ?= build/scan_sim$(grade_suffix)
+SCAN_SIM_DIR ?= build/scan_sim$(build_suffix)
 SCAN_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 SCAN_FLOW_LOG ?= $(LAYOUT_DIR)/place.log
 
@@ -52,7 +52,7 @@ scan-sim: $(SCAN_SIM_DIR)/asap7_cells.v $(SCAN_SIM_DIR)/chains.svh tests/scan/sc
 	$(call closing_line,$(SCAN_SIM_DIR)/sim.log)
 
 # four-state reset of the RTL, and of the routed netlist
-XPROP_DIR ?= build/xprop$(grade_suffix)
+XPROP_DIR ?= build/xprop$(build_suffix)
 XPROP_SOURCES ?= $(RTL_FILES)
 XPROP_NETLIST ?= $(LAYOUT_DIR)/6_final.v
 

@@ -4,8 +4,8 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 TOP ?= pochard_cde
-SYNTH_DIR ?= build/synth$(grade_suffix)
-EQUIV_DIR ?= build/equiv$(grade_suffix)
+SYNTH_DIR ?= build/synth$(build_suffix)
+EQUIV_DIR ?= build/equiv$(build_suffix)
 
 # design.json names the sources; the macros' models are for simulation only
 RTL_FILES ?= $(filter-out models/%,$(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v)))
@@ -63,7 +63,7 @@ equiv: $(EQUIV_NETLIST)
 # a routed netlist against the synthesized one, register by register; layout copies each clock gate once for every
 # cluster of its registers, and eqcheck takes the copies to power up alike only where the registers are paired, which
 # against the RTL they are not. With make equiv on the synthesized netlist this proves the routed netlist equal to the RTL.
-EQUIV_LAYOUT_DIR ?= build/equiv_layout$(grade_suffix)
+EQUIV_LAYOUT_DIR ?= build/equiv_layout$(build_suffix)
 EQUIV_LAYOUT_NETLIST ?= $(EQUIV_NETLIST)
 drop_scan_out = perl -0pe 's{(module\s+$(TOP)\s*\()([^;]*?)(\)\s*;)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); $$ports =~ s/,\s*scan_out\b|\bscan_out\s*,//; "$$head$$ports$$tail"}e; s{\boutput\s*\[15:0\]\s*scan_out\s*;}{wire [15:0] scan_out;}'
 
