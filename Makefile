@@ -9,9 +9,29 @@ $(error unknown speed grade $(GRADE): one of $(GRADES))
 endif
 export CDE_GRADE := $(GRADE)
 grade_suffix := $(if $(filter 1350,$(GRADE)),,_$(GRADE))
-CONFIG := signoff/$(TOP)$(grade_suffix).toml
-# the grade's design description, which gives the bench its clk period
-DESIGN_JSON := $(if $(grade_suffix),designs/$(TOP)$(grade_suffix).json,design.json)
+
+# metal revision: none for the release itself, or eco1 for revision 1 of the grade, which is made from the grade's
+# release 1.2 layout by a change in the metal and via layers; a revision builds in folders and names views with its
+# name after the grade's figure, and takes its sources from the patched copy that its design description names
+REVISIONS := eco1
+REVISION ?=
+ifneq ($(filter-out $(REVISIONS),$(REVISION)),)
+$(error unknown revision $(REVISION): one of $(REVISIONS))
+endif
+build_suffix := $(grade_suffix)$(if $(REVISION),_$(REVISION))
+CONFIG := signoff/$(TOP)$(build_suffix).toml
+# the design description, which gives the bench its clk period
+DESIGN_JSON := $(if $(REVISION)$(grade_suffix),designs/$(TOP)$(build_suffix).json,design.json)
+ifneq ($(REVISION),)
+RTL_FILES := $(filter-out models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+
+# what a revision takes from its base: the placement stage's scan chains, and the placed layout for the floorplan
+# and spare checks, which the change does not alter; the equivalence keeps the spares that the change used
+SCAN_FLOW_LOG := build/pnr$(grade_suffix)/place.log
+CHECK_FLOORPLAN_DEF := build/pnr$(build_suffix)/6_final.def
+SPARES_PLACED_DEF := build/pnr$(grade_suffix)/2_place.def
+EQUIV_USED_SPARES := build/pnr$(build_suffix)/change_spare_names.txt
+endif
 
 .PHONY: all ci test function early equiv-final signoff signoff-grade own-checks clean
 
@@ -59,40 +79,52 @@ ci:
 
 test: ci
 
-# any target of the 1,500 MHz grade, as make finish-1500 or make check-clock-1500
+# any target of the 1,500 MHz grade, as make finish-1500 or make check-clock-1500, and of revision 1 of a grade, as
+# make finish-eco1 or make finish-1500-eco1
 %-1500:
 	$(MAKE) --no-print-directory GRADE=1500 $*
 
+%-eco1:
+	$(MAKE) --no-print-directory REVISION=eco1 $*
+
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(grade_suffix)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(build_suffix)
 
 early: $(LAYOUT_DIR)/2_place.def
-	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def --out build/signoff/early$(grade_suffix)
+	signoff run $(CONFIG) --early $(LAYOUT_DIR)/2_place.def --out build/signoff/early$(build_suffix)
 
 # the synthesized netlist against the RTL, then the routed netlist against the synthesized one
 equiv-final: $(LAYOUT_DIR)/6_final.v
 	$(MAKE) equiv
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_final.v
 
-# sign-off of both grades from a clean build, one after the other: the command, then the project's own checks of the
-# targets that it does not measure
+# sign-off of both grades from a clean build, one after the other, and then of revision 1 of each: the command, then
+# the project's own checks of the targets that it does not measure
 signoff:
 	status=0; \
 	for grade in $(GRADES); do \
 		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
 	done; \
+	for grade in $(GRADES); do \
+		for revision in $(REVISIONS); do \
+			$(MAKE) --no-print-directory GRADE=$$grade REVISION=$$revision signoff-grade || status=1; \
+		done; \
+	done; \
 	exit $$status
 
 signoff-grade: finish handoff
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/$(TOP)$(grade_suffix) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/$(TOP)$(build_suffix) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# a revision adds its comparison with the base and the equivalence of its routed netlist with its RTL
+OWN_CHECKS := check-floorplan check-spares check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
+	check-column column-drc column-timing $(if $(REVISION),check-change check-clock-change equiv-final)
+
 own-checks: finish handoff
 	status=0; \
-	for check in check-floorplan check-spares check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
-			check-column column-drc column-timing; do \
+	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
 	exit $$status

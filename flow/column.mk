@@ -3,7 +3,7 @@
 COLUMN_SHIFT ?=
 column_shift = $(if $(COLUMN_SHIFT),--shift $(COLUMN_SHIFT))
 
-COLUMN_DIR ?= build/column$(grade_suffix)$(if $(COLUMN_SHIFT),_shift$(COLUMN_SHIFT))
+COLUMN_DIR ?= build/column$(build_suffix)$(if $(COLUMN_SHIFT),_shift$(COLUMN_SHIFT))
 COLUMN_COPIES ?= 8
 COLUMN_LEF = $(HANDOFF_BASE).lef
 COLUMN_VIEW = $(HANDOFF_BASE).gds

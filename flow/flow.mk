@@ -1,9 +1,9 @@
 LAYOUT_TOP ?= pochard_cde
-LAYOUT_DIR ?= build/pnr$(grade_suffix)
+LAYOUT_DIR ?= build/pnr$(build_suffix)
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(LAYOUT_TOP).v
 LAYOUT_SDC ?= constraints/$(LAYOUT_TOP).sdc
 LAYOUT_BLOCK := flow/$(LAYOUT_TOP)
-DOC_PICTURE := doc/layout$(grade_suffix).png
+DOC_PICTURE := doc/layout$(build_suffix).png
 SPARE_PICTURE := doc/spares$(grade_suffix).png
 
 include tools/pnr.mk
@@ -54,6 +54,7 @@ INPUTS_route = $(ROUTE_INPUTS)
 INPUTS_eco = $(ECO_INPUTS)
 INPUTS_finish = $(FINISH_INPUTS)
 
+ifeq ($(REVISION),)
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
 	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/floorplan.tcl,$(LAYOUT_DIR)/floorplan.log)
 
@@ -75,6 +76,43 @@ $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/eco.inputs
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/finish.inputs
 	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/finish.tcl,$(LAYOUT_DIR)/finish.log)
+
+else
+# a metal revision: the grade's release 1.2 layout, built by make without the revision, is compared with the
+# committed digest of the base that was made, and the change is made on its final database
+BASE_LAYOUT_DIR := build/pnr$(grade_suffix)
+CHANGE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/change1.tcl $(LAYOUT_BLOCK)/change_lib.tcl \
+	$(LAYOUT_BLOCK)/change1_route.tcl $(LAYOUT_BLOCK)/change1_finish.tcl $(LAYOUT_BLOCK)/splice_routes.py \
+	$(BASE_LAYOUT_DIR)/6_final.odb $(BASE_LAYOUT_DIR)/6_final.def
+INPUTS_change = $(CHANGE_INPUTS)
+INPUTS_base = $(BASE_LAYOUT_DIR)/6_final.def $(BASE_LAYOUT_DIR)/6_final.gds $(BASE_DIGEST) $(LAYOUT_BLOCK)/base_digest.py
+
+.PHONY: base-layout
+
+base-layout:
+	$(MAKE) --no-print-directory REVISION= finish
+
+$(BASE_LAYOUT_DIR)/6_final.odb $(BASE_LAYOUT_DIR)/6_final.def $(BASE_LAYOUT_DIR)/6_final.gds: base-layout
+
+# the base layers, pins and outline of the rebuilt release 1.2 against the digest; a difference stops the revision
+$(LAYOUT_DIR)/base.checked: $(LAYOUT_DIR)/base.inputs
+	python3 $(LAYOUT_BLOCK)/base_digest.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(BASE_LAYOUT_DIR)/6_final.def \
+		--gds $(BASE_LAYOUT_DIR)/6_final.gds --digest $(BASE_DIGEST) check > $(LAYOUT_DIR)/base_check.log 2>&1 \
+		|| { grep -v '^pass' $(LAYOUT_DIR)/base_check.log | head -n 40; exit 1; }
+	tail -n 1 $(LAYOUT_DIR)/base_check.log
+	cp $(LAYOUT_DIR)/base_check.log $@
+
+# the change on the base's final database, its routing in a session of its own in which every other net is held,
+# the new wiring spliced into the change's DEF, and the revision's final database, netlist and parasitics from it
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/base.checked $(LAYOUT_DIR)/change.inputs
+	BASE_DIR=$(BASE_LAYOUT_DIR) $(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/change1.tcl,$(LAYOUT_DIR)/change.log)
+	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/change1_route.tcl,$(LAYOUT_DIR)/change_route.log)
+	python3 $(LAYOUT_BLOCK)/splice_routes.py --unrouted $(LAYOUT_DIR)/change_unrouted.def \
+		--routed $(LAYOUT_DIR)/change_routed_scratch.def --nets $(LAYOUT_DIR)/change_nets.txt \
+		--out $(LAYOUT_DIR)/change_routed.def
+	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/change1_finish.tcl,$(LAYOUT_DIR)/change_finish.log)
+	grep -h 'change 1:\|router violations' $(LAYOUT_DIR)/change.log $(LAYOUT_DIR)/change_finish.log
+endif
 
 # each stage writes its DEF beside its database, and the last one the routed netlist too
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
@@ -110,8 +148,10 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
 # every grade keeps; the record was written by the same script from the placed DEF of release 1.0
 FLOORPLAN_RECORD := $(LAYOUT_BLOCK)/release_floorplan.json
 
-check-floorplan: $(LAYOUT_DIR)/2_place.def
-	python3 $(LAYOUT_BLOCK)/check_floorplan.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(LAYOUT_DIR)/2_place.def \
+CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/2_place.def
+
+check-floorplan: $(CHECK_FLOORPLAN_DEF)
+	python3 $(LAYOUT_BLOCK)/check_floorplan.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(CHECK_FLOORPLAN_DEF) \
 		--reference $(FLOORPLAN_RECORD)
 
 # insertion, skew over the registers and over every sink, and the memories' lead, at each corner; the clock port has
@@ -144,11 +184,13 @@ check_spares = python3 $(LAYOUT_BLOCK)/check_spares.py --setup $(LAYOUT_BLOCK)/s
 check-spares-placed: $(LAYOUT_DIR)/2_place.def
 	$(check_spares) --def $(LAYOUT_DIR)/2_place.def
 
-check-spares: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/2_place.def
+SPARES_PLACED_DEF ?= $(LAYOUT_DIR)/2_place.def
+
+check-spares: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(SPARES_PLACED_DEF)
 	$(layout_env) STAGE=6_final CORNER=$(SPARES_CORNER) ARRIVALS=$(SPARES_ARRIVALS) \
 		$(call run_layout,$(LAYOUT_BLOCK)/spare_arrivals.tcl,$(LAYOUT_DIR)/spare_arrivals.$(SPARES_CORNER).log)
-	$(check_spares) --def $(LAYOUT_DIR)/6_final.def --placed $(LAYOUT_DIR)/2_place.def --arrivals $(SPARES_ARRIVALS) \
-		$(SPARE_LIST_OPTION)
+	$(check_spares) --def $(LAYOUT_DIR)/6_final.def --placed $(SPARES_PLACED_DEF) --arrivals $(SPARES_ARRIVALS) \
+		$(SPARE_CHANGE_OPTION) $(SPARE_LIST_OPTION)
 
 spare-list: SPARE_LIST_OPTION = --list $(LAYOUT_DIR)/spares.csv
 spare-list: check-spares
@@ -174,8 +216,8 @@ power-sources: $(LAYOUT_DIR)/6_final.def signoff/power_sources.py
 	python3 signoff/power_sources.py --def $< --out signoff/$(LAYOUT_TOP).power.toml
 
 # the worst clk paths of each mode at SS and FF, with the parasitics of the last whole sign-off run where it left them
-WORST_PATHS_DIR ?= build/worst_paths$(grade_suffix)
-WORST_PATHS_SPEF ?= build/signoff/$(LAYOUT_TOP)$(grade_suffix)/parasitics
+WORST_PATHS_DIR ?= build/worst_paths$(build_suffix)
+WORST_PATHS_SPEF ?= build/signoff/$(LAYOUT_TOP)$(build_suffix)/parasitics
 # the functional setup paths are also summed up by register group over this window above the worst
 WORST_PATHS_WINDOW ?= 74
 WORST_PATHS_RUNS := func:SS:max:5 func:FF:min:5 shift:SS:max:3 shift:FF:min:3

@@ -1,9 +1,9 @@
-HANDOFF_DIR ?= build/handoff$(grade_suffix)
+HANDOFF_DIR ?= build/handoff$(build_suffix)
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SDC := $(HANDOFF_WORK)/$(LAYOUT_TOP).sdc
-HANDOFF_BASE := $(HANDOFF_DIR)/$(LAYOUT_TOP)$(grade_suffix)
+HANDOFF_BASE := $(HANDOFF_DIR)/$(LAYOUT_TOP)$(build_suffix)
 HANDOFF_MODELS := $(HANDOFF_CORNERS) $(addprefix shift_,$(HANDOFF_CORNERS))
 FINAL := $(LAYOUT_DIR)/6_final
 FINAL_INPUTS := $(FINAL).odb $(FINAL).spef $(LAYOUT_BLOCK)/setup.tcl flow/lib/stage.tcl
@@ -123,7 +123,7 @@ check-models: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/check/layout_$(mo
 
 # the through bus between two abutted copies at the slow and fast corners, timed from the models and flat from the
 # routed netlist and parasitics of both copies, over a sweep of the spine's skew between them
-COLUMN_TIMING_DIR ?= build/column_timing$(grade_suffix)
+COLUMN_TIMING_DIR ?= build/column_timing$(build_suffix)
 COLUMN_TIMING_CORNERS := SS FF
 COLUMN_TIMING_SKEWS := -100 -50 -25 0 25 50 100
 COLUMN_TIMING_LIMIT := 10

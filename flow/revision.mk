@@ -17,7 +17,7 @@ $(REVISION_SOURCE_DIR)/patched: $(REVISION_PATCHES) $(wildcard rtl/*.v) $(wildca
 
 # the patched testbench on the patched RTL, at the grade's clk period, with the runs of release 1.2 and those of the
 # revision
-REVISION_BENCH_RUNS ?= $(BENCH_RUNS)
+REVISION_BENCH_RUNS ?= workload:1 blocks:2 config:3 apb:4 busy:5 abort:6 reset_core:7 reset_apb:8 reset_both:9 tone:10 impulse:11 revision:12
 
 revision-bench: revision-sources
 	$(MAKE) --no-print-directory bench BENCH_DIR=build/eco1/bench$(grade_suffix) \
@@ -25,3 +25,20 @@ revision-bench: revision-sources
 		BENCH_MODEL=$(REVISION_SOURCE_DIR)/model/cde_model_pkg.sv \
 		BENCH_TESTBENCH="$(REVISION_SOURCE_DIR)/tb/pochard_cde_tb.sv $(REVISION_SOURCE_DIR)/tb/cde_memory_enables.sv" \
 		BENCH_RUNS="$(REVISION_BENCH_RUNS)"
+
+ifneq ($(REVISION),)
+.PHONY: check-change check-clock-change
+
+# the revision against its base: the cells, pins, outline and supplies, and the wiring of every net that the change
+# did not touch
+check-change: $(LAYOUT_DIR)/6_final.def $(BASE_LAYOUT_DIR)/6_final.def
+	python3 $(LAYOUT_BLOCK)/check_change.py --base $(BASE_LAYOUT_DIR)/6_final.def --revision $(LAYOUT_DIR)/6_final.def \
+		--nets $(LAYOUT_DIR)/change_nets.txt --list $(LAYOUT_DIR)/change_rerouted.tsv
+
+# the clk tree against the base's at every corner
+$(BASE_LAYOUT_DIR)/check_clock.SS.log: | $(BASE_LAYOUT_DIR)/6_final.odb
+	$(MAKE) --no-print-directory REVISION= check-clock
+
+check-clock-change: check-clock $(BASE_LAYOUT_DIR)/check_clock.SS.log
+	python3 $(LAYOUT_BLOCK)/compare_clock.py --base $(BASE_LAYOUT_DIR) --revision $(LAYOUT_DIR)
+endif
