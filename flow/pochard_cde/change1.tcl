@@ -45,6 +45,8 @@ odb::dbNet_destroy $port_drive
 $last_repeater connect $port_net
 set used_spares [lreplace $used_spares end end [lreplace [lindex $used_spares end] 3 3 est_valid]]
 
+set preferred_clock clk
+
 # zero detect beside the best_figure flops, each bit's QN high for a zero bit, so the tree is an AND of the QNs
 set all_zero [clustered_and_tree $figure_bits estimate_zero n]
 
@@ -57,6 +59,7 @@ buffered_connect [lindex $port_next 0] [$port_flop findITerm D] estimate_port_ne
 
 # change B: a write of 1 to STATUS bit 1 clears DONE unless the run end sets it at the same edge; the write is
 # decoded as the setup phase of a local write to word 1, as the other local registers are
+set preferred_clock pclk
 set done_flop [find_instance {u_apb.run_done$_DFFE_PP_}]
 set done_next [[$done_flop findITerm D] getNet]
 set state_bits {}

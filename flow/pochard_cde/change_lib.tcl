@@ -55,9 +55,14 @@ proc signal {net polarity} {
   return [list $net $polarity {*}[driver_point $net]]
 }
 
+# an input port is taken after its input buffer, since every port meets a buffer before any logic
 proc port_signal {name polarity} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
-  return [list $net $polarity {*}[bterm_point $name]]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "input $name does not meet a single buffer"
+  }
+  return [signal [[[[lindex $loads 0] getInst] findITerm Y] getNet] $polarity]
 }
 
 proc flip {signal} {
@@ -136,8 +141,22 @@ proc hold_spares {touch} {
   }
 }
 
-# the nearest free spare of a kind, and of a clock for a flop
+# the nearest free spare of a kind, and of a clock for a flop; a gate is taken from a group of the logic's own clock
+# where one stands within the penalty's distance of the nearest, so that the other clock's groups stay free for fixes
+# of its own registers
 set only_group {}
+set preferred_clock {}
+set other_clock_penalty 8.0
+
+proc spare_cost {x y entry} {
+  global preferred_clock other_clock_penalty
+  lassign $entry inst clock group sx sy
+  set cost [distance $x $y $sx $sy]
+  if {$preferred_clock ne "" && $clock ne $preferred_clock} {
+    set cost [expr {$cost + $other_clock_penalty}]
+  }
+  return $cost
+}
 
 proc take_spare {kind x y {clock {}}} {
   global spare_free only_group
@@ -148,9 +167,9 @@ proc take_spare {kind x y {clock {}}} {
     incr index
     lassign $entry inst spare_clock group sx sy
     if {$only_group ne "" && $group ne $only_group} continue
-    if {($clock eq "" || $clock eq $spare_clock) && [distance $x $y $sx $sy] < $best_distance} {
+    if {($clock eq "" || $clock eq $spare_clock) && [spare_cost $x $y $entry] < $best_distance} {
       set best $index
-      set best_distance [distance $x $y $sx $sy]
+      set best_distance [spare_cost $x $y $entry]
     }
   }
   if {$best < 0} {
@@ -168,7 +187,7 @@ proc spare_distance {kind x y} {
   foreach entry $spare_free($kind) {
     lassign $entry inst clock group sx sy
     if {$only_group ne "" && $group ne $only_group} continue
-    set best [expr {min($best, [distance $x $y $sx $sy])}]
+    set best [expr {min($best, [spare_cost $x $y $entry])}]
   }
   return $best
 }
@@ -385,9 +404,13 @@ proc clustered_and_tree {signals name want} {
     set best_distance 1e9
     foreach group [full_groups] {
       lassign [group_point $group] gx gy
-      if {[distance $x $y $gx $gy] < $best_distance} {
+      set cost [distance $x $y $gx $gy]
+      if {$::preferred_clock ne "" && ![string match spare_${::preferred_clock}_* $group]} {
+        set cost [expr {$cost + $::other_clock_penalty}]
+      }
+      if {$cost < $best_distance} {
         set best $group
-        set best_distance [distance $x $y $gx $gy]
+        set best_distance $cost
       }
     }
     if {$best eq ""} {
