@@ -30,6 +30,7 @@ RTL_FILES := $(filter-out models/%,$(shell python3 -c 'import json; print(" ".jo
 SCAN_FLOW_LOG := build/pnr$(grade_suffix)/place.log
 CHECK_FLOORPLAN_DEF := build/pnr$(build_suffix)/6_final.def
 SPARES_PLACED_DEF := build/pnr$(grade_suffix)/2_place.def
+SPARE_CHANGE_OPTION := --change build/pnr$(build_suffix)/change_spares.csv
 EQUIV_USED_SPARES := build/pnr$(build_suffix)/change_spare_names.txt
 endif
 
@@ -48,9 +49,13 @@ include flow/revision.mk
 
 # landing checks: the testbench with coverage and mutants, the model, the layouts of both grades through detailed
 # routing and the ECO, the floorplan, scan and spare targets of both, the constraints on both placed layouts, and the
-# routed netlist against the RTL
+# routed netlist against the RTL; then revision 1 of both grades: the patched testbench on the patched RTL, the base
+# against its digest and the change with its router check, the nets that it routed, and its routed netlist against
+# the patched RTL
 CI_BESIDE := function model finish finish-1500
-CI_AFTER := check-floorplan check-floorplan-1500 check-spares-placed check-spares-placed-1500 early early-1500 equiv-final
+CI_AFTER := check-floorplan check-floorplan-1500 check-spares-placed check-spares-placed-1500 early early-1500 equiv-final \
+	revision-bench revision-bench-1500 finish-eco1 finish-1500-eco1 check-change-eco1 check-change-1500-eco1 \
+	equiv-final-eco1 equiv-final-1500-eco1
 
 # each target in a make of its own, the first four side by side, and the tally counts the targets that passed
 ci:

@@ -15,25 +15,35 @@ $(REVISION_SOURCE_DIR)/patched: $(REVISION_PATCHES) $(wildcard rtl/*.v) $(wildca
 	done
 	touch $@
 
+$(REVISION_SOURCE_DIR)/rtl/%.v $(REVISION_SOURCE_DIR)/tb/%.sv $(REVISION_SOURCE_DIR)/model/%.sv: $(REVISION_SOURCE_DIR)/patched
+	@test -f $@
+
 # the patched testbench on the patched RTL, at the grade's clk period, with the runs of release 1.2 and those of the
 # revision
 REVISION_BENCH_RUNS ?= workload:1 blocks:2 config:3 apb:4 busy:5 abort:6 reset_core:7 reset_apb:8 reset_both:9 tone:10 impulse:11 revision:12
 
 revision-bench: revision-sources
 	$(MAKE) --no-print-directory bench BENCH_DIR=build/eco1/bench$(grade_suffix) \
-		BENCH_DESIGN="$(sort $(wildcard $(REVISION_SOURCE_DIR)/rtl/*.v)) $(sort $(wildcard models/*.v)) build/eco1/bench$(grade_suffix)/asap7_clock_gate.v" \
+		BENCH_DESIGN="$(addprefix $(REVISION_SOURCE_DIR)/rtl/,$(sort $(notdir $(wildcard rtl/*.v)))) $(sort $(wildcard models/*.v)) build/eco1/bench$(grade_suffix)/asap7_clock_gate.v" \
 		BENCH_MODEL=$(REVISION_SOURCE_DIR)/model/cde_model_pkg.sv \
 		BENCH_TESTBENCH="$(REVISION_SOURCE_DIR)/tb/pochard_cde_tb.sv $(REVISION_SOURCE_DIR)/tb/cde_memory_enables.sv" \
 		BENCH_RUNS="$(REVISION_BENCH_RUNS)"
 
 ifneq ($(REVISION),)
-.PHONY: check-change check-clock-change
+.PHONY: check-change frozen-except check-clock-change picture-change
 
-# the revision against its base: the cells, pins, outline and supplies, and the wiring of every net that the change
-# did not touch
+# the nets that the change routed, held to what a change may route, and the list of them that the revision's sign-off
+# exempts from its frozen layers; frozen-except writes that list for the configuration
+REVISION_EXCEPT := signoff/$(TOP)$(build_suffix).rerouted.toml
+check_change = python3 $(LAYOUT_BLOCK)/check_change.py --base $(BASE_LAYOUT_DIR)/6_final.def \
+	--nets $(LAYOUT_DIR)/change_nets.txt --spares $(LAYOUT_DIR)/change_spares.csv --except-list $(REVISION_EXCEPT) \
+	--list $(LAYOUT_DIR)/change_rerouted.tsv
+
 check-change: $(LAYOUT_DIR)/6_final.def $(BASE_LAYOUT_DIR)/6_final.def
-	python3 $(LAYOUT_BLOCK)/check_change.py --base $(BASE_LAYOUT_DIR)/6_final.def --revision $(LAYOUT_DIR)/6_final.def \
-		--nets $(LAYOUT_DIR)/change_nets.txt --list $(LAYOUT_DIR)/change_rerouted.tsv
+	$(check_change)
+
+frozen-except: $(LAYOUT_DIR)/6_final.def $(BASE_LAYOUT_DIR)/6_final.def
+	$(check_change) --write-except
 
 # the clk tree against the base's at every corner
 $(BASE_LAYOUT_DIR)/check_clock.SS.log: | $(BASE_LAYOUT_DIR)/6_final.odb
@@ -41,4 +51,16 @@ $(BASE_LAYOUT_DIR)/check_clock.SS.log: | $(BASE_LAYOUT_DIR)/6_final.odb
 
 check-clock-change: check-clock $(BASE_LAYOUT_DIR)/check_clock.SS.log
 	python3 $(LAYOUT_BLOCK)/compare_clock.py --base $(BASE_LAYOUT_DIR) --revision $(LAYOUT_DIR)
+
+# the spares that the change uses and the wires of the nets that it routed over the final layout, committed beside
+# the layout pictures
+CHANGE_PICTURE := doc/change1$(grade_suffix).png
+
+picture-change: $(CHANGE_PICTURE)
+
+$(CHANGE_PICTURE): $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/change_spares.csv $(LAYOUT_DIR)/change_nets.txt \
+		$(LAYOUT_BLOCK)/change_picture.py $(LAYOUT_BLOCK)/check_floorplan.py
+	QT_QPA_PLATFORM=offscreen python3 $(LAYOUT_BLOCK)/change_picture.py --setup $(LAYOUT_BLOCK)/setup.tcl \
+		--def $(LAYOUT_DIR)/6_final.def --spares $(LAYOUT_DIR)/change_spares.csv --nets $(LAYOUT_DIR)/change_nets.txt \
+		--image $@ --width 720
 endif

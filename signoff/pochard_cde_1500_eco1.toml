@@ -1,5 +1,6 @@
 # sign-off of metal revision 1 of the 1,500 MHz grade, made from release 1.2 in the metal and via layers alone
-include = ["signoff/pochard_cde_1500_eco1.limits.toml", "signoff/pochard_cde.power.toml", "signoff/pochard_cde_eco1.common.toml"]
+include = ["signoff/pochard_cde_1500_eco1.limits.toml", "signoff/pochard_cde.power.toml", "signoff/pochard_cde_eco1.common.toml",
+           "signoff/pochard_cde_1500_eco1.rerouted.toml"]
 design = "designs/pochard_cde_1500_eco1.json"
 patience = 4
 
@@ -13,12 +14,13 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # the base layers, pins and outline of release 1.2 as rebuilt by make, which is compared with the committed digest of
-# the base that was made before the change is applied
+# the base that was made before the change is applied, and every wire and via of every layer, but for the nets that
+# the change routes, which the included list names
 [frozen]
 start = "$base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "the change rewires spare cells of the base, so the metal and via layers from M2 and V1 up to the top routing layer carry new and cut wires"
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the change routes only the nets whose pins it changes (its own new nets, the base nets that it taps and the ties of the spares that it uses), on M2 to M7 and V1 to V6, and the V1 vias that reach the cells' pins have their pads on M1"
 
 # a metal-only change adds, removes and moves no cell
 [[goal]]

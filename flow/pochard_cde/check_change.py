@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Holds a metal revision's final DEF to its base: the same cells in the same places, the same pins, outline and
-supply wiring, and the wiring of every net that the change did not touch, clock nets first."""
+"""Sorts the nets that a metal revision's change routed by kind, holds them to what a change may route (its own new
+nets, the base nets that it taps and the ties of the spares that it uses, never a clock net), and writes or checks the
+list that the revision's sign-off exempts from its frozen layers."""
 
 import argparse
 import re
@@ -8,88 +9,81 @@ import sys
 
 from check_floorplan import Checks, records, sections
 
+EXCEPT_HEADER = ("# the nets that the change of metal revision 1 routes, which its sign-off exempts from the frozen layers;\n"
+                 "# written by flow/pochard_cde/check_change.py from the change's list of nets\n")
+
 
 def some(names):
     return (" " + " ".join(names[:4])) if names else ""
 
 
-def normalized(record):
-    return " ".join(record.split())
-
-
-def read(path):
+def read_nets(path):
     with open(path) as file:
         text = file.read()
-    parts = sections(text)
-    die = re.search(r"^DIEAREA .*;$", text, re.M).group(0)
-    components = {}
-    for record in records(parts["COMPONENTS"]):
-        words = record.split()
-        components[words[1]] = normalized(record)
-    pins = {record.split()[1]: normalized(record) for record in records(parts["PINS"])}
-    special = {record.split()[1]: normalized(record) for record in records(parts.get("SPECIALNETS", ""))}
     nets = {}
-    for record in records(parts["NETS"]):
-        nets[record.split()[1]] = normalized(record)
-    return {"die": die, "components": components, "pins": pins, "special": special, "nets": nets}
+    for record in records(sections(text)["NETS"]):
+        nets[record.split()[1]] = record
+    return nets
+
+
+def read_except(path):
+    with open(path) as file:
+        text = file.read()
+    match = re.search(r"^except = \[(.*?)\]", text, re.M | re.S)
+    if not match:
+        raise SystemExit(f"no except list in {path}")
+    return re.findall(r'"([^"]+)"', match.group(1))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="the base's final DEF")
-    parser.add_argument("--revision", required=True, help="the revision's final DEF")
     parser.add_argument("--nets", required=True, help="the nets that the change routed, one a line")
+    parser.add_argument("--spares", required=True, help="the change's list of used spares")
     parser.add_argument("--list", help="where to write the rerouted nets with their kind")
+    parser.add_argument("--except-list", required=True, help="the sign-off configuration's list of exempt nets")
+    parser.add_argument("--write-except", action="store_true", help="write the exempt list instead of checking it")
     args = parser.parse_args()
 
-    base = read(args.base)
-    revision = read(args.revision)
+    base = read_nets(args.base)
     with open(args.nets) as file:
-        changed = {line.strip() for line in file if line.strip()}
+        changed = sorted(line.strip() for line in file if line.strip())
+    with open(args.spares) as file:
+        groups = {line.split(",")[2] for line in list(file)[1:] if line.strip()}
     checks = Checks()
 
-    # cells, pins, outline and supplies
-    checks.expect(base["die"] == revision["die"], "outline", revision["die"])
-    added = sorted(set(revision["components"]) - set(base["components"]))
-    removed = sorted(set(base["components"]) - set(revision["components"]))
-    altered = sorted(name for name in set(base["components"]) & set(revision["components"])
-                     if base["components"][name] != revision["components"][name])
-    checks.expect(not added and not removed and not altered, "cells of the base, by name, master, place and orientation",
-                  f"{len(revision['components'])} cells, {len(added)} added, {len(removed)} removed, "
-                  f"{len(altered)} moved or resized{some(added + removed + altered)}")
-    pins = [name for name in set(base["pins"]) | set(revision["pins"])
-            if base["pins"].get(name) != revision["pins"].get(name)]
-    checks.expect(not pins, "pins of the base", f"{len(revision['pins'])} pins, {len(pins)} differ{some(sorted(pins))}")
-    supplies = [name for name in set(base["special"]) | set(revision["special"])
-                if base["special"].get(name) != revision["special"].get(name)]
-    checks.expect(not supplies, "supply wiring of the base", f"{len(revision['special'])} nets, {len(supplies)} differ")
-
-    # signal and clock nets: an untouched net keeps its record, pins and wiring alike
-    clocks = {name for name, record in base["nets"].items() if "+ USE CLOCK" in record}
-    moved = sorted(name for name in base["nets"] if name not in changed
-                   and base["nets"][name] != revision["nets"].get(name))
-    checks.expect(not moved, "wiring of every net that the change did not touch",
-                  f"{len(base['nets']) - len(changed & set(base['nets']))} nets, {len(moved)} differ{some(moved)}")
-    checks.expect(not (clocks & changed), "clock nets untouched",
-                  f"{len(clocks)} clock nets, {len(clocks & changed)} rerouted{some(sorted(clocks & changed))}")
-    unlisted = sorted(set(revision["nets"]) - set(base["nets"]) - changed)
-    checks.expect(not unlisted, "every new net is among the rerouted", f"{len(unlisted)} unlisted{some(unlisted)}")
-    gone = sorted(set(base["nets"]) - set(revision["nets"]))
-    checks.expect(not gone, "no net of the base removed", f"{len(gone)} removed{some(gone)}")
-
-    # the rerouted nets by kind
     kinds = {}
-    for name in sorted(changed):
-        if name not in base["nets"]:
-            kind = "new"
+    for name in changed:
+        if name not in base:
+            kind = "new" if name.startswith("eco1_") else "unknown"
+        elif "+ USE CLOCK" in base[name]:
+            kind = "clock"
         elif re.match(r"spare_p?clk_\d+_(high|low)$", name):
-            kind = "tie"
+            kind = "tie" if name.rsplit("_", 1)[0] in groups else "tie of an unused group"
         else:
             kind = "tapped"
         kinds.setdefault(kind, []).append(name)
+    clocks = kinds.get("clock", [])
+    checks.expect(not clocks, "no clock net routed", f"{len(clocks)}{some(clocks)}")
+    odd = kinds.get("unknown", []) + kinds.get("tie of an unused group", [])
+    checks.expect(not odd, "every routed net new, tapped or a used group's tie", f"{len(odd)} others{some(odd)}")
     for kind in ("new", "tapped", "tie"):
         names = kinds.get(kind, [])
-        print(f"note  rerouted, {kind}: {len(names)}  {' '.join(names[:6])}{' ...' if len(names) > 6 else ''}")
+        print(f"note  routed, {kind}: {len(names)}{some(names)}{' ...' if len(names) > 4 else ''}")
+
+    if args.write_except:
+        with open(args.except_list, "w") as file:
+            file.write(EXCEPT_HEADER + "[frozen]\nexcept = [\n")
+            file.write("".join(f'  "{name}",\n' for name in changed))
+            file.write("]\n")
+        print(f"wrote {len(changed)} nets to {args.except_list}")
+    else:
+        listed = read_except(args.except_list)
+        missing = sorted(set(changed) - set(listed))
+        stale = sorted(set(listed) - set(changed))
+        checks.expect(not missing and not stale, "the sign-off's exempt nets are the change's",
+                      f"{len(listed)} listed, {len(missing)} missing{some(missing)}, {len(stale)} not routed{some(stale)}")
+
     if args.list:
         with open(args.list, "w") as file:
             file.write("net\tkind\n")

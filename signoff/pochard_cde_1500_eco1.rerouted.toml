@@ -1,0 +1,173 @@
+# the nets that the change of metal revision 1 routes, which its sign-off exempts from the frozen layers;
+# written by flow/pochard_cde/check_change.py from the change's list of nets
+[frozen]
+except = [
+  "_000198_",
+  "_000199_",
+  "_000328_",
+  "_000329_",
+  "_000330_",
+  "_000331_",
+  "_000332_",
+  "_000333_",
+  "_000334_",
+  "_000335_",
+  "_000336_",
+  "_000337_",
+  "_000338_",
+  "_000339_",
+  "_000340_",
+  "_000341_",
+  "_000342_",
+  "_000343_",
+  "_000344_",
+  "_000345_",
+  "_000346_",
+  "_000347_",
+  "_000348_",
+  "_000349_",
+  "_000350_",
+  "_000351_",
+  "_000352_",
+  "_000353_",
+  "_000354_",
+  "_000355_",
+  "_000356_",
+  "_000357_",
+  "_000358_",
+  "_000359_",
+  "_000360_",
+  "_000361_",
+  "_000362_",
+  "_000363_",
+  "_000364_",
+  "_000365_",
+  "_000366_",
+  "_000367_",
+  "_011734_",
+  "_011800_",
+  "_011809_",
+  "_069366_",
+  "eco1_done_clear_55",
+  "eco1_done_clear_56",
+  "eco1_done_clear_57",
+  "eco1_done_clear_58",
+  "eco1_done_clear_59",
+  "eco1_done_clear_60",
+  "eco1_done_clear_61",
+  "eco1_done_clear_62",
+  "eco1_done_clear_63",
+  "eco1_done_clear_64",
+  "eco1_done_clear_65",
+  "eco1_done_clear_66",
+  "eco1_done_clear_67",
+  "eco1_done_clear_68",
+  "eco1_done_clear_71",
+  "eco1_done_clear_hop_repeated_69",
+  "eco1_done_clear_hop_repeated_70",
+  "eco1_done_next_74",
+  "eco1_done_next_hop_repeated_72",
+  "eco1_done_next_hop_repeated_73",
+  "eco1_done_rise_53",
+  "eco1_done_rise_54",
+  "eco1_est_valid_port_repeated_1",
+  "eco1_est_valid_port_repeated_2",
+  "eco1_est_valid_port_repeated_3",
+  "eco1_estimate_port_next_48",
+  "eco1_estimate_port_next_repeated_49",
+  "eco1_estimate_port_next_repeated_50",
+  "eco1_estimate_port_next_repeated_51",
+  "eco1_estimate_port_next_repeated_52",
+  "eco1_estimate_zero_10",
+  "eco1_estimate_zero_11",
+  "eco1_estimate_zero_12",
+  "eco1_estimate_zero_13",
+  "eco1_estimate_zero_14",
+  "eco1_estimate_zero_15",
+  "eco1_estimate_zero_16",
+  "eco1_estimate_zero_17",
+  "eco1_estimate_zero_18",
+  "eco1_estimate_zero_19",
+  "eco1_estimate_zero_20",
+  "eco1_estimate_zero_21",
+  "eco1_estimate_zero_22",
+  "eco1_estimate_zero_23",
+  "eco1_estimate_zero_24",
+  "eco1_estimate_zero_25",
+  "eco1_estimate_zero_26",
+  "eco1_estimate_zero_27",
+  "eco1_estimate_zero_28",
+  "eco1_estimate_zero_29",
+  "eco1_estimate_zero_30",
+  "eco1_estimate_zero_31",
+  "eco1_estimate_zero_32",
+  "eco1_estimate_zero_33",
+  "eco1_estimate_zero_34",
+  "eco1_estimate_zero_35",
+  "eco1_estimate_zero_36",
+  "eco1_estimate_zero_37",
+  "eco1_estimate_zero_38",
+  "eco1_estimate_zero_39",
+  "eco1_estimate_zero_40",
+  "eco1_estimate_zero_41",
+  "eco1_estimate_zero_42",
+  "eco1_estimate_zero_47",
+  "eco1_estimate_zero_5",
+  "eco1_estimate_zero_6",
+  "eco1_estimate_zero_7",
+  "eco1_estimate_zero_8",
+  "eco1_estimate_zero_9",
+  "eco1_estimate_zero_hop_repeated_43",
+  "eco1_estimate_zero_hop_repeated_44",
+  "eco1_estimate_zero_hop_repeated_45",
+  "eco1_estimate_zero_hop_repeated_46",
+  "est_valid",
+  "input_net3352",
+  "input_net3353",
+  "input_net3354",
+  "input_net3355",
+  "input_net3356",
+  "input_net3357",
+  "input_net3358",
+  "input_net3359",
+  "input_net3360",
+  "input_net3361",
+  "input_net3363",
+  "input_net3371",
+  "input_net3380",
+  "net3258",
+  "scan_net_70916",
+  "spare_clk_10_low",
+  "spare_clk_20_low",
+  "spare_clk_34_low",
+  "spare_clk_37_low",
+  "spare_clk_38_low",
+  "spare_clk_39_low",
+  "spare_clk_40_high",
+  "spare_clk_40_low",
+  "spare_clk_42_low",
+  "spare_clk_49_low",
+  "spare_clk_50_low",
+  "spare_clk_53_high",
+  "spare_clk_53_low",
+  "spare_clk_54_high",
+  "spare_clk_54_low",
+  "spare_clk_56_high",
+  "spare_clk_56_low",
+  "spare_clk_62_high",
+  "spare_clk_62_low",
+  "spare_clk_64_high",
+  "spare_clk_64_low",
+  "spare_pclk_43_high",
+  "spare_pclk_43_low",
+  "spare_pclk_55_high",
+  "spare_pclk_55_low",
+  "spare_pclk_57_high",
+  "spare_pclk_57_low",
+  "spare_pclk_63_high",
+  "spare_pclk_63_low",
+  "spare_pclk_65_high",
+  "spare_pclk_65_low",
+  "spare_pclk_73_high",
+  "spare_pclk_73_low",
+]
