@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Holds the spare cells of a layout to the specification, compares a final layout's spares with its placed ones,
-and lists them for the hand-off."""
+holds a metal revision's used spares to its change list, and lists them for the hand-off."""
 
 import argparse
 import collections
@@ -45,6 +45,28 @@ ARRIVAL_CORNER = "SS"
 FLOP, HIGH, LOW = "sdf", "tiehi", "tielo"
 SPARE = re.compile(r"^(spare_(clk|pclk)_(\d+))_(.+)$")
 CHANNEL = re.compile(r"^channel_")
+TIE = re.compile(r"^TIE(HI|LO)")
+PORT_REGISTER = re.compile(r"^(\S+) port register\b")
+REGION_ORDER = ["west pocket", "middle band", "east pocket"]
+
+# gate functions of the group's kinds, by pin
+GATE_FUNCTIONS = {
+    "inv": lambda p: not p["A"],
+    "nand2": lambda p: not (p["A"] and p["B"]),
+    "nor2": lambda p: not (p["A"] or p["B"]),
+    "and2": lambda p: p["A"] and p["B"],
+    "or2": lambda p: p["A"] or p["B"],
+    "xor2": lambda p: p["A"] != p["B"],
+    "xnor2": lambda p: p["A"] == p["B"],
+    "ao22": lambda p: (p["A1"] and p["A2"]) or (p["B1"] and p["B2"]),
+    "oai21": lambda p: not ((p["A1"] or p["A2"]) and p["B"]),
+    "buf": lambda p: p["A"],
+    "hold": lambda p: p["A"],
+}
+
+# inputs that a used spare may leave on its group's ties: an AO22 used as AND or OR keeps two, an OAI21 used as NOR one
+KEPT_TIES = {"ao22": (0, 2), "oai21": (0, 1)}
+REPEATERS = ("buf", "hold")
 
 
 def read_settings(path):
@@ -86,6 +108,7 @@ class Netlist:
         self.components = layout["components"]
         self.masters = masters
         self.nets = layout["nets"]
+        self.pin_directions = {name: pin.get("direction") for name, pin in layout["pins"].items()}
         self.net_of = {}
         self.driver = {}
         for net, terms in self.nets.items():
@@ -105,21 +128,32 @@ class Netlist:
     def pins(self, inst, direction):
         return [pin for pin, way in self.masters[self.master(inst)]["pins"].items() if way == direction]
 
-    def source(self, net, clock=False):
+    def trace(self, net, clock=False):
+        """The source of a net through buffers, and clock gates on a clock, with the cells passed on the way."""
+        passed = []
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
             inst, pin = self.driver.get(net, (None, None))
             if inst is None or inst == "PIN":
-                return pin
+                return pin, passed
             master = self.master(inst)
             if clock and master.startswith("ICG"):
                 net = self.net_of.get((inst, "CLK"))
             elif BUFFER.match(master):
                 net = self.net_of.get((inst, "A"))
             else:
-                return f"{inst} ({master})"
-        return None
+                return f"{inst} ({master})", passed
+            passed.append(inst)
+        return None, passed
+
+    def source(self, net, clock=False):
+        return self.trace(net, clock)[0]
+
+    def drivers(self, net):
+        return [(inst, pin) for inst, pin in self.nets.get(net, [])
+                if (inst == "PIN" and self.pin_directions.get(pin) == "INPUT")
+                or (inst != "PIN" and self.masters[self.master(inst)]["pins"].get(pin) == "OUTPUT")]
 
     def trace_chains(self, layout):
         """{flop: (chain, position from scan_in)} over the chains that run whole from scan_in to scan_out."""
@@ -152,7 +186,7 @@ class Netlist:
         return chained
 
 
-def collect_spares(layout, masters):
+def collect_spares(layout, masters, used=()):
     kind_of = {master: kind for kind, (master, _) in GROUP_MIX.items()}
     groups = {}
     for name, component in layout["components"].items():
@@ -168,7 +202,9 @@ def collect_spares(layout, masters):
                         max(b[2] for b in boxes), max(b[3] for b in boxes))
         entry["centre"] = centre(entry["box"])
         kinds = collections.Counter(cell["kind"] for cell in entry["cells"].values())
-        entry["full"] = kinds == collections.Counter({kind: count for kind, (_, count) in GROUP_MIX.items()})
+        entry["complete"] = kinds == collections.Counter({kind: count for kind, (_, count) in GROUP_MIX.items()})
+        entry["used"] = sorted(name for name in entry["cells"] if name in used)
+        entry["full"] = entry["complete"] and not entry["used"]
     return groups
 
 
@@ -227,7 +263,7 @@ def region_of(point, plan):
     return "middle band"
 
 
-def check_mix(checks, settings, groups, layout):
+def check_mix(checks, settings, groups, layout, change=None):
     listed = settings["spare_cells"]
     flow_mix = {listed[i]: (listed[i + 1], int(listed[i + 2])) for i in range(0, len(listed) - 2, 3)}
     checks.expect(flow_mix == GROUP_MIX and sum(c for _, c in GROUP_MIX.values()) == GROUP_CELLS,
@@ -244,20 +280,24 @@ def check_mix(checks, settings, groups, layout):
 
     partial = []
     for group, entry in sorted(groups.items()):
-        if not entry["full"]:
+        if not entry["complete"]:
             kinds = collections.Counter(cell["kind"] for cell in entry["cells"].values())
             short = [f"{count - kinds[kind]} {kind}" for kind, (_, count) in GROUP_MIX.items() if kinds[kind] < count]
             extra = [f"{kinds[kind] - GROUP_MIX[kind][1]} {kind}" if kind else f"{kinds[kind]} of another master"
                      for kind in kinds if kind is None or kinds[kind] > GROUP_MIX[kind][1]]
             partial.append(f"{group} ({len(entry['cells'])} cells" + (", short of " + " ".join(short) if short else "")
                            + (", over by " + " ".join(extra) if extra else "") + ")")
-    checks.expect(not partial, f"every group full, {GROUP_CELLS} cells in the mix",
+    checks.expect(not partial, f"every group full, {GROUP_CELLS} cells in the mix"
+                  + (", used or free" if change is not None else ""),
                   "; ".join(partial[:4]) + (f" and {len(partial) - 4} more" if len(partial) > 4 else "")
                   if partial else f"{len(groups)} groups")
 
     counts = collections.Counter(layout["components"][name][0] for name in cells_of(groups))
+    used = collections.Counter(layout["components"][name][0] for name in cells_of(groups) if name in (change or {}))
     for kind, (master, count) in GROUP_MIX.items():
-        checks.expect(counts[master] == GROUPS * count, f"{GROUPS * count} {master} in spares", f"{counts[master]} found")
+        split = f", {used[master]} used and {counts[master] - used[master]} free" if change is not None else ""
+        checks.expect(counts[master] == GROUPS * count, f"{GROUPS * count} {master} in spares",
+                      f"{counts[master]} found{split}")
     others = {master: n for master, n in counts.items() if master not in {m for m, _ in GROUP_MIX.values()}}
     checks.expect(not others, "no spare of another master", some(f"{n} {m}" for m, n in others.items()) or "none")
 
@@ -333,16 +373,18 @@ def check_placement(checks, groups, plan):
                   f"{count} groups at {min(shares, default=0):.2f} to {max(shares, default=0):.2f} of the length")
 
 
-def check_ties(checks, groups, netlist):
+def check_ties(checks, groups, netlist, change=None):
     tie_of = {}
     for group, entry in groups.items():
         for name, cell in entry["cells"].items():
             if cell["kind"] in (HIGH, LOW):
                 tie_of[(group, cell["kind"])] = name
 
+    spare = "free spare" if change is not None else "spare"
+    free = {name: entry for name, entry in cells_of(groups).items() if name not in (change or {})}
     floating = []
     inputs = 0
-    for name, (group, cell) in cells_of(groups).items():
+    for name, (group, cell) in free.items():
         if cell["kind"] in (FLOP, HIGH, LOW, None):
             continue
         for pin in netlist.pins(name, "INPUT"):
@@ -350,19 +392,19 @@ def check_ties(checks, groups, netlist):
             driver = netlist.driver.get(netlist.net_of.get((name, pin)), (None, None))[0]
             if driver not in (tie_of.get((group, HIGH)), tie_of.get((group, LOW))) or driver is None:
                 floating.append(f"{name}/{pin}")
-    checks.expect(not floating, "spare gate inputs on a tie of their own group",
+    checks.expect(not floating, f"{spare} gate inputs on a tie of their own group",
                   f"{len(floating)} of {inputs} elsewhere, such as {some(floating, 3)}" if floating
                   else f"{inputs} inputs")
 
     driving = []
-    for name, (group, cell) in cells_of(groups).items():
+    for name, (group, cell) in free.items():
         if cell["kind"] in (FLOP, HIGH, LOW, None):
             continue
         for pin in netlist.pins(name, "OUTPUT"):
             net = netlist.net_of.get((name, pin))
             if net is not None and len(netlist.nets[net]) > 1:
                 driving.append(f"{name}/{pin} on {net}")
-    checks.expect(not driving, "spare gate outputs open", some(driving, 3) or "all")
+    checks.expect(not driving, f"{spare} gate outputs open", some(driving, 3) or "all")
 
     strays = []
     for (group, kind), name in sorted(tie_of.items()):
@@ -376,14 +418,16 @@ def check_ties(checks, groups, netlist):
                   some(strays, 3) or f"{len(tie_of)} ties")
 
 
-def check_flops(checks, groups, netlist):
+def check_flops(checks, groups, netlist, change=None):
     flops = cells_of(groups, FLOP)
+    free = {name: entry for name, entry in flops.items() if name not in (change or {})}
     lows = {group: name for name, (group, cell) in cells_of(groups, LOW).items()}
 
-    untied = [name for name, (group, _) in flops.items()
+    untied = [name for name, (group, _) in free.items()
               if netlist.driver.get(netlist.net_of.get((name, "D")), (None,))[0] != lows.get(group)
               or lows.get(group) is None]
-    checks.expect(not untied, "spare flops' D on their group's TIELO", some(untied) or f"{len(flops)} flops")
+    checks.expect(not untied, f"{'free ' if change is not None else ''}spare flops' D on their group's TIELO",
+                  some(untied) or f"{len(free)} flops")
 
     enables = collections.Counter(netlist.source(netlist.net_of.get((name, "SE"))) for name in flops)
     checks.expect(set(enables) == {"scan_en"}, "spare flops' scan enable from scan_en",
@@ -426,7 +470,7 @@ def spare_record(name, group, cell, layout, netlist):
     return record
 
 
-def check_against_placed(checks, groups, layout, netlist, placed_groups, placed, placed_netlist):
+def check_against_placed(checks, groups, layout, netlist, placed_groups, placed, placed_netlist, change=None):
     final_cells = cells_of(groups)
     placed_cells = cells_of(placed_groups)
     missing = sorted(set(placed_cells) - set(final_cells))
@@ -437,7 +481,7 @@ def check_against_placed(checks, groups, layout, netlist, placed_groups, placed,
         after = spare_record(name, *final_cells[name], layout, netlist)
         if before["master"] != after["master"] or before["place"] != after["place"]:
             moved.append(name)
-        if before["ties"] != after["ties"]:
+        if before["ties"] != after["ties"] and name not in (change or {}):
             rewired.append(name)
         if placed_cells[name][1]["kind"] == FLOP and \
                 (before["clock"], before["chain clock"]) != (after["clock"], after["chain clock"]):
@@ -449,17 +493,203 @@ def check_against_placed(checks, groups, layout, netlist, placed_groups, placed,
                       f"{len(added)} new ({some(added, 3)})" if added else "",
                       f"{len(moved)} changed ({some(moved, 3)})" if moved else "") if part)
                   or f"{len(final_cells)} cells")
-    checks.expect(not rewired, "spare ties, gate pins and flop D connected as placed",
+    checks.expect(not rewired, f"{'free ' if change is not None else ''}spare ties, gate pins and flop D connected "
+                  "as placed",
                   f"{len(rewired)} changed, such as {some(rewired, 3)}" if rewired else "unchanged")
     checks.expect(not reclocked, "spare flops' clock root and chain clock as placed", some(reclocked, 3) or "unchanged")
 
 
-def check_reach(checks, groups, layout, masters, netlist, plan):
+def read_change(path):
+    change = {}
+    with open(path, newline="") as file:
+        rows = csv.reader(line for line in file if not line.startswith("#"))
+        header = next(rows, None)
+        if header != ["instance", "master", "group", "signal", "inputs left on ties"]:
+            raise ValueError(f"{path} has the header {header}")
+        for number, row in enumerate(rows, 2):
+            if len(row) != 5 or not row[4].isdigit():
+                raise ValueError(f"{path}:{number}: cannot read {row}")
+            if row[0] in change:
+                raise ValueError(f"{path}:{number}: {row[0]} listed twice")
+            change[row[0]] = {"master": row[1], "group": row[2], "signal": row[3], "ties": int(row[4])}
+    if not change:
+        raise ValueError(f"{path} lists no spare")
+    return change
+
+
+def idle_inputs(function, pins, levels):
+    """The inputs that the function with the tied pins held does not depend on."""
+    free = [pin for pin in pins if pin not in levels]
+    idle = []
+    for pin in free:
+        others = [other for other in free if other != pin]
+        for values in range(1 << len(others)):
+            setting = dict(levels)
+            setting.update({other: bool(values >> i & 1) for i, other in enumerate(others)})
+            if function({**setting, pin: False}) != function({**setting, pin: True}):
+                break
+        else:
+            idle.append(pin)
+    return idle if free else ["every input tied"]
+
+
+def repeated_to(netlist, net, target, repeaters):
+    """The repeaters that carry a net to the target net, or None where they do not reach it."""
+    paths = [(net, [])]
+    seen = set()
+    while paths:
+        net, passed = paths.pop()
+        if net == target:
+            return passed
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in netlist.nets.get(net, []):
+            if inst in repeaters and pin in netlist.pins(inst, "INPUT"):
+                for output in netlist.pins(inst, "OUTPUT"):
+                    paths.append((netlist.net_of.get((inst, output)), passed + [inst]))
+    return None
+
+
+def check_used(checks, groups, layout, netlist, placed_netlist, change):
+    spares = cells_of(groups)
+    tie_group = {name: group for name, (group, cell) in spares.items() if cell["kind"] in (HIGH, LOW)}
+
+    wrong = []
+    for name, use in sorted(change.items()):
+        if name not in spares:
+            wrong.append(f"{name} not a spare")
+        elif netlist.master(name) != use["master"]:
+            wrong.append(f"{name} a {netlist.master(name)}, listed {use['master']}")
+        elif spares[name][0] != use["group"]:
+            wrong.append(f"{name} of {spares[name][0]}, listed {use['group']}")
+        elif spares[name][1]["kind"] in (HIGH, LOW, None):
+            wrong.append(f"{name} a tie or of another master")
+    checks.expect(not wrong, "used spares of the change present with the master and group listed",
+                  some(wrong, 3) if wrong else
+                  f"{len(change)} spares in {len({use['group'] for use in change.values()})} groups")
+    used = {name: use for name, use in change.items()
+            if name in spares and spares[name][1]["kind"] not in (HIGH, LOW, None)
+            and (netlist.master(name), spares[name][0]) == (use["master"], use["group"])}
+
+    # outputs, and the port register's complement through its repeaters to the port
+    repeaters = {name for name in used if spares[name][1]["kind"] in REPEATERS}
+    astray = []
+    ported = []
+    for name, use in sorted(used.items()):
+        (output,) = netlist.pins(name, "OUTPUT")
+        net = netlist.net_of.get((name, output))
+        port = PORT_REGISTER.match(use["signal"])
+        if port:
+            target = layout["pins"].get(port.group(1), {}).get("net")
+            passed = repeated_to(netlist, net, target, repeaters) if target else None
+            if passed is None:
+                astray.append(f"{name}/{output} on {net} reaches no port {port.group(1)} through used repeaters")
+            else:
+                ported.append(f"{name}/{output} to {port.group(1)} through {len(passed)} repeaters")
+            continue
+        drivers = netlist.drivers(net)
+        loads = len(netlist.nets.get(net, [])) - len(drivers)
+        if net != use["signal"] or drivers != [(name, output)] or not loads:
+            astray.append(f"{name}/{output} on {net}, listed {use['signal']}"
+                          + (f", {len(drivers)} drivers" if len(drivers) > 1 else "") + ("" if loads else ", no load"))
+    checks.expect(not astray, "used spare outputs alone driving the nets listed, a port register through repeaters "
+                  "to its port", some(astray, 3) if astray else f"{len(used)} outputs" + (
+                      f"; {'; '.join(ported)}" if ported else ""))
+
+    # inputs: connected and driven, off the ties but for the count listed, and each one used by the function
+    floating, tied, foreign, idle = [], [], [], []
+    for name, use in sorted(used.items()):
+        group, cell = spares[name]
+        levels = {}
+        pins = netlist.pins(name, "INPUT")
+        for pin in pins:
+            net = netlist.net_of.get((name, pin))
+            driver = netlist.driver.get(net, (None, None))[0] if net else None
+            if driver is None:
+                floating.append(f"{name}/{pin}" + (f" on {net}" if net else ""))
+                continue
+            if driver != "PIN" and TIE.match(netlist.master(driver)):
+                levels[pin] = netlist.master(driver).startswith("TIEHI")
+                if tie_group.get(driver) != group:
+                    foreign.append(f"{name}/{pin} on {net}")
+        allowed = KEPT_TIES.get(cell["kind"], (0,))
+        if len(levels) != use["ties"] or len(levels) not in allowed:
+            rule = "" if len(levels) in allowed else f", a {cell['kind']} keeps {' or '.join(map(str, allowed))}"
+            tied.append(f"{name} {len(levels)} ({', '.join(sorted(levels)) or 'none'}), listed {use['ties']}{rule}")
+        if cell["kind"] in GATE_FUNCTIONS:
+            unused = idle_inputs(GATE_FUNCTIONS[cell["kind"]], pins, levels)
+            if unused:
+                idle.append(f"{name} ({', '.join(unused)})")
+    checks.expect(not floating, "used spare inputs connected and driven",
+                  some(floating, 3) if floating else f"{sum(len(netlist.pins(n, 'INPUT')) for n in used)} inputs")
+    kept = sum(use["ties"] for use in used.values())
+    checks.expect(not tied, "used spare inputs off the ties, but for the count listed",
+                  some(tied, 3) if tied else f"{kept} inputs kept on ties in "
+                  f"{sum(use['ties'] > 0 for use in used.values())} spares")
+    checks.expect(not foreign, "ties kept by used spares from their own group", some(foreign, 3) or "all")
+    checks.expect(not idle, "used spare gates depending on every input off the ties", some(idle, 3) or "all")
+
+    # flops: clock from their group's tree, scan enable from scan_en and scan input on their chain, as placed
+    flops = {name: use for name, use in used.items() if spares[name][1]["kind"] == FLOP}
+    moved = []
+    held = []
+    for name in sorted(flops):
+        group = spares[name][0]
+        clock_net = netlist.net_of.get((name, "CLK"))
+        root, passed = netlist.trace(clock_net, clock=True)
+        placed_root = placed_netlist.source(placed_netlist.net_of.get((name, "CLK")), clock=True)
+        through = [inst for inst in passed if inst in spares]
+        if root != groups[group]["clock"] or root != placed_root or not passed or through:
+            moved.append(f"{name} CLK from {root}, placed {placed_root}" + ("" if passed else ", without a tree")
+                         + (f", through {some(through, 2)}" if through else ""))
+        enable, passed = netlist.trace(netlist.net_of.get((name, "SE")))
+        through = [inst for inst in passed if inst in spares]
+        if enable != "scan_en" or through:
+            moved.append(f"{name} SE from {enable}" + (f", through {some(through, 2)}" if through else ""))
+        chain = netlist.chains.get(name)
+        if chain is None or chain != placed_netlist.chains.get(name):
+            moved.append(f"{name} SI on chain {chain}, placed {placed_netlist.chains.get(name)}")
+        else:
+            held.append(f"{name} on {clock_net} from {root}, chain {chain[0]} at {chain[1]}")
+    checks.expect(not moved, "used spare flops on their clock's tree, on scan_en's and on their chain as placed",
+                  some(moved, 3) if moved else "; ".join(held) or "no flop used")
+
+
+def report_regions(groups, plan, change):
+    kinds = [kind for kind in GROUP_MIX if kind not in (HIGH, LOW)]
+    rows = collections.defaultdict(lambda: {"groups": 0, "full": 0, "free": collections.Counter(), "used": {}})
+    for group, entry in sorted(groups.items()):
+        row = rows[(region_of(entry["centre"], plan), entry["clock"])]
+        row["groups"] += 1
+        row["full"] += entry["full"]
+        row["free"].update(cell["kind"] for name, cell in entry["cells"].items() if name not in change)
+        if entry["used"]:
+            row["used"][group] = len(entry["used"])
+
+    order = REGION_ORDER + sorted(plan["channels"])
+    keys = sorted(rows, key=lambda key: (order.index(key[0]), key[1]))
+    total = {"groups": sum(rows[key]["groups"] for key in keys), "full": sum(rows[key]["full"] for key in keys),
+             "free": sum((rows[key]["free"] for key in keys), collections.Counter())}
+    width = max(len(region) for region, _ in keys)
+    print("info  free spares left by region and clock, and the groups still full")
+    print(f"info  {'region':<{width}}  {'clock':<5}  groups  full  " + "  ".join(f"{kind:>5}" for kind in kinds))
+    for label, clock, row in [(region, clock, rows[(region, clock)]) for region, clock in keys] + [("all", "", total)]:
+        print(f"info  {label:<{width}}  {clock:<5}  {row['groups']:>6}  {row['full']:>4}  "
+              + "  ".join(f"{row['free'][kind]:>5}" for kind in kinds))
+    for region, clock in keys:
+        used = sorted(rows[(region, clock)]["used"].items(), key=lambda item: (-item[1], item[0]))
+        if used:
+            print(f"info  used on {clock} in {region if CHANNEL.match(region) else 'the ' + region}: "
+                  + ", ".join(f"{group} {count}" for group, count in used))
+
+
+def check_reach(checks, groups, layout, masters, netlist, plan, change=None):
     full = collections.defaultdict(list)
     for entry in groups.values():
         if entry["full"]:
             full[entry["clock"]].append(entry["centre"])
-    spares = cells_of(groups)
+    spares = {name for name in cells_of(groups) if name not in (change or {})}
 
     worst = {}
     overall = None
@@ -474,27 +704,32 @@ def check_reach(checks, groups, layout, masters, netlist, plan):
         point = centre(cell_box(component, masters))
         distance = min((math.dist(point, c) for c in full[clock]), default=math.inf)
         key = (clock, region_of(point, plan))
-        count, far = worst.get(key, (0, (-1.0, None, None)))
-        worst[key] = (count + 1, max(far, (distance, name, point)))
+        count, far, beyond = worst.get(key, (0, (-1.0, None, None), 0))
+        worst[key] = (count + 1, max(far, (distance, name, point)), beyond + (distance > REACH_UM))
         if overall is None or distance > overall[0]:
             overall = (distance, name, point, clock)
 
     checks.expect(not unknown, "registers of the function clocked from clk or pclk",
-                  some(unknown, 3) if unknown else f"{sum(n for n, _ in worst.values())} registers")
-    order = ["west pocket", "middle band", "east pocket", *sorted(plan["channels"])]
+                  some(unknown, 3) if unknown else f"{sum(n for n, _, _ in worst.values())} registers")
+    order = REGION_ORDER + sorted(plan["channels"])
     for clock in ("clk", "pclk"):
         for region in order:
             if (clock, region) not in worst:
                 continue
-            count, (distance, name, point) = worst[(clock, region)]
+            count, (distance, name, point), beyond = worst[(clock, region)]
+            if change is not None:
+                print(f"note  {clock} registers in {region if CHANNEL.match(region) else 'the ' + region}: farthest "
+                      f"{distance:.1f} um from a full free {clock} group, {name} at ({point[0]:.1f}, {point[1]:.1f}); "
+                      f"{beyond} of {count} beyond {REACH_UM:g} um")
+                continue
             checks.expect(distance <= REACH_UM,
                           f"{clock} registers in {region if CHANNEL.match(region) else 'the ' + region} within "
                           f"{REACH_UM:g} um of a full {clock} group",
                           f"{count} registers, farthest {distance:.1f} um, {name} at ({point[0]:.1f}, {point[1]:.1f})")
     if overall:
         distance, name, point, clock = overall
-        print(f"info  farthest register from a full group of its clock: {name} on {clock} at "
-              f"({point[0]:.1f}, {point[1]:.1f}), {distance:.1f} um")
+        print(f"info  farthest register from a full {'free ' if change is not None else ''}group of its clock: "
+              f"{name} on {clock} at ({point[0]:.1f}, {point[1]:.1f}), {distance:.1f} um")
 
 
 def read_arrivals(path):
@@ -521,31 +756,36 @@ def read_arrivals(path):
     return found
 
 
-def check_arrivals(checks, groups, layout, found):
+def check_arrivals(checks, groups, layout, found, change=None):
     checks.expect(found["corner"] == ARRIVAL_CORNER, f"arrivals at {ARRIVAL_CORNER}",
                   f"{found['corner']}, {found['stage']}, parasitics {found['parasitics']}")
-    flops = cells_of(groups, FLOP)
+    every = cells_of(groups, FLOP)
+    flops = {name: entry for name, entry in every.items() if name not in (change or {})}
+    free = "free " if change is not None else ""
     arrival = found["arrivals"]
-    untimed = [name for name, (group, _) in flops.items() if (groups[group]["clock"], name) not in arrival]
-    checks.expect(not untimed, "spare flops timed on their clock", some(untimed) or f"{len(flops)} flops")
+    untimed = [name for name, (group, _) in every.items() if (groups[group]["clock"], name) not in arrival]
+    checks.expect(not untimed, "spare flops timed on their clock", some(untimed) or f"{len(every)} flops")
 
+    # the means leave out the used spare flops too, so that a revision's free spares are held to the base's figure
     def function_register(name):
-        return name in layout["components"] and layout["components"][name][0].startswith("SDF") and name not in flops
+        return name in layout["components"] and layout["components"][name][0].startswith("SDF") and name not in every
 
     ports = [arrival[("clk", name)] for name in found["ports"] if function_register(name) and ("clk", name) in arrival]
     spares = {name: arrival[("clk", name)] for name, (group, _) in flops.items()
               if groups[group]["clock"] == "clk" and ("clk", name) in arrival}
     timer = found["timer_mean"].get("clk")
+    means = {}
     if not ports or not spares:
-        checks.expect(False, f"clk spare flops within {ARRIVAL_WINDOW_PS:g} ps of the port registers' mean arrival",
+        checks.expect(False,
+                      f"{free}clk spare flops within {ARRIVAL_WINDOW_PS:g} ps of the port registers' mean arrival",
                       f"{len(ports)} port registers and {len(spares)} spare flops timed")
     else:
-        mean = sum(ports) / len(ports)
+        mean = means["clk"] = sum(ports) / len(ports)
         early = min(spares, key=spares.get)
         late = max(spares, key=spares.get)
         deviation = max(abs(spares[early] - mean), abs(spares[late] - mean))
         checks.expect(deviation <= ARRIVAL_WINDOW_PS,
-                      f"clk spare flops within {ARRIVAL_WINDOW_PS:g} ps of the port registers' mean arrival",
+                      f"{free}clk spare flops within {ARRIVAL_WINDOW_PS:g} ps of the port registers' mean arrival",
                       f"mean {mean:.1f} ps over {len(ports)} port registers (the timer's mean_clock_arrival clk "
                       f"{'none' if timer is None else f'{timer:.1f}'} ps); {len(spares)} spares from "
                       f"{spares[early] - mean:+.1f} ({early}) to {spares[late] - mean:+.1f} ps ({late})")
@@ -557,26 +797,37 @@ def check_arrivals(checks, groups, layout, found):
     spares = {name: arrival[("pclk", name)] for name, (group, _) in flops.items()
               if groups[group]["clock"] == "pclk" and ("pclk", name) in arrival}
     if not registers or not ports or not spares:
-        checks.expect(False, "pclk spare flops within the pclk registers' spread of the port registers' mean arrival",
+        checks.expect(False, f"{free}pclk spare flops within the pclk registers' spread of the port registers' mean "
+                      "arrival",
                       f"{len(registers)} registers, {len(ports)} on port paths and {len(spares)} spare flops timed")
     else:
         low, high = min(registers), max(registers)
         spread = high - low
-        mean = sum(ports) / len(ports)
+        mean = means["pclk"] = sum(ports) / len(ports)
         early = min(spares, key=spares.get)
         late = max(spares, key=spares.get)
         deviation = max(abs(spares[early] - mean), abs(spares[late] - mean))
         checks.expect(deviation <= spread,
-                      "pclk spare flops within the pclk registers' spread of the port registers' mean arrival",
+                      f"{free}pclk spare flops within the pclk registers' spread of the port registers' mean arrival",
                       f"registers {low:.1f} to {high:.1f} ps over {len(registers)}, a spread of {spread:.1f} ps; mean "
                       f"{mean:.1f} ps over {len(ports)} port registers; {len(spares)} spares from "
                       f"{spares[early] - mean:+.1f} ({early}) to {spares[late] - mean:+.1f} ps ({late})")
         outside = [f"{name} {time:.1f} ps" for name, time in sorted(spares.items()) if not low <= time <= high]
-        print(f"info  pclk spare flops beside the pclk registers' own arrivals: {len(outside)} outside {low:.1f} to "
-              f"{high:.1f} ps" + (f", {some(outside, 4)}" if outside else ""))
+        print(f"info  {free}pclk spare flops beside the pclk registers' own arrivals: {len(outside)} outside {low:.1f} "
+              f"to {high:.1f} ps" + (f", {some(outside, 4)}" if outside else ""))
+
+    for name, (group, _) in sorted(every.items()):
+        clock = groups[group]["clock"]
+        if name in flops or (clock, name) not in arrival:
+            continue
+        offset = f", {arrival[(clock, name)] - means[clock]:+.1f} ps from the port registers' mean" \
+            if clock in means else ""
+        role = "a port register to the timer" if name in found["ports"] else "no port register to the timer"
+        print(f"info  used spare flop {name} ({change[name]['signal']}) arrives at {arrival[(clock, name)]:.1f} ps "
+              f"on {clock}{offset}, {role}")
 
 
-def write_list(path, def_file, groups, layout, netlist):
+def write_list(path, def_file, groups, layout, netlist, change=None):
     rows = []
     for name, (group, cell) in sorted(cells_of(groups).items()):
         master, _, x, y, _ = layout["components"][name]
@@ -584,11 +835,13 @@ def write_list(path, def_file, groups, layout, netlist):
         flop = cell["kind"] == FLOP
         rows.append([name, master, group, cell["kind"], f"{x:.3f}", f"{y:.3f}",
                      groups[group]["clock"] if flop else "", chain if flop else "", position if flop else ""])
+        if change is not None:
+            rows[-1] += ["yes", change[name]["signal"]] if name in change else ["no", ""]
     with open(path + ".new", "w", newline="") as file:
         file.write(f"# generated by check_spares.py from the final DEF {os.path.basename(def_file)}\n")
         writer = csv.writer(file)
         writer.writerow(["instance", "master", "group", "kind", "x_um", "y_um", "clock", "scan_chain",
-                         "position_from_scan_in"])
+                         "position_from_scan_in"] + (["used", "signal"] if change is not None else []))
         writer.writerows(rows)
     os.replace(path + ".new", path)
     return len(rows)
@@ -601,12 +854,15 @@ def main():
     parser.add_argument("--placed", help="the placed DEF that a final DEF's spares are compared with")
     parser.add_argument("--arrivals", help="the spare flops' clock arrivals of the final layout, from spare_arrivals.tcl")
     parser.add_argument("--list", dest="list_file", help="write the spare list of a final DEF here")
+    parser.add_argument("--change", help="the used spares of a metal revision's change, whose final DEF this is")
     options = parser.parse_args()
     final = options.placed is not None
     if final != (options.arrivals is not None):
         parser.error("a final layout takes both --placed and --arrivals, a placed one neither")
     if options.list_file and not final:
         parser.error("--list takes a final layout")
+    if options.change and not final:
+        parser.error("--change takes a final layout")
 
     try:
         settings = read_settings(options.setup)
@@ -614,7 +870,8 @@ def main():
         layout = read_def(options.def_file, sites)
         plan = floorplan_regions(layout, masters)
         netlist = Netlist(layout, masters)
-        groups = collect_spares(layout, masters)
+        change = read_change(options.change) if options.change else None
+        groups = collect_spares(layout, masters, change or ())
         if final:
             placed = read_def(options.placed, sites)
             placed_netlist = Netlist(placed, masters)
@@ -626,19 +883,24 @@ def main():
         return 2
 
     print(f"info  {'final' if final else 'placed'} layout {options.def_file}")
+    if change is not None:
+        print(f"info  revision of the placed layout {options.placed}, {len(change)} spares used by {options.change}")
     checks = Checks()
-    check_mix(checks, settings, groups, layout)
+    check_mix(checks, settings, groups, layout, change)
     check_placement(checks, groups, plan)
-    check_ties(checks, groups, netlist)
-    check_flops(checks, groups, netlist)
+    check_ties(checks, groups, netlist, change)
+    check_flops(checks, groups, netlist, change)
     if final:
-        check_against_placed(checks, groups, layout, netlist, placed_groups, placed, placed_netlist)
-    check_reach(checks, groups, layout, masters, netlist, plan)
+        check_against_placed(checks, groups, layout, netlist, placed_groups, placed, placed_netlist, change)
+    if change is not None:
+        check_used(checks, groups, layout, netlist, placed_netlist, change)
+        report_regions(groups, plan, change)
+    check_reach(checks, groups, layout, masters, netlist, plan, change)
     if final:
-        check_arrivals(checks, groups, layout, found)
+        check_arrivals(checks, groups, layout, found, change)
 
     if options.list_file:
-        count = write_list(options.list_file, options.def_file, groups, layout, netlist)
+        count = write_list(options.list_file, options.def_file, groups, layout, netlist, change)
         print(f"info  spare list of {count} cells written to {options.list_file}")
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
