@@ -12,6 +12,9 @@ HANDOFF_VIEWS := $(HANDOFF_BASE).lef $(HANDOFF_BASE).gds $(HANDOFF_BASE).v $(HAN
 	$(foreach model,$(HANDOFF_MODELS),$(HANDOFF_BASE)_$(model).lib) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE).$(mode).sdc) $(HANDOFF_BASE).spares.csv
+ifneq ($(REVISION),)
+HANDOFF_VIEWS += $(HANDOFF_BASE).masks.txt
+endif
 
 .PHONY: handoff check-models
 
@@ -84,6 +87,18 @@ $(HANDOFF_BASE).spares.csv: $(FINAL).def $(LAYOUT_DIR)/2_place.def $(LAYOUT_BLOC
 $(HANDOFF_BASE).gds: $(FINAL).gds
 	cp $< $@
 	$(record_commit)
+
+# the masks that the revision changes against its grade's release 1.2 layout, layer by layer
+ifneq ($(REVISION),)
+$(HANDOFF_BASE).masks.txt: $(BASE_LAYOUT_DIR)/6_final.gds $(FINAL).gds $(LAYOUT_BLOCK)/mask_changes.py \
+		$(LAYOUT_BLOCK)/base_digest.py $(LAYOUT_BLOCK)/setup.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	python3 $(LAYOUT_BLOCK)/mask_changes.py $(BASE_LAYOUT_DIR)/6_final.gds $(FINAL).gds \
+		--setup $(LAYOUT_BLOCK)/setup.tcl --out $@ > $(HANDOFF_WORK)/masks.log 2>&1 \
+		|| { tail -n 30 $(HANDOFF_WORK)/masks.log; exit 1; }
+	grep ' layers differ' $@
+	$(record_commit)
+endif
 
 $(HANDOFF_BASE).v: $(FINAL).v
 	cp $< $@
