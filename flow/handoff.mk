@@ -67,10 +67,28 @@ $(HANDOFF_BASE)_%.lib: $(HANDOFF_WORK)/$(LAYOUT_TOP)_%.lib $(LAYOUT_BLOCK)/derat
 	python3 $(LAYOUT_BLOCK)/derate_model.py $< $@ --early $(MODEL_DERATE_EARLY) --late $(MODEL_DERATE_LATE)
 	$(record_commit)
 
+ifeq ($(REVISION),)
 $(HANDOFF_BASE).lef: $(FINAL_INPUTS) $(LAYOUT_BLOCK)/abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	PNR_DIR=$(LAYOUT_DIR) ABSTRACT=$@ $(call run_layout,$(LAYOUT_BLOCK)/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 	$(record_commit)
+else
+# a revision's own abstract must equal release 1.2's in every pin and obstruction, and the hand-off then carries
+# release 1.2's file, so that the chip reads the same LEF; the revision's database, read from its DEF, lists the
+# supply pins first
+BASE_HANDOFF_LEF := build/handoff$(grade_suffix)/$(LAYOUT_TOP)$(grade_suffix).lef
+
+$(BASE_HANDOFF_LEF):
+	$(MAKE) --no-print-directory REVISION= $@
+
+$(HANDOFF_BASE).lef: $(FINAL_INPUTS) $(LAYOUT_BLOCK)/abstract.tcl $(BASE_HANDOFF_LEF) $(LAYOUT_BLOCK)/compare_lef.py
+	@mkdir -p $(HANDOFF_WORK)
+	PNR_DIR=$(LAYOUT_DIR) ABSTRACT=$(HANDOFF_WORK)/abstract.lef \
+		$(call run_layout,$(LAYOUT_BLOCK)/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
+	python3 $(LAYOUT_BLOCK)/compare_lef.py $(BASE_HANDOFF_LEF) $(HANDOFF_WORK)/abstract.lef
+	cp $(BASE_HANDOFF_LEF) $@
+	$(record_commit)
+endif
 
 $(HANDOFF_BASE).%.sdc: $(FINAL_INPUTS) $(LAYOUT_SDC) $(LAYOUT_BLOCK)/mode_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)
@@ -79,7 +97,7 @@ $(HANDOFF_BASE).%.sdc: $(FINAL_INPUTS) $(LAYOUT_SDC) $(LAYOUT_BLOCK)/mode_sdc.tc
 	$(record_commit)
 
 # the spare cells, by group and kind, with their places, clocks and chains, as the spare check reads them
-$(HANDOFF_BASE).spares.csv: $(FINAL).def $(LAYOUT_DIR)/2_place.def $(LAYOUT_BLOCK)/check_spares.py
+$(HANDOFF_BASE).spares.csv: $(FINAL).def $(SPARES_PLACED_DEF) $(LAYOUT_BLOCK)/check_spares.py
 	$(MAKE) --no-print-directory spare-list
 	cp $(LAYOUT_DIR)/spares.csv $@
 	$(record_commit)

@@ -30,7 +30,7 @@ revision-bench: revision-sources
 		BENCH_RUNS="$(REVISION_BENCH_RUNS)"
 
 ifneq ($(REVISION),)
-.PHONY: check-change frozen-except check-clock-change picture-change
+.PHONY: check-change frozen-except check-clock-change change-paths picture-change
 
 # the nets that the change routed, held to what a change may route, and the list of them that the revision's sign-off
 # exempts from its frozen layers; frozen-except writes that list for the configuration
@@ -63,4 +63,21 @@ $(CHANGE_PICTURE): $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/change_spares.csv $(L
 	QT_QPA_PLATFORM=offscreen python3 $(LAYOUT_BLOCK)/change_picture.py --setup $(LAYOUT_BLOCK)/setup.tcl \
 		--def $(LAYOUT_DIR)/6_final.def --spares $(LAYOUT_DIR)/change_spares.csv --nets $(LAYOUT_DIR)/change_nets.txt \
 		--image $@ --width 720
+
+# the change's paths of each mode at SS and FF, with the parasitics of the revision's last whole sign-off run
+CHANGE_PATHS_DIR := build/change_paths$(build_suffix)
+CHANGE_PATHS_SPEF := build/signoff/$(TOP)$(build_suffix)/parasitics
+CHANGE_PATHS_RUNS := func:SS:max func:FF:min shift:SS:max shift:FF:min
+
+change-paths: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_BLOCK)/change_paths.tcl
+	@mkdir -p $(CHANGE_PATHS_DIR)
+	@for run in $(CHANGE_PATHS_RUNS); do \
+		mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; \
+		spef=$(CHANGE_PATHS_SPEF)/$$corner.spef; test -f $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+		report=$(CHANGE_PATHS_DIR)/$$mode.$$corner.$$check.rpt; \
+		$(layout_env) SIGNOFF_MODE=$$mode CORNER=$$corner CHECK=$$check SPEF=$$spef REPORT=$$report \
+			$(call run_layout,$(LAYOUT_BLOCK)/change_paths.tcl,$(CHANGE_PATHS_DIR)/$$mode.$$corner.$$check.log) || exit 1; \
+		python3 $(LAYOUT_BLOCK)/worst_paths.py $$report --some --title "$$mode, $$check paths of the change at $$corner, parasitics $$spef" \
+			|| exit 1; \
+	done | tee $(CHANGE_PATHS_DIR)/summary.txt
 endif

@@ -25,6 +25,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("--title", required=True)
+    parser.add_argument("--some", action="store_true", help="the paths are some of the mode's, not its worst")
     options = parser.parse_args()
     found = list(paths(open(options.report).read()))
     if not found:
@@ -32,7 +33,10 @@ def main():
     # the report lists each path group in turn; sorted, the first path is the one that sets the mode's figure
     found.sort(key=lambda path: path[2])
     print(options.title)
-    print(f"  worst {found[0][2]:.1f} ps, which sets the figure of this mode and corner")
+    if options.some:
+        print(f"  worst {found[0][2]:.1f} ps of these")
+    else:
+        print(f"  worst {found[0][2]:.1f} ps, which sets the figure of this mode and corner")
     for start, end, slack, (delay, pin, cell) in found:
         print(f"  {slack:7.1f} ps  {start} -> {end}")
         print(f"             largest stage {delay:.1f} ps at {pin} ({cell})")
