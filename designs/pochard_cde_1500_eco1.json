@@ -66,7 +66,8 @@
       "+test=reset_apb +seed=8",
       "+test=reset_both +seed=9",
       "+test=tone +seed=10",
-      "+test=impulse +seed=11"
+      "+test=impulse +seed=11",
+      "+test=revision +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
