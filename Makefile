@@ -117,9 +117,12 @@ signoff:
 	done; \
 	exit $$status
 
+# the whole sign-off runs with the release bars, so that a clean build's run is also the release run
+SIGNOFF_BARS ?= --release
+
 signoff-grade: finish handoff
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/$(TOP)$(build_suffix) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(TOP)$(build_suffix) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -510,6 +510,114 @@ frozen check then compares the fixed layout with the released one, keeping the b
 outline, and lists the metal and via layers that changed, and the equivalence check compares the fixed netlist with the
 resynthesized RTL. ``make check-spares`` holds the released layout of each grade to all of this section.
 
+Metal revision 1
+----------------
+
+Revision 1 of each grade is release 1.2 with two changes that chip integration asked for once the base layers were
+made. Both are built from the spare cells in the metal and via masks alone, so the cells, their places, the fill, the
+pins and the outline of release 1.2 stay, and wafers of release 1.2 held after M1 can be finished as either. Release
+1.2 stays as it is and keeps building with the same results.
+
+The two changes
+~~~~~~~~~~~~~~~
+
+======  =======================================  =====================================  ======================================
+Change  Release 1.2                              Revision 1                             Reason
+======  =======================================  =====================================  ======================================
+A       a run whose result figure is 0 gives     ``est_valid`` stays low for such a     a lane with its receiver off, or a
+        ``est_valid`` like any other             run; ``est_index`` and ``est_figure``  flushed snapshot buffer, delivers
+                                                 still take its result, and the run     zeros, and the lane equalizer would
+                                                 ends in the ``pclk`` domain as before  load the lowest candidate
+B       STATUS is read only, and DONE with the   a write of 1 to STATUS bit 1 clears    the chip takes ``done`` as a level
+        ``done`` port stays set until the next   DONE and the port; a run end at the    interrupt, which software must be able
+        START                                    same ``pclk`` edge wins                to acknowledge without a run
+======  =======================================  =====================================  ======================================
+
+Change A gates the port alone. The internal end of the run, ``estimate_valid``, still crosses to the ``pclk`` domain
+and clears BUSY, sets DONE and loads the RESULT registers, so a run with a zero figure ends like any other. Change B
+decodes a write to STATUS in the APB setup phase, as the other local registers do, and acts on the next state of DONE.
+Neither change adds a crossing or changes the timing of an access.
+
+Change A
+~~~~~~~~
+
+``est_valid`` keeps a register of its own in both grades, so that the port stays a flop output with the same budget,
+Liberty arcs and column timing. A gate on the released register's output would have to settle within the port's budget:
+counted from the mean register clock with the setup uncertainty, the pin is due 423 ps after the clock at 1,350 MHz and
+379 ps at 1,500 MHz, too little for eight levels of small spare gates between groups. A spare ``SDFHx1`` on ``clk``
+takes over the port instead. Its D is the NAND of the next state of ``estimate_valid`` and the nonzero output of a zero
+detect of ``best_figure``, the value that ``estimate_figure`` loads at the same edge, and its QN drives the port through
+spare ``BUFx4f`` repeaters. The scan flop has QN alone, so the register holds the complement of the port, and it has no
+reset: the reset reaches it through the next state, which is low while ``rst`` is high, so the port is low from the
+first ``clk`` edge of a reset. The patched RTL describes exactly this register (``estimate_port_inverted``), so that
+equivalence pairs it with the spare flop.
+
+The zero detect is an AND of the 40 QN outputs of the ``best_figure`` flops. It is shared out among the full spare groups
+nearest those flops, up to six bits to a group, whose gates join them over short wires in three levels, and the groups'
+results are then joined across groups. The next state is formed beside the driver of ``estimate_valid``'s next state,
+and the register is the ``clk`` spare flop nearest the released port register ``estimate_valid``, so that the port path
+keeps the length it had and the detect's result crosses the least of the die. A register beside the pins, as first
+planned, missed the next state's setup at 1,500 MHz (``runs/14_metal_change_1.rst``): the detect stands in the east
+pocket and the pins in the west, and the whole width of the die then lies on the next state's path. A weak gate whose output leaves its group drives it through the group's
+``BUFx4f`` first, and a net longer than 40 um is repeated by the ``BUFx4f`` of the groups on its way.
+
+Change B
+~~~~~~~~
+
+The clearing write is the AND of ``apb_psel``, ``apb_pwrite``, ``apb_pwdata[1]``, word address 1 (``apb_paddr[2]`` high
+and ``apb_paddr[11:3]`` low) and the access state IDLE (both state flops low), taken after the ports' input buffers.
+DONE's next state keeps its release 1.2 logic and is gated by a spare AND: it is cleared by a clearing write unless the
+run end (the acknowledge seen, not yet acknowledged, and the ``clk`` domain out of reset) sets it at the same edge. The
+gates come from the ``pclk`` groups of the east pocket beside the APB registers.
+
+The change script
+~~~~~~~~~~~~~~~~~
+
+The script runs on each grade's release 1.2 final database, rebuilt by make. Before it runs, the rebuild is compared with
+a committed digest of the base that was made: a hash of every cell's name, master, place and orientation, fill included,
+in each of 80 tiles, of the pins and the outline, and of each layer of the hand-off GDS but M2 to M7 and V1 to V6. A
+difference stops the revision and names the tile or layer.
+
+The script finds every spare by query: a gate is free while its output is open, a flop while its D is on its group's
+low tie. Each new gate takes the nearest free spare of a kind that gives the function needed (``NAND2xp5``, ``AND2x2`` or
+``AO22x1`` with one pair tied low for two inputs of one polarity, ``NOR2xp33``, ``OAI21xp5`` with B tied high, ``OR2x2``
+or ``AO22x1`` with both second inputs tied high for the other), an inverting gate where one stands within 3 um of the
+nearest, and a group of the logic's own clock unless another stands more than 8 um nearer, so that the east pocket's
+``pclk`` groups stay for fixes of the APB registers. The inputs of a used spare leave their ties, and the ties of the
+pins that its function holds go to its own group's high or low net. No cell is added, removed, resized or moved.
+
+Only the nets whose pins changed are routed: the change's new nets, the base nets that it taps or disconnects, and the
+ties that the used spares leave. They are routed in a session of their own, read from the change's DEF, in which every
+other net is held as special wiring with its own shapes, since the router otherwise rips up and moves routed neighbours
+and clock trunks whatever their wire type. Their wiring is then spliced into the change's DEF, from which the revision's
+database, netlist and parasitics are written. Every clock net and every other net keeps its wiring, so the tree's
+insertion and skew and the hold of unchanged paths stay as signed off. The script writes the spares that it used, with
+the signal that each now carries, and the nets that it routed.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The change routes on M2 to M7 and reaches the cells' pins through V1, whose pad on M1 lies inside the pin's own M1
+shape. The M1 mask and every layer below it are therefore those of release 1.2, and the revision changes the 12 masks
+M2 to M7 and V1 to V6. The hand-off of each revision lists the masks that differ, layer by layer, from a flat comparison
+of its GDS with release 1.2's.
+
+Release 1.2 and revision 1 side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's RTL, testbench and reference model are patches in ``eco/``, which make applies to a copy of ``rtl/``,
+``tb/`` and ``model/`` in the build folder, so nothing of release 1.2 changes. ``make TARGET-eco1`` builds revision 1 of
+the 1,350 MHz grade and ``make TARGET-1500-eco1`` that of the 1,500 MHz grade, in folders and view names with ``_eco1``
+after the grade (``build/pnr_eco1``, ``build/handoff_1500_eco1``). Each first builds its grade's release 1.2 if needed,
+checks it against the digest, and then makes the change. The patched RTL is synthesized at the grade's period, and that
+netlist is the reference for equivalence.
+
+Each revision has its own sign-off configuration with the grade's limits, ``signoff/pochard_cde_eco1.toml`` and
+``signoff/pochard_cde_1500_eco1.toml``. Its frozen table starts from the grade's rebuilt release 1.2 final layout and keeps
+the base layers, the pins, their order and the outline, and every metal and via layer but for the nets that the change
+routed, which a list written from the change's own list names. Its goals hold the cells added, removed and moved at 0.
+``make signoff`` builds and signs off both grades and then both revisions.
+
 Size
 ----
 
