@@ -588,7 +588,7 @@ pins that its function holds go to its own group's high or low net. No cell is a
 
 Only the nets whose pins changed are routed: the change's new nets, the base nets that it taps or disconnects, and the
 ties that the used spares leave. They are routed in a session of their own, read from the change's DEF, in which every
-other net is held as special wiring with its own shapes, since the router otherwise rips up and moves routed neighbours
+other net is held as special wiring with its own shapes, since the router may otherwise rip up and move routed neighbours
 and clock trunks whatever their wire type. Their wiring is then spliced into the change's DEF, from which the revision's
 database, netlist and parasitics are written. Every clock net and every other net keeps its wiring, so the tree's
 insertion and skew and the hold of unchanged paths stay as signed off. The script writes the spares that it used, with
