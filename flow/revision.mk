@@ -32,6 +32,10 @@ revision-bench: revision-sources
 ifneq ($(REVISION),)
 .PHONY: check-change frozen-except check-clock-change change-paths picture-change
 
+# a revision's layout comes from its base, but its sign-off reads the patched sources and takes the patched RTL's
+# synthesis as the reference for equivalence
+finish: synth revision-sources
+
 # the nets that the change routed, held to what a change may route, and the list of them that the revision's sign-off
 # exempts from its frozen layers; frozen-except writes that list for the configuration
 REVISION_EXCEPT := signoff/$(TOP)$(build_suffix).rerouted.toml
