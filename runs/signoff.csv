@@ -27,6 +27,20 @@ pochard_cde_1500,setup_slack_ns,0.032098
 pochard_cde_1500,synth_cells,61836
 pochard_cde_1500,timed_endpoints,53550
 pochard_cde_1500,wire_length_um,554483
+pochard_cde_1500_eco1,bench_sweep_cycles,17762
+pochard_cde_1500_eco1,cell_area_um2,11724.2
+pochard_cde_1500_eco1,core_area_um2,29242.8
+pochard_cde_1500_eco1,die_area_um2,29617.2
+pochard_cde_1500_eco1,excepted_endpoints,812
+pochard_cde_1500_eco1,exceptions,7
+pochard_cde_1500_eco1,hold_slack_ns,0.007466
+pochard_cde_1500_eco1,max_delays_ns,0.667
+pochard_cde_1500_eco1,period_ns,0.667
+pochard_cde_1500_eco1,power_mw,122.441
+pochard_cde_1500_eco1,setup_slack_ns,0.032098
+pochard_cde_1500_eco1,synth_cells,60407
+pochard_cde_1500_eco1,timed_endpoints,53552
+pochard_cde_1500_eco1,wire_length_um,556019
 pochard_cde_eco1,bench_sweep_cycles,17762
 pochard_cde_eco1,cell_area_um2,11662.2
 pochard_cde_eco1,core_area_um2,29242.8
