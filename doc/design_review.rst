@@ -318,3 +318,67 @@ budgets. Sign-off 5 and 6 are the whole sign-offs of both grades with the spares
      - the spare check's counts by master against the specification
      - passed in both grades: 86 groups of 19 cells, 1,634 cells. The built grid gives 46 points and 28 second groups
        where the plan estimated about 55 and 15, since the pockets run the full height of the die
+
+Metal change 1 review
+---------------------
+
+The plan's section "Metal-only change 1" was reviewed against the requirements, with nothing run, before the change
+script was written, by working both changes through the spares, the budgets of both grades, the router and the base
+comparison. Sign-off 7 and 8 are the whole sign-offs of both revisions in ``runs/14_metal_change_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 20 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - Change A was timed on the 1,350 MHz budget alone. At 1,500 MHz ``est_*`` has 266 ps, so the pin is due 379 ps
+       after the clock, not 423 ps, and a gated port with a detect of eight levels of small spares, 20 um hops and a
+       10 fF pin load misses it, with no cell to resize.
+     - serious
+     - Change A is registered in both grades: a spare ``SDFHx1`` takes the NAND of ``estimate_valid``'s next state and
+       the detect's nonzero output, its QN drives the port through spare repeaters, and the RTL patch describes that
+       register.
+     - setup at SS of the detect into the port register and of the port, in both revisions (``make change-paths``);
+       the testbench's zero-figure runs on the patched RTL, and sign-off's bench and gate simulation on the revisions
+     - passed in both grades: the detect into the port register +186.9 ps (1,350 MHz) and +82.8 ps (1,500 MHz)
+       at SS, the port +135.5 and +131.3 ps; the zero-figure runs pass on the patched RTL in both grades, and sign-off
+       7 and 8 passed the bench and gate simulation. A register beside the pins first missed by 81 ps at 1,500 MHz
+   * - F2
+     - The spare supply beside the change was counted from the plan's first pocket size: pockets of 36 by 42 um give
+       about 8 groups, not 28, and the detect needs five or six groups, most of a pocket.
+     - medium
+     - The supply is counted on the built layout (14 points and 28 groups in each full-height pocket, 18 in the band).
+       The change names the groups that it takes and reports what is left by region.
+     - the spare check on both revisions: used spares against the change's netlist, free spares and reach by region
+     - passed in both grades (49 of 49): 67 and 75 spares in 19 and 21 groups, 67 and 65 of 86 groups left
+       full; up to 1,232 east-pocket registers now lie beyond 20 um of a full free group, reported for the next change
+   * - F3
+     - The change's routing could move clock and untouched nets. A leaf clock wire detoured round a new tap in the
+       1,500 MHz grade gains a few fF and 5 to 10 ps against +7.4 ps of hold at FF, where no buffer can be added, and a
+       moved branch can break the port registers' 30 ps window.
+     - serious
+     - Every clock net and every net that the change does not touch keeps its wiring: the change's nets are routed in a
+       session of their own with every other net held as special wiring, and spliced into the base. Insertion at each
+       corner stays within 10 ps of release 1.2's.
+     - sign-off's frozen check of every metal and via layer with the routed nets exempt by name; ``make check-change``
+       (no clock net among them); ``make check-clock-change`` against release 1.2; hold at FF in both modes
+     - passed in both grades: frozen 22 of 22 with 159 and 168 nets exempt, none a clock; insertion within 0.1 ps of
+       release 1.2's at every corner; hold at FF +11.0 and +7.5 ps in sign-off 7 and 8
+   * - F4
+     - The frozen check compared with a rebuild, not with the base that was made. Routed databases and GDS are not
+       committed, so a rebuild that differs from release 1.2 by one legalized cell, after a tool update or at another
+       thread count, passes the frozen check, and the revision's masks fit no wafer.
+     - serious
+     - A committed digest of release 1.2's base (every cell's name, master, place and orientation by tile, fill
+       included, the pins, the outline and each base layer of the GDS) is compared with the rebuild before the change
+       runs, and a difference stops the revision.
+     - the base comparison in ``make finish-eco1`` and ``make finish-1500-eco1``, in CI; seen to fail on a rebuild with
+       one cell moved
+     - passed in both grades (111 of 111); a rebuild with one cell moved by one site stopped the revision, naming
+       tile x04_y03

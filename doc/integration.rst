@@ -238,3 +238,55 @@ behind the input buffer where the 1,350 MHz grade has two (hold repair mends the
 against a minimum input delay of 0), and its output reached the pin 10 ps sooner, driven by an SLVT INVx5 where the
 1,350 MHz grade has an LVT INVx2. The margins of release 1.2 were not traced bit by bit. A spine that delays each copy
 after the one above it spends this margin at every copy.
+
+Metal revision 1
+----------------
+
+Revision 1 of each grade is release 1.2 with two changes made in the metal and via masks alone, which the
+specification's section "Metal revision 1" gives. The outline, the pins, the LEF, the power grid, the scan chains and
+the clock tree are release 1.2's, so a column of revision 1 abuts and meets the chip's grid as release 1.2 does, and a
+chip may take either for its grade. ``make handoff-eco1`` and ``make handoff-1500-eco1`` write the views of the two
+revisions into ``build/handoff_eco1`` and ``build/handoff_1500_eco1``, named with ``_eco1`` after the grade
+(``pochard_cde_eco1.gds``, ``pochard_cde_1500_eco1_SS.lib`` and so on), with a ``MANIFEST``. The cell is ``pochard_cde`` in
+every view.
+
+For chip software:
+
+* STATUS bit 1 (DONE) is write-1-to-clear. A write of 1 clears DONE and drops the ``done`` port at the ``pclk`` edge that
+  ends the write's setup phase, so an interrupt handler acknowledges ``done`` without starting a run. A write of 0
+  changes nothing, and the other bits of the word are ignored, as before. If a run ends at the same edge, DONE stays
+  set, so a handler that clears DONE and then reads STATUS never loses a run end.
+* A run whose result figure is 0 ends as before: BUSY clears, DONE is set and RESULT_INDEX and RESULT_FIGURE take its
+  result, which software can read and judge.
+
+For the lane equalizer:
+
+* ``est_valid`` stays low for a run whose result figure is 0, which a lane with its receiver off or a flushed snapshot
+  buffer gives. ``est_index`` and ``est_figure`` still change to that run's result in the cycle in which ``est_valid``
+  would have been high, so an equalizer that loads on ``est_valid`` alone keeps its last estimate. A run with a figure
+  above 0 gives ``est_valid`` in the same cycle as release 1.2.
+
+Views and masks:
+
+* The LEF is release 1.2's file: the revision's own abstract equals it in every pin and obstruction.
+* The GDS differs from release 1.2's in the 12 masks M2 to M7 and V1 to V6, which ``pochard_cde_eco1.masks.txt``
+  (``pochard_cde_1500_eco1.masks.txt``) lists layer by layer. M1 and every layer below it are unchanged.
+* ``pochard_cde_eco1.spares.csv`` marks the spares that the change used, with the signal that each carries.
+* The timing models, netlist and parasitics are rebuilt. ``est_valid`` now leaves a spare register beside the released
+  one through spare repeaters, and its arc in the models is that register's. Every other arc is release 1.2's within
+  the coupling of the new wires; ``make check-models`` passed on both revisions.
+
+Figures of the revisions, from their sign-off runs and own checks (``runs/14_metal_change_1.rst``):
+
+==================================  ======================  ======================
+Figure                              1,350 MHz, revision 1   1,500 MHz, revision 1
+==================================  ======================  ======================
+setup at SS, hold at FF             +35.8 ps, +11.0 ps      +32.1 ps, +7.5 ps
+``clk`` insertion at SS, TT, FF     295.7, 222.6, 181.2 ps  294.7, 220.9, 179.0 ps
+skew over every sink at SS          48.1 ps                 46.8 ps
+``est_valid`` port path at SS       +135.5 ps               +131.3 ps
+through bus, hold at FF flat        72.8 ps                 58.8 ps
+workload power at TT                111.50 mW               122.44 mW
+==================================  ======================  ======================
+
+The chip's spine needs no change: the insertion at each corner is within 0.1 ps of release 1.2's.

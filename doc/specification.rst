@@ -435,25 +435,25 @@ A group is a cluster of 19 LVT cells in two neighbouring rows. Its mix covers th
 usually needs: a new state bit, a changed condition, a gated or inverted signal, a changed read-back bit, a buffer for a
 longer wire, and delay for a short path.
 
-=========================  =====  ===========  ===========  ============================================================
-Cell                       Count  Kind         Area um2     Use
-=========================  =====  ===========  ===========  ============================================================
-``SDFHx1``                 2      ``sdf``      0.729        a register, already scanned, as the function's flops are
-``INVx2``                  2      ``inv``      0.117        inversion
-``NAND2xp5``               2      ``nand2``    0.117        conditions
-``NOR2xp33``               2      ``nor2``     0.117        conditions
-``AND2x2``, ``OR2x2``      1 each ``and2``,    0.175        gating
-                                  ``or2``
-``XOR2xp5``, ``XNOR2xp5``  1 each ``xor2``,    0.262        compares and read-back bits
-                                  ``xnor2``
-``AO22x1``                 1      ``ao22``     0.131        a 2-to-1 select, with one inverter
-``OAI21xp5``               1      ``oai21``    0.073        a compound condition
-``BUFx4f``                 1      ``buf``      0.117        a longer wire
-``HB1xp67``                2      ``hold``     0.117        hold delay
-``TIEHIx1``, ``TIELOx1``   1 each ``tiehi``,   0.087        the group's constants
-                                  ``tielo``
-a group                    19                  2.04
-=========================  =====  ===========  ===========  ============================================================
+=========================  ======  ===========  ===========  ============================================================
+Cell                       Count   Kind         Area um2     Use
+=========================  ======  ===========  ===========  ============================================================
+``SDFHx1``                 2       ``sdf``      0.729        a register, already scanned, as the function's flops are
+``INVx2``                  2       ``inv``      0.117        inversion
+``NAND2xp5``               2       ``nand2``    0.117        conditions
+``NOR2xp33``               2       ``nor2``     0.117        conditions
+``AND2x2``, ``OR2x2``      1 each  ``and2``,    0.175        gating
+                                   ``or2``
+``XOR2xp5``, ``XNOR2xp5``  1 each  ``xor2``,    0.262        compares and read-back bits
+                                   ``xnor2``
+``AO22x1``                 1       ``ao22``     0.131        a 2-to-1 select, with one inverter
+``OAI21xp5``               1       ``oai21``    0.073        a compound condition
+``BUFx4f``                 1       ``buf``      0.117        a longer wire
+``HB1xp67``                2       ``hold``     0.117        hold delay
+``TIEHIx1``, ``TIELOx1``   1 each  ``tiehi``,   0.087        the group's constants
+                                   ``tielo``
+a group                    19                   2.04
+=========================  ======  ===========  ===========  ============================================================
 
 Every gate input is tied to the ``TIEHIx1`` or the ``TIELOx1`` of its own group, alternately, and every gate output is
 left open, so that a fix cuts a tie in metal and nothing outside the group moves. The two flops have D on the group's

@@ -37,10 +37,15 @@ spares, 1,500 groute   089ca72    global route     +22.0       0         +10.0  
 spares, 1,500          089ca72    GDS              +32.1       0         +7.4      0         0      11,724     ``12_spare_cells.rst``
 release 1.2, 1,350     aac6d67    GDS              +35.8       0         +11.0     0         0      11,662     ``13_release_1_2.rst``
 release 1.2, 1,500     aac6d67    GDS              +32.1       0         +7.4      0         0      11,724     ``13_release_1_2.rst``
+change 1 try, 1,350    6526d09    metal change     -39.8       .         .         0         0      11,662     ``14_metal_change_1.rst``
+change 1 try, 1,500    6526d09    metal change     -81.3       .         .         0         0      11,724     ``14_metal_change_1.rst``
+revision 1, 1,350      73d74ef    GDS              +35.8       0         +11.0     0         0      11,662     ``14_metal_change_1.rst``
+revision 1, 1,500      73d74ef    GDS              +32.1       0         +7.5      0         0      11,724     ``14_metal_change_1.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,
-the signed-off 1,500 MHz layout and the GDS rows with spares were timed by sign-off; release 1.0 at 667 ps by ``make worst-paths`` with sign-off's
+the signed-off 1,500 MHz layout, the GDS rows with spares and the revision rows were timed by sign-off; the two
+change rows give the flow's own timing of the change's worst path, before the binding rules that closed it; release 1.0 at 667 ps by ``make worst-paths`` with sign-off's
 parasitics against the constraints of the 1,500 MHz grade; the other rows by the flow's own timing. The rows from
 release 1.0 on are at 741 ps unless they name 667 ps or the 1,500 MHz grade. On the edge-band layout the whole sign-off failed one
 slew of 322 ps. The first
