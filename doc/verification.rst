@@ -42,6 +42,27 @@ Run               What it checks
 ``impulse``       an impulse on every butterfly input of every pass, and tones with odd digits
 ================  =============================================================================================
 
+Revision 1 runs the testbench of ``eco/tb.patch`` on the patched RTL, with the reference model of ``eco/model.patch``
+(``make revision-bench``, ``make revision-bench GRADE=1500``). Its estimate monitor accepts ``est_index`` and
+``est_figure`` changing without ``est_valid`` only for a run whose model figure is 0, and every write to STATUS is
+judged for DONE and the ``done`` port. A twelfth run adds:
+
+================  =============================================================================================
+Run               What it checks
+================  =============================================================================================
+``revision``      zero-figure runs over index ranges that make the lowest signed index win (5 to -4, -100 over
+                  two blocks, 32767 and -1, -32768 and -1, one candidate) with no ``est_valid`` and the result,
+                  DONE, RESULT and BUSY as specified and the next START accepted; single samples whose figure is 0
+                  and just above; STATUS writes of 0, 1, 4, FFFFFFFD, 2, FFFFFFFF and random words, while idle and
+                  while BUSY; 20 short runs with a clearing write whose setup phase ends 2 edges before to 2 after the
+                  run end, judged from the ports, failing unless one lands on the same edge; clearing writes in and
+                  after each reset
+================  =============================================================================================
+
+Six faults planted in a copy of the patched RTL each fail it: ``est_valid`` not gated, DONE cleared by a write of 0,
+the clear winning over the run end, the clear only on exactly 0x2, no clear while CORE_RESET is set, and the clear one
+edge late.
+
 Every run also checks in every cycle after reset that the through bus equals its input one cycle earlier, that no
 output is unknown, that the estimate holds between results and is 0 under ``rst_n``, that ``smp_ready`` is high only
 while capturing, and that no ``est_valid`` or ``done`` comes without a run.
@@ -102,6 +123,19 @@ bus between copies       ``make column-timing``, models against flat          an
                                                                               by 20 ps
 routed netlist           ``make equiv-final``, through the synthesized one,   a netlist with one inverter before a memory
                          with the spare cells taken out of the routed copy    pin made a buffer
+base of a revision       the digest comparison before the change              a rebuild with one cell moved by one site,
+                         (``make finish-eco1``)                               and a GDS with one M1 path deleted
+revision's spares        ``make check-spares-eco1``: used spares against the  a final DEF copy with a used input back on
+                         change's list, free spares against the base's rules  its tie, and one with a free output on a
+                                                                              function net
+revision's routed nets   ``make check-change-eco1``: no clock net, each new,  a change list with a clock net added
+                         tapped or a used group's tie, and the sign-off
+                         configuration's list equal to the change's
+revision's clock tree    ``make check-clock-change-eco1``: insertion within   a log copy with the FF insertion 10.8 ps
+                         10 ps of release 1.2's at each corner, skew 60 ps    above the base's
+revision's LEF           the revision's own abstract against release 1.2's    a LEF copy with one VDD rectangle moved
+                         pin by pin (``make handoff-eco1``)
+revision's masks         the hand-off's mask list, flat per layer             a GDS copy with one M1 box added
 =======================  ===================================================  ============================================
 
 Known limits
