@@ -41,6 +41,10 @@ change 1 try, 1,350    6526d09    metal change     -39.8       .         .      
 change 1 try, 1,500    6526d09    metal change     -81.3       .         .         0         0      11,724     ``14_metal_change_1.rst``
 revision 1, 1,350      73d74ef    GDS              +35.8       0         +11.0     0         0      11,662     ``14_metal_change_1.rst``
 revision 1, 1,500      73d74ef    GDS              +32.1       0         +7.5      0         0      11,724     ``14_metal_change_1.rst``
+release 1.3, 1,350     baaa3cd    GDS              +35.8       0         +11.0     0         0      11,662     ``15_release_1_3.rst``
+release 1.3, 1,500     baaa3cd    GDS              +32.1       0         +7.4      0         0      11,724     ``15_release_1_3.rst``
+release 1.3, rev 1     baaa3cd    GDS              +35.8       0         +11.0     0         0      11,662     ``15_release_1_3.rst``
+release 1.3, 1500 r1   baaa3cd    GDS              +32.1       0         +7.5      0         0      11,724     ``15_release_1_3.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,
