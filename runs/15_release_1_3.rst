@@ -36,4 +36,5 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit e865a7b, with an empty home folder, passed its 19 targets in 20 minutes; the
-commits after it up to the release change the record of figures alone.
+commits after it up to the release change the record of figures alone. On a clean clone of c2dd7f1, which records this
+release, it passed the same 19 targets in 15 minutes.
