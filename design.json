@@ -46,10 +46,11 @@
     }
   ],
   "bench": {
-    "top": "pochard_cde_tb",
+    "top": "pochard_cde_window_tb",
     "files": [
       "model/cde_model_pkg.sv",
-      "tb/pochard_cde_tb.sv"
+      "tb/pochard_cde_tb.sv",
+      "tests/power/sweep_window.sv"
     ],
     "inc": [],
     "data": [],

@@ -46,10 +46,11 @@
     }
   ],
   "bench": {
-    "top": "pochard_cde_tb",
+    "top": "pochard_cde_window_tb",
     "files": [
       "build/eco1/src/model/cde_model_pkg.sv",
-      "build/eco1/src/tb/pochard_cde_tb.sv"
+      "build/eco1/src/tb/pochard_cde_tb.sv",
+      "tests/power/sweep_window.sv"
     ],
     "inc": [],
     "data": [],

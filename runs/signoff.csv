@@ -8,7 +8,7 @@ pochard_cde,exceptions,7
 pochard_cde,hold_slack_ns,0.011022
 pochard_cde,max_delays_ns,0.741
 pochard_cde,period_ns,0.741
-pochard_cde,power_mw,111.495
+pochard_cde,power_mw,161.506
 pochard_cde,setup_slack_ns,0.035791
 pochard_cde,synth_cells,59126
 pochard_cde,timed_endpoints,53530
@@ -22,7 +22,7 @@ pochard_cde_1500,exceptions,7
 pochard_cde_1500,hold_slack_ns,0.007391
 pochard_cde_1500,max_delays_ns,0.667
 pochard_cde_1500,period_ns,0.667
-pochard_cde_1500,power_mw,122.436
+pochard_cde_1500,power_mw,179.949
 pochard_cde_1500,setup_slack_ns,0.032098
 pochard_cde_1500,synth_cells,61836
 pochard_cde_1500,timed_endpoints,53550
@@ -36,7 +36,7 @@ pochard_cde_1500_eco1,exceptions,7
 pochard_cde_1500_eco1,hold_slack_ns,0.007466
 pochard_cde_1500_eco1,max_delays_ns,0.667
 pochard_cde_1500_eco1,period_ns,0.667
-pochard_cde_1500_eco1,power_mw,122.441
+pochard_cde_1500_eco1,power_mw,179.96
 pochard_cde_1500_eco1,setup_slack_ns,0.032098
 pochard_cde_1500_eco1,synth_cells,60407
 pochard_cde_1500_eco1,timed_endpoints,53552
@@ -50,7 +50,7 @@ pochard_cde_eco1,exceptions,7
 pochard_cde_eco1,hold_slack_ns,0.011022
 pochard_cde_eco1,max_delays_ns,0.741
 pochard_cde_eco1,period_ns,0.741
-pochard_cde_eco1,power_mw,111.498
+pochard_cde_eco1,power_mw,161.514
 pochard_cde_eco1,setup_slack_ns,0.035791
 pochard_cde_eco1,synth_cells,59268
 pochard_cde_eco1,timed_endpoints,53532

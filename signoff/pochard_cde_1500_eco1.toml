@@ -35,6 +35,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# power and IR drop over the sweep of the workload run, from the clk edge of the block's first beat to the edge at
+# which est_valid rises, as the run's own probe prints them
+[power]
+from_ns = "sweep_start_ns"
+to_ns = "sweep_end_ns"
+
 # modes; the constraints take the grade's functional clk period and derive every clk figure from it
 [[mode]]
 name = "func"
