@@ -1,5 +1,7 @@
 name,figure,value
 pochard_cde,bench_sweep_cycles,17762
+pochard_cde,bench_sweep_end_ns,70659.2
+pochard_cde,bench_sweep_start_ns,57498.3
 pochard_cde,cell_area_um2,11662.2
 pochard_cde,core_area_um2,29242.8
 pochard_cde,die_area_um2,29617.2
@@ -14,6 +16,8 @@ pochard_cde,synth_cells,59126
 pochard_cde,timed_endpoints,53530
 pochard_cde,wire_length_um,545027
 pochard_cde_1500,bench_sweep_cycles,17762
+pochard_cde_1500,bench_sweep_end_ns,69344.3
+pochard_cde_1500,bench_sweep_start_ns,57497.7
 pochard_cde_1500,cell_area_um2,11724.2
 pochard_cde_1500,core_area_um2,29242.8
 pochard_cde_1500,die_area_um2,29617.2
@@ -28,6 +32,8 @@ pochard_cde_1500,synth_cells,61836
 pochard_cde_1500,timed_endpoints,53550
 pochard_cde_1500,wire_length_um,554483
 pochard_cde_1500_eco1,bench_sweep_cycles,17762
+pochard_cde_1500_eco1,bench_sweep_end_ns,69344.3
+pochard_cde_1500_eco1,bench_sweep_start_ns,57497.7
 pochard_cde_1500_eco1,cell_area_um2,11724.2
 pochard_cde_1500_eco1,core_area_um2,29242.8
 pochard_cde_1500_eco1,die_area_um2,29617.2
@@ -42,6 +48,8 @@ pochard_cde_1500_eco1,synth_cells,60407
 pochard_cde_1500_eco1,timed_endpoints,53552
 pochard_cde_1500_eco1,wire_length_um,556019
 pochard_cde_eco1,bench_sweep_cycles,17762
+pochard_cde_eco1,bench_sweep_end_ns,70659.2
+pochard_cde_eco1,bench_sweep_start_ns,57498.3
 pochard_cde_eco1,cell_area_um2,11662.2
 pochard_cde_eco1,core_area_um2,29242.8
 pochard_cde_eco1,die_area_um2,29617.2
