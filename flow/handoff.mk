@@ -47,7 +47,8 @@ $(HANDOFF_SDC): $(LAYOUT_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 # the clock insertion tables come out without the constraints' derates, which the port arcs carry, so they are
-# scaled by the derates of the constraints (5% early and late)
+# scaled by the derates of the constraints (5% early and late), and moved to the insertion over every register and
+# memory, which the model's session writes beside it
 MODEL_DERATE_EARLY := 0.95
 MODEL_DERATE_LATE := 1.05
 
@@ -64,7 +65,8 @@ $(HANDOFF_WORK)/$(LAYOUT_TOP)_%.lib: $(FINAL_INPUTS) $(HANDOFF_SDC) $(LAYOUT_BLO
 .PRECIOUS: $(HANDOFF_WORK)/$(LAYOUT_TOP)_%.lib
 
 $(HANDOFF_BASE)_%.lib: $(HANDOFF_WORK)/$(LAYOUT_TOP)_%.lib $(LAYOUT_BLOCK)/derate_model.py
-	python3 $(LAYOUT_BLOCK)/derate_model.py $< $@ --early $(MODEL_DERATE_EARLY) --late $(MODEL_DERATE_LATE)
+	python3 $(LAYOUT_BLOCK)/derate_model.py $< $@ --early $(MODEL_DERATE_EARLY) --late $(MODEL_DERATE_LATE) \
+		--insertion $(basename $<).insertion.tsv
 	$(record_commit)
 
 ifeq ($(REVISION),)
@@ -153,6 +155,26 @@ check-models: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/check/layout_$(mo
 		$(MODEL_DIR)/check/model_$(model).tsv)
 	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check --model $(MODEL_DIR)/check \
 		--limit $(MODEL_LIMIT) $(HANDOFF_MODELS)
+
+# revision 2's models against release 1.2's, whose port timing and insertion the chip's spine is balanced on; the
+# release's model rows stand in the place of the layout's
+ifeq ($(REVISION),eco2)
+.PHONY: check-models-release
+RELEASE_HANDOFF_DIR := build/handoff$(grade_suffix)
+RELEASE_MODEL_ROWS := $(foreach model,$(HANDOFF_MODELS),$(RELEASE_HANDOFF_DIR)/check/model_$(model).tsv)
+
+$(RELEASE_MODEL_ROWS):
+	$(MAKE) --no-print-directory REVISION= $@
+
+check-models-release: $(RELEASE_MODEL_ROWS) $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/check/model_$(model).tsv)
+	@mkdir -p $(HANDOFF_DIR)/check_release
+	@for model in $(HANDOFF_MODELS); do \
+		cp $(RELEASE_HANDOFF_DIR)/check/model_$$model.tsv $(HANDOFF_DIR)/check_release/layout_$$model.tsv || exit 1; \
+	done
+	@echo "models of $(notdir $(HANDOFF_BASE)) against release 1.2's (the rows headed layout are release 1.2's models)"
+	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check_release --model $(HANDOFF_DIR)/check \
+		--limit $(MODEL_LIMIT) $(HANDOFF_MODELS)
+endif
 
 # the through bus between two abutted copies at the slow and fast corners, timed from the models and flat from the
 # routed netlist and parasitics of both copies, over a sweep of the spine's skew between them

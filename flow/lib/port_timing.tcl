@@ -109,9 +109,48 @@ proc insertion_delays {} {
   return $rows
 }
 
-proc write_port_timing {file} {
+# earliest and latest arrival of each clock edge at every register and memory clock pin, from the edge at the clock's
+# port; the write clock of a memory counts too, which the latency report leaves out since it launches no output, and
+# a clock gate's pin clocks no state
+proc state_insertion_delays {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set pins {}
+    set memories {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set instance [get_full_name [get_property $pin instance]]
+      if {[[[$block findInst $instance] getMaster] isBlock]} {
+        dict set memories $instance 1
+      } else {
+        lappend pins $pin
+      }
+    }
+    foreach instance [dict keys $memories] {
+      foreach pin [get_pins -of_objects [get_cells $instance]] {
+        if {[get_property $pin is_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+    set source [lindex [get_property $clock sources] 0]
+    foreach edge {rise fall} {
+      set early [lmap pin $pins {get_property $pin arrival_min_$edge}]
+      set late [lmap pin $pins {get_property $pin arrival_max_$edge}]
+      lappend rows \
+        [list "insertion early" $name $name $edge \
+          [expr {[tcl::mathfunc::min {*}$early] - [get_property $source arrival_min_$edge]}]] \
+        [list "insertion late" $name $name $edge \
+          [expr {[tcl::mathfunc::max {*}$late] - [get_property $source arrival_max_$edge]}]]
+    }
+  }
+  return $rows
+}
+
+proc write_port_timing {file {insertion insertion_delays}} {
   set channel [open $file w]
-  foreach row [concat [port_arcs] [insertion_delays]] {
+  foreach row [concat [port_arcs] [$insertion]] {
     puts $channel [join [lreplace $row end end [format %.3f [lindex $row end]]] \t]
   }
   close $channel

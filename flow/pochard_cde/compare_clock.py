@@ -11,15 +11,46 @@ INSERTION_TOLERANCE = 10.0
 SKEW_LIMIT = 60.0
 
 
-def figures(path):
+def figure(text, pattern):
+    match = re.search(pattern, text, re.M)
+    return float(match.group(1)) if match else None
+
+
+def table(text, header):
+    rows = []
+    inside = False
+    for line in text.splitlines():
+        if line.startswith(header):
+            inside = True
+        elif inside and not line.strip():
+            break
+        elif inside:
+            rows.append(line.split())
+    return rows
+
+
+def clock_check(path):
     with open(path) as file:
         text = file.read()
-    insertion = re.search(r"^insertion (\d+\.\d+) ps", text, re.M)
-    skew = re.search(r"skew over every sink (\d+\.\d+) ps", text)
-    registers = re.search(r"skew between registers (\d+\.\d+) ps|between registers (\d+\.\d+) ps", text)
-    if not insertion or not skew or not registers:
+    check = {
+        "earliest": figure(text, r"^insertion earliest (\d+\.\d+) ps"),
+        "latest": figure(text, r"^insertion latest (\d+\.\d+) ps"),
+        "state skew": figure(text, r"^skew over registers and memories (\d+\.\d+) ps"),
+        "every skew": figure(text, r"^skew over every clock pin (\d+\.\d+) ps"),
+        "memories": {row[0]: {"early": float(row[1]), "late": float(row[2]), "slew": float(row[3]),
+                              "driver": row[4], "cell": row[5]}
+                     for row in table(text, "memory clock pin")},
+        "gates": {row[0]: {"early": float(row[1]), "late": float(row[2]), "in slew": float(row[3]),
+                           "out slew": float(row[4]), "memory pin": row[5]}
+                  for row in table(text, "clock gate of a memory")},
+    }
+    # a log of the earlier check gives only the latest insertion and the skew over every sink
+    if check["latest"] is None and check["every skew"] is None:
+        check["latest"] = figure(text, r"^insertion (\d+\.\d+) ps")
+        check["every skew"] = figure(text, r"skew over every sink (\d+\.\d+) ps")
+    if check["latest"] is None or check["every skew"] is None:
         raise SystemExit(f"cannot read the clock figures of {path}")
-    return float(insertion.group(1)), float(skew.group(1)), float(registers.group(1) or registers.group(2))
+    return check
 
 
 def main():
@@ -31,14 +62,18 @@ def main():
 
     checks = Checks()
     for corner in args.corners:
-        base_insertion, base_skew, _ = figures(f"{args.base}/check_clock.{corner}.log")
-        insertion, skew, register_skew = figures(f"{args.revision}/check_clock.{corner}.log")
-        checks.expect(abs(insertion - base_insertion) <= INSERTION_TOLERANCE,
+        base = clock_check(f"{args.base}/check_clock.{corner}.log")
+        revision = clock_check(f"{args.revision}/check_clock.{corner}.log")
+        if revision["state skew"] is None:
+            raise SystemExit(f"{args.revision}/check_clock.{corner}.log has no skew over registers and memories")
+        checks.expect(abs(revision["latest"] - base["latest"]) <= INSERTION_TOLERANCE,
                       f"clk insertion at {corner} within {INSERTION_TOLERANCE:.0f} ps of the base",
-                      f"{insertion:.1f} ps against {base_insertion:.1f} ps, {insertion - base_insertion:+.1f} ps")
-        checks.expect(skew <= SKEW_LIMIT and register_skew <= SKEW_LIMIT, f"clk skew at {corner}",
-                      f"{skew:.1f} ps over every sink, {register_skew:.1f} ps between registers, base {base_skew:.1f} ps, "
-                      f"limit {SKEW_LIMIT:.0f} ps")
+                      f"{revision['latest']:.1f} ps against {base['latest']:.1f} ps, "
+                      f"{revision['latest'] - base['latest']:+.1f} ps")
+        checks.expect(revision["state skew"] <= SKEW_LIMIT and revision["every skew"] <= SKEW_LIMIT,
+                      f"clk skew at {corner}",
+                      f"{revision['state skew']:.1f} ps over registers and memories, {revision['every skew']:.1f} ps "
+                      f"over every clock pin, base {base['every skew']:.1f} ps, limit {SKEW_LIMIT:.0f} ps")
     print(f"{checks.passed} passed, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
 

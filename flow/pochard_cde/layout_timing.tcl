@@ -21,4 +21,5 @@ if {$env(SIGNOFF_MODE) eq "shift"} {
   release_input [get_ports scan_en]
 }
 
-write_port_timing $env(ROWS)
+# insertion over every register and memory, as the models carry it
+write_port_timing $env(ROWS) state_insertion_delays

@@ -17,4 +17,29 @@ if {$env(SIGNOFF_MODE) eq "shift"} {
   release_input [get_ports scan_en]
 }
 
+# the writer takes insertion from the latency report, over the register clock pins alone; what every register and
+# memory clock pin adds to it, with the derates, is kept beside the model for the step that derates it
+set writer [dict create]
+foreach row [insertion_delays] {
+  lassign $row kind port clock edge value
+  dict set writer [list $kind $clock $edge] $value
+}
+set offsets {}
+foreach row [state_insertion_delays] {
+  lassign $row kind port clock edge value
+  set offset [expr {$value - [dict get $writer [list $kind $clock $edge]]}]
+
+  # a difference under the model's 0.01 ps is rounding in taking the edge's time off the arrival
+  if {abs($offset) < 0.01} {
+    set offset 0
+  }
+  if {($kind eq "insertion early" && $offset > 0.01) || ($kind eq "insertion late" && $offset < -0.01)} {
+    error "the latency report reaches past the registers and memories, by $offset ps in the $kind of $clock $edge"
+  }
+  lappend offsets [join [list $kind $clock $edge [format %.3f $offset]] \t]
+}
+set channel [open [file rootname $env(MODEL)].insertion.tsv w]
+puts $channel [join $offsets \n]
+close $channel
+
 write_timing_model -scene $env(CORNER) -library_name $env(LIBRARY) $env(MODEL)
