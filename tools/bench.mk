@@ -1,5 +1,6 @@
 BENCH_DIR := build/bench
-BENCH_TOP := pochard_cde_tb
+# the bench's top: the wrapper that adds the sweep window's probe, where the probe is built in
+BENCH_TOP = $(if $(filter %/sweep_window.sv,$(BENCH_TESTBENCH)),pochard_cde_window_tb,pochard_cde_tb)
 BENCH_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 # test:seed, one entry for each run of the testbench
@@ -7,7 +8,7 @@ BENCH_RUNS ?= workload:1 blocks:2 config:3 apb:4 busy:5 abort:6 reset_core:7 res
 
 BENCH_DESIGN ?= $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(BENCH_DIR)/asap7_clock_gate.v
 BENCH_MODEL ?= model/cde_model_pkg.sv
-BENCH_TESTBENCH ?= tb/pochard_cde_tb.sv tb/cde_memory_enables.sv
+BENCH_TESTBENCH ?= tb/pochard_cde_tb.sv tb/cde_memory_enables.sv tests/power/sweep_window.sv
 BENCH_FILES = $(BENCH_MODEL) $(BENCH_DESIGN) $(BENCH_TESTBENCH)
 
 .PHONY: bench bench-poppy bench-saturation
@@ -84,9 +85,36 @@ bench-poppy: $(BENCH_DIR)/asap7_clock_gate.v
 		poppy sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $$seed --timescale 1ns/1ps \
 			--threads 4 --build-threads 4 --cache $(BENCH_DIR)/poppy/cache \
 			+test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		status=$$?; \
 		last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
-		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; then verdict=pass; \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $$log; then verdict=pass; \
 		else verdict=FAIL; failed=1; fi; \
 		echo "$$verdict $$test seed $$seed"; \
 	done; \
 	exit $$failed
+
+# the sweep window's check, seen to fail on a probe whose start is one pass of 256 clk edges late
+WINDOW_FAULT_DIR ?= build/window_fault$(grade_suffix)
+WINDOW_FAULT_SHIFT := 256
+
+.PHONY: window-check-fault
+
+$(WINDOW_FAULT_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES)
+	mkdir -p $(WINDOW_FAULT_DIR)/verilator
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module $(BENCH_TOP) \
+		+define+SWEEP_START_SHIFT=$(WINDOW_FAULT_SHIFT) -Mdir $(WINDOW_FAULT_DIR)/verilator -o $(BENCH_TOP) \
+		$(BENCH_FILES) > $(WINDOW_FAULT_DIR)/verilator.log 2>&1 \
+		|| { tail -n 30 $(WINDOW_FAULT_DIR)/verilator.log; exit 1; }
+
+window-check-fault: $(WINDOW_FAULT_DIR)/verilator/$(BENCH_TOP)
+	@log=$(WINDOW_FAULT_DIR)/workload.log; \
+	$(WINDOW_FAULT_DIR)/verilator/$(BENCH_TOP) +test=workload +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	status=$$?; \
+	grep 'FIGURE sweep\|sweep window' $$log; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$status -ne 0 ] && [ "$$last" != "BENCH PASS" ] && grep -q 'sweep window of .* more than one cycle' $$log; then \
+		echo "pass window-check-fault: the workload run failed on a start $(WINDOW_FAULT_SHIFT) edges late"; \
+	else \
+		echo "FAIL window-check-fault: the workload run with a start $(WINDOW_FAULT_SHIFT) edges late was not failed, see $$log"; \
+		exit 1; \
+	fi

@@ -70,3 +70,22 @@ xprop-sim-netlist: $(XPROP_DIR)/asap7_cells.v $(XPROP_NETLIST) $(MACRO_MODELS) t
 		--top xprop_tb -nospecify --seed 1 $(SIM_OPTIONS) --cache $(XPROP_DIR)/netlist_cache +netlist \
 		> $(XPROP_DIR)/netlist.log 2>&1; status=$$?; \
 	$(call closing_line,$(XPROP_DIR)/netlist.log)
+
+# an idle block on the routed netlist, with its activity over the idle window alone, which starts a quarter period
+# into clk cycle IDLE_START_CYCLE and lasts IDLE_CYCLES cycles
+IDLE_PERIOD_PS := $(shell python3 -c 'print(round($(BENCH_PERIOD_NS) * 1000))')
+IDLE_START_CYCLE ?= 512
+IDLE_CYCLES ?= 2000
+IDLE_FROM_PS := $(shell expr $(IDLE_START_CYCLE) \* $(IDLE_PERIOD_PS) + $(IDLE_PERIOD_PS) / 4)
+
+$(IDLE_DIR)/asap7_cells.v: $(CELL_MODELS)
+	$(copy_cell_models)
+
+$(IDLE_DIR)/idle.saif: $(IDLE_DIR)/asap7_cells.v $(MACRO_MODELS) $(IDLE_NETLIST) tests/idle/idle_tb.sv
+	@$(SIM) sim $(IDLE_DIR)/asap7_cells.v $(MACRO_MODELS) $(IDLE_NETLIST) tests/idle/idle_tb.sv \
+		--top idle_tb -nospecify --seed 1 $(SIM_OPTIONS) --cache $(IDLE_DIR)/cache \
+		--activity $@.part --activity-scope idle_tb.dut --activity-from $(IDLE_FROM_PS) \
+		+period_ps=$(IDLE_PERIOD_PS) +start_cycle=$(IDLE_START_CYCLE) +window_cycles=$(IDLE_CYCLES) \
+		> $(IDLE_DIR)/sim.log 2>&1; status=$$?; \
+	$(call closing_line,$(IDLE_DIR)/sim.log)
+	mv $@.part $@
