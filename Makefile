@@ -10,10 +10,11 @@ endif
 export CDE_GRADE := $(GRADE)
 grade_suffix := $(if $(filter 1350,$(GRADE)),,_$(GRADE))
 
-# metal revision: none for the release itself, or eco1 for revision 1 of the grade, which is made from the grade's
-# release 1.2 layout by a change in the metal and via layers; a revision builds in folders and names views with its
-# name after the grade's figure, and takes its sources from the patched copy that its design description names
-REVISIONS := eco1
+# revision: none for the release itself, eco1 for revision 1 of the grade, which is made from the grade's release 1.2
+# layout by a change in the metal and via layers, or eco2 for revision 2, made from revision 1's layout by a change
+# in every layer; a revision builds in folders and names views with its name after the grade's figure, and takes its
+# sources from the patched copy that its design description names
+REVISIONS := eco1 eco2
 REVISION ?=
 ifneq ($(filter-out $(REVISIONS),$(REVISION)),)
 $(error unknown revision $(REVISION): one of $(REVISIONS))
@@ -26,12 +27,13 @@ ifneq ($(REVISION),)
 RTL_FILES := $(filter-out models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
 
 # what a revision takes from its base: the placement stage's scan chains, and the placed layout for the floorplan
-# and spare checks, which the change does not alter; the equivalence keeps the spares that the change used
+# and spare checks, which the change does not alter; the spares are those that revision 1 used, which revision 2
+# keeps, and the equivalence keeps them
 SCAN_FLOW_LOG := build/pnr$(grade_suffix)/place.log
 CHECK_FLOORPLAN_DEF := build/pnr$(build_suffix)/6_final.def
 SPARES_PLACED_DEF := build/pnr$(grade_suffix)/2_place.def
-SPARE_CHANGE_OPTION := --change build/pnr$(build_suffix)/change_spares.csv
-EQUIV_USED_SPARES := build/pnr$(build_suffix)/change_spare_names.txt
+SPARE_CHANGE_OPTION := --change build/pnr$(grade_suffix)_eco1/change_spares.csv
+EQUIV_USED_SPARES := build/pnr$(grade_suffix)_eco1/change_spare_names.txt
 endif
 
 .PHONY: all ci test function early equiv-final signoff signoff-grade own-checks clean
@@ -49,13 +51,15 @@ include flow/revision.mk
 
 # landing checks: the testbench with coverage and mutants, the model, the layouts of both grades through detailed
 # routing and the ECO, the floorplan, scan and spare targets of both, the constraints on both placed layouts, and the
-# routed netlist against the RTL; then revision 1 of both grades: the patched testbench on the patched RTL, the base
-# against its digest and the change with its router check, the nets that it routed, and its routed netlist against
-# the patched RTL
+# routed netlist against the RTL; then revision 1 and revision 2 of both grades: the patched testbench on the patched
+# RTL (with revision 2's check of the memory clock pins), the base against its digest and the change with its router
+# check, the nets and cells that it changed, and its routed netlist against the patched RTL; the workload runs of every
+# bench check the power window, and the window check and the pin check are each seen to fail once
 CI_BESIDE := function model finish finish-1500
 CI_AFTER := check-floorplan check-floorplan-1500 check-spares-placed check-spares-placed-1500 early early-1500 equiv-final \
 	revision-bench revision-bench-1500 finish-eco1 finish-1500-eco1 check-change-eco1 check-change-1500-eco1 \
-	equiv-final-eco1 equiv-final-1500-eco1
+	equiv-final-eco1 equiv-final-1500-eco1 revision-bench-eco2 revision-bench-1500-eco2 finish-eco2 finish-1500-eco2 \
+	check-change-eco2 check-change-1500-eco2 equiv-final-eco2 equiv-final-1500-eco2 window-check-fault check-gate-fault-eco2
 
 # each target in a make of its own, the first four side by side, and the tally counts the targets that passed
 ci:
@@ -92,6 +96,9 @@ test: ci
 %-eco1:
 	$(MAKE) --no-print-directory REVISION=eco1 $*
 
+%-eco2:
+	$(MAKE) --no-print-directory REVISION=eco2 $*
+
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(build_suffix)
 
@@ -103,8 +110,8 @@ equiv-final: $(LAYOUT_DIR)/6_final.v
 	$(MAKE) equiv
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_final.v
 
-# sign-off of both grades from a clean build, one after the other, and then of revision 1 of each: the command, then
-# the project's own checks of the targets that it does not measure
+# sign-off of both grades from a clean build, one after the other, and then of revision 1 and revision 2 of each: the
+# command, then the project's own checks of the targets that it does not measure
 signoff:
 	status=0; \
 	for grade in $(GRADES); do \
@@ -128,7 +135,8 @@ signoff-grade: finish handoff
 
 # a revision adds its comparison with the base and the equivalence of its routed netlist with its RTL
 OWN_CHECKS := check-floorplan check-spares check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
-	check-column column-drc column-timing $(if $(REVISION),check-change check-clock-change equiv-final)
+	check-column column-drc column-timing idle-power $(if $(REVISION),check-change check-clock-change equiv-final) \
+	$(if $(filter eco2,$(REVISION)),check-models-release)
 
 own-checks: finish handoff
 	status=0; \

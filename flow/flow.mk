@@ -77,6 +77,53 @@ $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_DIR)/eco.inputs
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/finish.inputs
 	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/finish.tcl,$(LAYOUT_DIR)/finish.log)
 
+else ifeq ($(REVISION),eco2)
+# revision 2: an all-layer change on the final database of the grade's revision 1, as make builds it, whose own base
+# is checked against the digest of release 1.2; the change's routing holds every other net as revision 1 did
+BASE_LAYOUT_DIR := build/pnr$(grade_suffix)_eco1
+CHANGE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/change2.tcl $(LAYOUT_BLOCK)/change2_route.tcl \
+	$(LAYOUT_BLOCK)/change2_finish.tcl $(LAYOUT_BLOCK)/change2_lib.tcl $(LAYOUT_BLOCK)/splice_routes.py \
+	$(BASE_LAYOUT_DIR)/6_final.odb $(BASE_LAYOUT_DIR)/6_final.def
+INPUTS_change = $(CHANGE_INPUTS)
+
+.PHONY: base-layout
+
+base-layout:
+	$(MAKE) --no-print-directory REVISION=eco1 finish
+
+$(BASE_LAYOUT_DIR)/6_final.odb $(BASE_LAYOUT_DIR)/6_final.def $(BASE_LAYOUT_DIR)/6_final.gds: base-layout
+
+# the change is made again from the base, up to CHANGE_PASSES times, while a memory's extracted arrival or its gate's
+# slew is off; each pass chooses those memories' feeds again with the errors that the passes before measured, and a
+# pass that chooses as the one before ends the loop with that one's result. A clock-pin slew over the limit in the
+# pass that ends the loop stops the build
+CHANGE_PASSES := 6
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/change.inputs
+	rm -f $(LAYOUT_DIR)/change_feedback.tsv $(LAYOUT_DIR)/change_choice.tsv $(LAYOUT_DIR)/change_choice.before.tsv \
+		$(LAYOUT_DIR)/change_over.txt
+	for pass in $$(seq 1 $(CHANGE_PASSES)); do \
+		test ! -f $(LAYOUT_DIR)/change_choice.tsv || mv $(LAYOUT_DIR)/change_choice.tsv $(LAYOUT_DIR)/change_choice.before.tsv; \
+		CHANGE_PASS=$$pass BASE_DIR=$(BASE_LAYOUT_DIR) $(layout_env) \
+			$(call run_layout,$(LAYOUT_BLOCK)/change2.tcl,$(LAYOUT_DIR)/change.log); \
+		grep -h 'change 2: pass' $(LAYOUT_DIR)/change.log; \
+		if cmp -s $(LAYOUT_DIR)/change_choice.tsv $(LAYOUT_DIR)/change_choice.before.tsv; then \
+			echo "change 2: pass $$pass chose as the pass before, whose result stands"; break; \
+		fi; \
+		$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/change2_route.tcl,$(LAYOUT_DIR)/change_route.log); \
+		python3 $(LAYOUT_BLOCK)/splice_routes.py --unrouted $(LAYOUT_DIR)/change_unrouted.def \
+			--routed $(LAYOUT_DIR)/change_routed_scratch.def --nets $(LAYOUT_DIR)/change_nets.txt \
+			--out $(LAYOUT_DIR)/change_routed.def || exit 1; \
+		CHANGE_PASS=$$pass BASE_DIR=$(BASE_LAYOUT_DIR) $(layout_env) \
+			$(call run_layout,$(LAYOUT_BLOCK)/change2_finish.tcl,$(LAYOUT_DIR)/change_finish.log); \
+		grep -h 'change 2: pass' $(LAYOUT_DIR)/change_finish.log; \
+		test -s $(LAYOUT_DIR)/change_again.txt || break; \
+	done
+	grep -h 'change 2:\|router violations' $(LAYOUT_DIR)/change.log $(LAYOUT_DIR)/change_finish.log
+	@if test -s $(LAYOUT_DIR)/change_over.txt; then \
+		echo "the change is over the clock-pin slew limit:"; \
+		cat $(LAYOUT_DIR)/change_over.txt; exit 1; fi
+
 else
 # a metal revision: the grade's release 1.2 layout, built by make without the revision, is compared with the
 # committed digest of the base that was made, and the change is made on its final database
@@ -154,19 +201,22 @@ check-floorplan: $(CHECK_FLOORPLAN_DEF)
 	python3 $(LAYOUT_BLOCK)/check_floorplan.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(CHECK_FLOORPLAN_DEF) \
 		--reference $(FLOORPLAN_RECORD)
 
-# insertion, skew over the registers and over every sink, and the memories' lead, at each corner; the clock port has
-# an ideal edge, as in the timing models; CHECK_CLOCK_STAGE names another database to check
+# insertion over the registers and memories, skew over them and over every clock pin with the clock gates, each
+# memory clock pin, and the memories' lead, at each corner; the clock port has an ideal edge, as in the timing
+# models; CHECK_CLOCK_STAGE names another database to check, and CHECK_CLOCK_DIR another folder for the logs
 CHECK_CLOCK_STAGE ?= 6_final
 CHECK_CLOCK_SDC := $(LAYOUT_DIR)/ideal_clock_edge.sdc
+CHECK_CLOCK_DIR ?= $(LAYOUT_DIR)
 
 $(CHECK_CLOCK_SDC): $(LAYOUT_SDC)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 check-clock: $(LAYOUT_DIR)/$(CHECK_CLOCK_STAGE).odb $(CHECK_CLOCK_SDC)
+	@mkdir -p $(CHECK_CLOCK_DIR)
 	for corner in SS TT FF; do \
-		$(layout_env) SDC=$(CHECK_CLOCK_SDC) STAGE=$(CHECK_CLOCK_STAGE) CORNER=$$corner \
-			$(call run_layout,$(LAYOUT_BLOCK)/check_clock.tcl,$(LAYOUT_DIR)/check_clock.$$corner.log) || exit 1; \
+		$(layout_env) SDC=$(CHECK_CLOCK_SDC) STAGE=$(CHECK_CLOCK_STAGE) CORNER=$$corner REPORT_DIR=$(CHECK_CLOCK_DIR) \
+			$(call run_layout,$(LAYOUT_BLOCK)/check_clock.tcl,$(CHECK_CLOCK_DIR)/check_clock.$$corner.log) || exit 1; \
 	done
 
 # SLVT share and utilization of the final layout
@@ -246,3 +296,42 @@ leakage: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_BLOCK)/leakage.tcl
 	$(layout_env) CORNER=$(LEAKAGE_CORNER) REPORT=$(LAYOUT_DIR)/leakage.$(LEAKAGE_CORNER).txt \
 		$(call run_layout,$(LAYOUT_BLOCK)/leakage.tcl,$(LAYOUT_DIR)/leakage.$(LEAKAGE_CORNER).log)
 	@cat $(LAYOUT_DIR)/leakage.$(LEAKAGE_CORNER).txt
+
+# idle power at TT, from the activity of an idle block on the routed netlist with its parasitics, by kind of cell and
+# with the edges at each macro clock pin; revision 2 fails where a macro clock pin toggles in idle or where it saves
+# less than its grade's figure against revision 1's own result
+.PHONY: idle-power
+IDLE_DIR ?= build/idle_power$(build_suffix)
+IDLE_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+IDLE_SPEF ?= $(LAYOUT_DIR)/6_final.spef
+IDLE_NAME ?= $(LAYOUT_TOP)$(build_suffix)
+IDLE_BASE := build/idle_power$(grade_suffix)_eco1/idle_power.json
+IDLE_SAVING_1350 := 45
+IDLE_SAVING_1500 := 50
+IDLE_CHECKS := $(if $(filter eco2,$(REVISION)),--base $(IDLE_BASE) --saving-mw $(IDLE_SAVING_$(GRADE)))
+
+$(IDLE_DIR)/pins.saif $(IDLE_DIR)/kinds.tsv $(IDLE_DIR)/edges.json &: $(IDLE_DIR)/idle.saif $(IDLE_NETLIST) \
+		$(LAYOUT_BLOCK)/idle_power.py
+	python3 $(LAYOUT_BLOCK)/idle_power.py activity --netlist $(IDLE_NETLIST) --top $(LAYOUT_TOP) \
+		--saif $(IDLE_DIR)/idle.saif --out $(IDLE_DIR)/pins.saif --kinds $(IDLE_DIR)/kinds.tsv \
+		--edges $(IDLE_DIR)/edges.json
+
+$(IDLE_DIR)/power.tsv: $(IDLE_NETLIST) $(IDLE_SPEF) $(IDLE_DIR)/pins.saif $(LAYOUT_SDC) $(LAYOUT_BLOCK)/idle_power.tcl \
+		$(LAYOUT_BLOCK)/setup.tcl
+	SIGNOFF_MODE=func NETLIST=$(IDLE_NETLIST) SPEF=$(IDLE_SPEF) SDC=$(LAYOUT_SDC) SAIF=$(IDLE_DIR)/pins.saif \
+		SAIF_SCOPE=idle_tb/dut ROWS=$@.part sta -no_init -threads 4 -exit $(LAYOUT_BLOCK)/idle_power.tcl \
+		> $(IDLE_DIR)/power.log 2>&1 || { tail -n 30 $(IDLE_DIR)/power.log; exit 1; }
+	mv $@.part $@
+
+ifeq ($(REVISION),eco2)
+$(IDLE_BASE):
+	$(MAKE) --no-print-directory REVISION=eco1 idle-power
+
+idle-power: $(IDLE_BASE)
+endif
+
+idle-power: $(IDLE_DIR)/power.tsv $(IDLE_DIR)/pins.saif $(IDLE_DIR)/kinds.tsv $(IDLE_DIR)/edges.json
+	@python3 $(LAYOUT_BLOCK)/idle_power.py report --name "$(IDLE_NAME)" --netlist $(IDLE_NETLIST) --spef $(IDLE_SPEF) \
+		--power $< --power-log $(IDLE_DIR)/power.log --pins $(IDLE_DIR)/pins.saif --kinds $(IDLE_DIR)/kinds.tsv \
+		--edges $(IDLE_DIR)/edges.json --sim-log $(IDLE_DIR)/sim.log --out $(IDLE_DIR)/idle_power.txt \
+		--result $(IDLE_DIR)/idle_power.json $(IDLE_CHECKS)

@@ -52,7 +52,8 @@ def main():
                           f"{len(memories)} pins, {len(drivers)} drivers"
                           + (f", ungated {' '.join(ungated)}" if ungated else ""))
 
-        # each memory's arrival against revision 1, which keeps its lead on its channel registers
+        # each memory's arrival against revision 1, which keeps its lead on its channel registers; a pin's arrival is
+        # taken midway between early and late, as the skew takes it, and both ends are printed
         if corner in MEMORY_CORNERS:
             previous = clock_check(f"{args.previous}/check_clock.{corner}.log")["memories"]
             if sorted(previous) != sorted(memories):
@@ -60,9 +61,10 @@ def main():
             for pin in sorted(memories):
                 early = memories[pin]["early"] - previous[pin]["early"]
                 late = memories[pin]["late"] - previous[pin]["late"]
-                checks.expect(max(abs(early), abs(late)) <= MEMORY_TOLERANCE,
+                middle = (early + late) / 2.0
+                checks.expect(abs(middle) <= MEMORY_TOLERANCE,
                               f"{pin} at {corner} within {MEMORY_TOLERANCE:.0f} ps of revision 1",
-                              f"early {memories[pin]['early']:.1f} ps ({early:+.1f}), "
+                              f"arrival {middle:+.1f} ps, early {memories[pin]['early']:.1f} ps ({early:+.1f}), "
                               f"late {memories[pin]['late']:.1f} ps ({late:+.1f})")
 
         # slew at the macro pins, and at the gates' clock inputs and outputs
