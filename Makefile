@@ -124,8 +124,11 @@ signoff:
 	done; \
 	exit $$status
 
-# the whole sign-off runs with the release bars, so that a clean build's run is also the release run
-SIGNOFF_BARS ?= --release
+# the whole sign-off runs with the release bars, so that a clean build's run is also the release run; the release
+# bars compare the figures with runs/signoff.csv, so a configuration with no figures there yet is signed off without
+# them and records its figures
+SIGNOFF_RECORDED := $(shell grep -qs '^$(TOP)$(build_suffix),' runs/signoff.csv && echo yes)
+SIGNOFF_BARS ?= $(if $(SIGNOFF_RECORDED),--release,--record)
 
 signoff-grade: finish handoff
 	status=0; \
