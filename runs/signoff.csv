@@ -63,3 +63,19 @@ pochard_cde_eco1,setup_slack_ns,0.035791
 pochard_cde_eco1,synth_cells,59268
 pochard_cde_eco1,timed_endpoints,53532
 pochard_cde_eco1,wire_length_um,546469
+pochard_cde_eco2,bench_sweep_cycles,17762
+pochard_cde_eco2,bench_sweep_end_ns,70659.2
+pochard_cde_eco2,bench_sweep_start_ns,57498.3
+pochard_cde_eco2,cell_area_um2,11673.4
+pochard_cde_eco2,core_area_um2,29242.8
+pochard_cde_eco2,die_area_um2,29617.2
+pochard_cde_eco2,excepted_endpoints,812
+pochard_cde_eco2,exceptions,7
+pochard_cde_eco2,hold_slack_ns,0.011022
+pochard_cde_eco2,max_delays_ns,0.741
+pochard_cde_eco2,period_ns,0.741
+pochard_cde_eco2,power_mw,139.462
+pochard_cde_eco2,setup_slack_ns,0.035791
+pochard_cde_eco2,synth_cells,59009
+pochard_cde_eco2,timed_endpoints,53560
+pochard_cde_eco2,wire_length_um,546761

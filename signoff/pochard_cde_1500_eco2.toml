@@ -14,14 +14,15 @@ synth = "build/synth_1500_eco2/pochard_cde.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# revision 1's final layout as make builds it: its ports, pins and outline, every placed cell but the fill that the
-# gates take the place of, and every wire and via of every layer but those of the nets that the change routes, both
-# of which the included list names
+# revision 1's final layout as make builds it: its ports, pins and outline, every placed cell, and every wire and
+# via of every layer but those of the nets that the change routes, which the included list names; the fill that the
+# gates and their buffers take the place of is listed with every added cell in the change's own list of cells, since
+# the frozen placement does not count fill
 [frozen]
 start = "$base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "each memory clock gate stands where fill stood beside its macro's clock pin, so that fill is removed and the gap refilled around the gate, and the change routes only the nets whose pins it changes (the gated clocks, the tree nets that feed the gates or lose a macro pin, the enables and scan_en); no other cell moves"
+reason = "each memory clock gate and its feed buffers stand where fill stood beside the macro's clock pin, and the change routes only the nets whose pins it changes (the gated clocks, the tree nets that feed the gates or lose a macro pin, the enables and scan_en); no placed cell moves or goes"
 
 # an all-layer change moves no cell
 [[goal]]

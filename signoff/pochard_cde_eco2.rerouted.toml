@@ -1,6 +1,6 @@
-# the nets that the change of revision 2 routes and the fill that it removes where its gates and new
-# buffers stand, which its sign-off exempts from the frozen layers and placement; written by
-# flow/pochard_cde/check_change2.py from the change's lists
+# the nets that the change of revision 2 routes, which its sign-off exempts from the frozen layers; the
+# fill that its cells replace is not listed, since the frozen placement does not count fill; written
+# by flow/pochard_cde/check_change2.py from the change's lists
 [frozen]
 except = [
   "_013207_",
@@ -69,70 +69,4 @@ except = [
   "u_search_u_figure_memory_u_ram_clock4399",
   "u_search_u_figure_memory_u_ram_clock_delay_output_0",
   "u_search_u_figure_memory_u_ram_clock_delay_output_1",
-  "FILLER_136_2519",
-  "FILLER_136_2529",
-  "FILLER_136_2531",
-  "FILLER_139_2498",
-  "FILLER_139_2520",
-  "FILLER_139_2542",
-  "FILLER_139_2556",
-  "FILLER_162_1284",
-  "FILLER_164_1261",
-  "FILLER_164_1283",
-  "FILLER_164_1305",
-  "FILLER_164_2336",
-  "FILLER_164_2358",
-  "FILLER_164_2380",
-  "FILLER_165_1041",
-  "FILLER_165_1063",
-  "FILLER_165_1085",
-  "FILLER_165_1099",
-  "FILLER_166_1056",
-  "FILLER_170_1879",
-  "FILLER_170_1901",
-  "FILLER_170_1923",
-  "FILLER_171_1710",
-  "FILLER_171_1732",
-  "FILLER_171_1754",
-  "FILLER_265_2268",
-  "FILLER_265_2290",
-  "FILLER_282_1233",
-  "FILLER_537_3068",
-  "FILLER_537_3090",
-  "FILLER_538_3071",
-  "FILLER_538_3093",
-  "FILLER_538_3115",
-  "FILLER_539_3068",
-  "FILLER_539_3090",
-  "FILLER_539_3112",
-  "FILLER_540_3074",
-  "FILLER_544_1106",
-  "FILLER_544_1128",
-  "FILLER_544_1760",
-  "FILLER_544_1782",
-  "FILLER_545_1106",
-  "FILLER_545_1128",
-  "FILLER_545_1150",
-  "FILLER_545_1760",
-  "FILLER_545_1782",
-  "FILLER_545_1804",
-  "FILLER_545_1848",
-  "FILLER_545_1870",
-  "FILLER_545_1892",
-  "FILLER_545_1902",
-  "FILLER_546_1197",
-  "FILLER_546_1219",
-  "FILLER_546_1241",
-  "FILLER_546_1247",
-  "FILLER_546_2414",
-  "FILLER_546_2436",
-  "FILLER_546_2458",
-  "FILLER_546_2502",
-  "FILLER_546_2524",
-  "FILLER_546_2546",
-  "FILLER_546_2556",
-  "FILLER_547_1206",
-  "FILLER_547_1228",
-  "FILLER_547_2508",
-  "FILLER_547_2530",
 ]

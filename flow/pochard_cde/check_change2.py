@@ -9,9 +9,9 @@ import sys
 
 from check_floorplan import Checks, records, sections, unescape
 
-EXCEPT_HEADER = ("# the nets that the change of revision 2 routes and the fill that it removes where its gates and new\n"
-                 "# buffers stand, which its sign-off exempts from the frozen layers and placement; written by\n"
-                 "# flow/pochard_cde/check_change2.py from the change's lists\n")
+EXCEPT_HEADER = ("# the nets that the change of revision 2 routes, which its sign-off exempts from the frozen layers; the\n"
+                 "# fill that its cells replace is not listed, since the frozen placement does not count fill; written\n"
+                 "# by flow/pochard_cde/check_change2.py from the change's lists\n")
 PLACED = re.compile(r"^-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", re.S)
 FILL = re.compile(r"^(FILLER|DECAP)")
 
@@ -129,13 +129,14 @@ def main():
     clocks = [name for name in changed + new if "+ USE CLOCK" in nets[name][1]]
     print(f"note  routed: {len(changed)} base nets and {len(new)} new nets, {len(clocks)} of them clocks{some(new)}")
 
-    exempt = sorted(routed) + sorted(name for name in removed)
+    # sign-off's frozen placement does not count fill, and fails an exemption that matches no change
+    exempt = sorted(routed) + sorted(name for name in removed if not FILL.match(base_cells[name][0]))
     if args.write_except:
         with open(args.except_list, "w") as file:
             file.write(EXCEPT_HEADER + "[frozen]\nexcept = [\n")
             file.write("".join(f'  "{name}",\n' for name in exempt))
             file.write("]\n")
-        print(f"wrote {len(routed)} nets and {len(removed)} removed cells to {args.except_list}")
+        print(f"wrote {len(exempt)} names, {len(routed)} of them nets, to {args.except_list}")
     else:
         listed_except = read_except(args.except_list)
         missing = sorted(set(exempt) - set(listed_except))
