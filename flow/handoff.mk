@@ -156,24 +156,35 @@ check-models: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/check/layout_$(mo
 	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check --model $(MODEL_DIR)/check \
 		--limit $(MODEL_LIMIT) $(HANDOFF_MODELS)
 
-# revision 2's models against release 1.2's, whose port timing and insertion the chip's spine is balanced on; the
-# release's model rows stand in the place of the layout's
+# revision 2's models against those of revision 1, its base, in every arc, and against release 1.2's in the clock
+# insertion on which the chip's spine is balanced; revision 1 moved the arcs of est_valid and of the APB inputs that
+# its changes tap, so those are held to revision 1's. The other models' rows stand in the place of the layout's.
 ifeq ($(REVISION),eco2)
 .PHONY: check-models-release
-RELEASE_HANDOFF_DIR := build/handoff$(grade_suffix)
-RELEASE_MODEL_ROWS := $(foreach model,$(HANDOFF_MODELS),$(RELEASE_HANDOFF_DIR)/check/model_$(model).tsv)
+MODEL_BASES := build/handoff$(grade_suffix):release build/handoff$(grade_suffix)_eco1:eco1
+base_model_rows = $(foreach model,$(HANDOFF_MODELS),$(1)/check/model_$(model).tsv)
 
-$(RELEASE_MODEL_ROWS):
+$(call base_model_rows,build/handoff$(grade_suffix)):
 	$(MAKE) --no-print-directory REVISION= $@
 
-check-models-release: $(RELEASE_MODEL_ROWS) $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/check/model_$(model).tsv)
-	@mkdir -p $(HANDOFF_DIR)/check_release
-	@for model in $(HANDOFF_MODELS); do \
-		cp $(RELEASE_HANDOFF_DIR)/check/model_$$model.tsv $(HANDOFF_DIR)/check_release/layout_$$model.tsv || exit 1; \
+$(call base_model_rows,build/handoff$(grade_suffix)_eco1):
+	$(MAKE) --no-print-directory REVISION=eco1 $@
+
+check-models-release: $(call base_model_rows,build/handoff$(grade_suffix)) \
+		$(call base_model_rows,build/handoff$(grade_suffix)_eco1) \
+		$(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/check/model_$(model).tsv)
+	@for base in $(MODEL_BASES); do \
+		mkdir -p $(HANDOFF_DIR)/check_$${base#*:} || exit 1; \
+		for model in $(HANDOFF_MODELS); do \
+			cp $${base%%:*}/check/model_$$model.tsv $(HANDOFF_DIR)/check_$${base#*:}/layout_$$model.tsv || exit 1; \
+		done; \
 	done
-	@echo "models of $(notdir $(HANDOFF_BASE)) against release 1.2's (the rows headed layout are release 1.2's models)"
-	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check_release --model $(HANDOFF_DIR)/check \
+	@echo "models of $(notdir $(HANDOFF_BASE)) against revision 1's in every arc (the rows headed layout are revision 1's models)"
+	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check_eco1 --model $(HANDOFF_DIR)/check \
 		--limit $(MODEL_LIMIT) $(HANDOFF_MODELS)
+	@echo "models of $(notdir $(HANDOFF_BASE)) against release 1.2's in the clock insertion (the rows headed layout are release 1.2's models)"
+	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check_release --model $(HANDOFF_DIR)/check \
+		--limit $(MODEL_LIMIT) --kind "insertion early" --kind "insertion late" $(HANDOFF_MODELS)
 endif
 
 # the through bus between two abutted copies at the slow and fast corners, timed from the models and flat from the

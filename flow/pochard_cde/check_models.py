@@ -77,8 +77,10 @@ def main():
     parser.add_argument("--layout", type=pathlib.Path, required=True, help="folder of layout_NAME.tsv")
     parser.add_argument("--model", type=pathlib.Path, required=True, help="folder of model_NAME.tsv")
     parser.add_argument("--limit", type=float, required=True, help="largest difference allowed, in ps")
+    parser.add_argument("--kind", action="append", choices=KINDS, dest="kinds", help="a kind of arc to compare; default: all")
     parser.add_argument("models", nargs="+", help="CORNER for a model of the func mode, MODE_CORNER for another mode")
     args = parser.parse_args()
+    args.kinds = args.kinds or KINDS
 
     passed = 0
     failed = 0
@@ -89,9 +91,9 @@ def main():
             model, _ = read_rows(args.model / f"model_{name}.tsv")
         except (OSError, ValueError) as error:
             print(f"{view}: FAIL: {error}")
-            failed += len(KINDS)
+            failed += len(args.kinds)
             continue
-        for kind in KINDS:
+        for kind in args.kinds:
             if compare(view, kind, layout, model, args.limit):
                 passed += 1
             else:
