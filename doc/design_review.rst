@@ -382,3 +382,82 @@ comparison. Sign-off 7 and 8 are the whole sign-offs of both revisions in ``runs
        one cell moved
      - passed in both grades (111 of 111); a rebuild with one cell moved by one site stopped the revision, naming
        tile x04_y03
+
+Power and revision 2 review
+---------------------------
+
+The plan's section "Power at the sweep, and revision 2" was reviewed against the requirements, with nothing run,
+before the window, the patches and the change script were written. The runs are in ``runs/16_power_window.rst`` and
+``runs/17_revision_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 20 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The locked monitor of the memory enables is bound inside each macro and clocked by the macro's own pin. With a
+       gated clock it sees no edge while every enable is low, and the register file's write monitor never sees the
+       64 writes of a sweep.
+     - serious
+     - Revision 2 patches that monitor alone: it is clocked by the ungated ``clk`` with the macro's enables, and every
+       rule of the schedule stays. A check at each macro clock pin, ``rclk`` and ``wclk`` apart, holds the edges to
+       exactly one for each access. The monitors stay bound in the memory models rather than the wrappers, since
+       sign-off's mutant check flattens the wrappers away and a bind there judged no mutant run.
+     - the extra benches on revision 2 in both grades; the pin check seen to fail on a gate held open
+       (``make check-gate-fault-eco2``)
+     - passed in both grades: 12 of 12 runs in Verilator and in the simulator, 144,512 accesses judged at the 14 pins
+       in the workload run; the register file's read gate held open failed all 12 runs at ``rclk`` alone
+   * - G2
+     - The sweep window was placed at the end of the run, dropping capture and the four passes and counting the
+       read-back with the datapath gated off.
+     - serious
+     - A probe beside the locked bench prints the time of the first counted beat and of ``est_valid``'s rise, every
+       configuration's window names them, and the run fails unless the window's length equals ``sweep_cycles``
+       within one cycle.
+     - the power check of every configuration; ``make window-check-fault``, a start one pass late
+     - passed: windows of 13,160.9 ns and 11,846.6 ns, equal to sign-off's ``workload_ns``; the late start failed by
+       190 and 171 ns (``runs/16_power_window.rst``)
+   * - G3
+     - Skew over every clock pin cannot hold with gated memory clocks: a gate fed early enough to keep its memory's
+       lead arrives 75 to 80 ps before the registers' mean.
+     - serious
+     - Skew is taken over every register and memory clock pin and stays within 60 ps; the spread over every clock
+       pin, gates included, is reported. Insertion, earliest and latest, over registers and memories stays within
+       10 ps of release 1.2's.
+     - ``make check-clock`` on all six configurations with both figures; ``make check-clock-change`` on revision 2;
+       the models' insertion against release 1.2's (``make check-models-release``)
+     - passed: revision 2 at SS 46.1 ps (1,350 MHz) and 52.7 ps (1,500 MHz) over registers and memories, 84.9 and
+       88.8 ps over every pin; insertion within 1.4 ps of release 1.2's but the earliest at SS of the 1,500 MHz grade,
+       9.2 ps earlier (the register file's gated pins)
+   * - G4
+     - The design's gate wrapper holds ``ICGx1``, which cannot drive a macro pin: about 325 ps of slew at SS.
+     - serious
+     - The change script places ``ICGx8DC`` in a gap beside each macro clock pin and reports each pin's slew.
+     - the gates' and macro pins' slew in ``make check-clock-change``; sign-off's clock-pin slew at TT
+     - passed: macro pins 21 to 25 ps at TT, the gates' clock pins at most 49.9 ps at TT (limit 60 ps)
+   * - G5
+     - The reset term of the design's gates gives a memory gate about 43 edges with no access in each ``clk`` reset.
+     - minor
+     - The memory gates take no reset term, and the specification states the exception.
+     - the pin check through each reset in the extra benches
+     - passed in both grades; a write gate given the reset term failed at ``wclk`` alone with 56 extra edges in
+       bring-up and 5,407 in ``test=reset_core``
+   * - G6
+     - A grid change would break the premise of the change and rip out signal wires over the band.
+     - minor
+     - Revision 2 keeps the supply grid and the wiring of every untouched net.
+     - sign-off's frozen check with every metal and via layer held but the changed nets; ``make check-change``
+     - passed in both grades: ``make check-change`` 10 of 10 (no cell moved or resized, the supply wiring equal to
+       revision 1's), and sign-off's frozen check with only the routed nets exempt
+   * - G7
+     - The plan counted the memories' 1.68 mW of leakage as clock-pin power.
+     - minor
+     - Corrected to 50.8 mW at the clock pins.
+     - none needed
+     - the idle power measurement gives 50.8 mW (1,350 MHz) and 56.5 mW (1,500 MHz) at the 14 pins, with leakage apart

@@ -290,3 +290,38 @@ workload power at TT                111.50 mW               122.44 mW
 ==================================  ======================  ======================
 
 The chip's spine needs no change: the insertion at each corner is within 0.1 ps of release 1.2's.
+
+Power at the sweep and in idle
+------------------------------
+
+From release 1.4 power is given for the sweep, the block's sustained operation, and for an idle block, and no longer
+as an average over the workload run. Power at the sweep is sign-off's figure at TT over the sweep of the workload run,
+with the specification's memory power for IR added; idle power is measured at TT on the final layout with its
+parasitics, after bring-up and configuration with no run and both clocks running, with the memories at their Liberty
+power alone. The figures of every configuration are in the README, from ``runs/16_power_window.rst`` and
+``runs/17_revision_2.rst``. Each lane's
+block is idle except at link bring-up and after a fiber switchover, so a chip of eight copies spends most of its
+energy at the idle figure.
+
+Revision 2
+----------
+
+Revision 2 of each grade is revision 1 with a clock gate in front of each memory clock pin. For the chip nothing
+changes at the ports, in software or at the lane equalizer:
+
+* The ports, pin positions, register map, timing of every access and every behaviour are revision 1's.
+* The LEF is release 1.2's file: the revision's own abstract equals it in every pin and obstruction.
+* The timing models stay within 10 ps of release 1.2's port timing and insertion at every corner, so the chip's spine
+  balanced on release 1.2 needs no change (``make check-models-release-eco2``).
+* The GDS differs from revision 1's in the base layers beside each macro clock pin, where a gate and its feed buffers
+  stand in place of fill, and in the metal and via layers of the changed nets; ``pochard_cde_eco2.masks.txt``
+  (``pochard_cde_1500_eco2.masks.txt``) lists the layers against revision 1. Wafers of revision 1 cannot be finished
+  as revision 2.
+* In ``shift`` every memory sees every ``clk`` edge through its gate's test enable, as before.
+* A memory whose clock is gated draws only its leakage between accesses. The saving rests on the abstract memories'
+  clock-pin power; a compiled memory that gates its own clock inside saves less.
+
+Skew is defined over the pins that clock state, every register and memory clock pin: within 60 ps at SS in every
+configuration. The spread over every clock pin with the clock gates included is reported beside it; in revision 2 a
+memory gate is clocked ahead of its memory, and that spread is 85 to 89 ps at SS. A gate's clock pin clocks no state,
+and its enable's setup and hold are timed.

@@ -212,3 +212,11 @@ acts normally.
 If a run ends in the ``pclk`` domain at the same ``pclk`` edge as the one that ends the setup phase of a clearing write, the run
 end wins: DONE is set and stays set, and the next clearing write clears it. A clearing write whose setup phase ends at an
 earlier edge leaves DONE set by the run end that follows it, and one that ends later clears it.
+
+Revision 2
+----------
+
+Revision 2 of each speed grade is revision 1 with a clock gate in front of each memory's clock, which saves power while
+the block is idle and during a sweep. Nothing changes at the ports: the ports, the pin positions, the register map, the
+timing of every access and every behaviour are those of revision 1 as described above. In ``shift`` every memory sees
+every ``clk`` edge, as in the earlier releases.

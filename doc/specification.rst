@@ -341,16 +341,24 @@ file also has a macro grid twice as dense as the other macros'. For IR analysis 
 only where the chip's M8 straps cross the M7 pins, with an M8 strap of each rail every 20 um. The macros draw 2.5 mW for each
 256x64 and 1.5 mW for each 256x32 and for the register file. Static drop stays within 3% of the supply on each rail.
 
+Power and the drop at that power are taken over the sweep, the block's sustained operation: from the ``clk`` edge of the
+first beat of a run, from which the sweep's cycles are counted, to the edge at which ``est_valid`` rises. Until release
+1.4 they were taken over the whole workload run, of which the sweep is 18% and the rest mostly bring-up, the load of the
+phase table and the read-back with the datapath's clocks gated off. Idle power, with both clocks running after bring-up
+and configuration and no run, is measured at TT apart from sign-off.
+
 Clock tree
 ~~~~~~~~~~
 
 The clock enters at the east mid-edge and runs on a buffered trunk on M6 to the centre, then in a balanced tree to every
 flop, clock gate and SRAM. The tree uses LVT cells, since an RVT tree was estimated at 430 to 480 ps.
 
-Insertion delay is the latest arrival of the rising ``clk`` edge at any of its sinks (flops, clock gates and SRAM clock pins),
+Insertion delay is the latest arrival of the rising ``clk`` edge at any pin that clocks state (flops and SRAM clock pins),
 from an ideal edge at the clock pin and with the 5% late derate. The Liberty models carry it as ``max_clock_tree_path``, and the
-chip's spine balances the copies by it. It stays within 380 ps at SS. Skew is the spread of the sinks' arrivals, each taken
-midway between its early and late arrival. It stays within 60 ps at SS over every sink, clock gates and SRAMs included.
+chip's spine balances the copies by it. It stays within 380 ps at SS. Skew is the spread of those pins' arrivals, each taken
+midway between its early and late arrival. It stays within 60 ps at SS over every register and SRAM clock pin. The spread
+over every sink, clock gates included, is reported beside it; until release 1.4 it was the figure held, and it stays
+within 60 ps in release 1.2 and revision 1.
 
 The clock gates of the RTL stand at the leaves of the tree. The layout copies each gate once for every cluster of at most
 16 of its flops within 15 um, and each copy drives its cluster with no buffer between. A gate at the root of its branch
@@ -617,6 +625,80 @@ Each revision has its own sign-off configuration with the grade's limits, ``sign
 the base layers, the pins, their order and the outline, and every metal and via layer but for the nets that the change
 routed, which a list written from the change's own list names. Its goals hold the cells added, removed and moved at 0.
 ``make signoff`` builds and signs off both grades and then both revisions.
+
+Revision 2
+----------
+
+Revision 2 of each grade is revision 1 with a clock gate in front of each of the 14 memory clock pins. In release 1.2
+and revision 1 every memory clock pin toggles on every ``clk`` edge whether the memory is enabled or not, and the
+abstract memories draw 1.345 pJ at the pin on each edge. That is 50.8 mW at 1,350 MHz and 56.5 mW at 1,500 MHz for as
+long as ``clk`` runs, most of an idle block's power. The ports, the registers and the function are those of revision 1.
+
+The gates
+~~~~~~~~~
+
+==============================  ===========  ===================  ==========================================
+Memory clock pin                Count        Enable               Edges passed
+==============================  ===========  ===================  ==========================================
+bank ``clk`` (S0, S1, phases)   12           ``enable_q``         each read or write of the bank
+register file ``rclk``          1            ``memory_read``      each read of a figure
+register file ``wclk``          1            ``memory_write``     each write of a figure
+==============================  ===========  ===================  ==========================================
+
+Each gate is the design's clock gate wrapper, latch-based like every other gate, with its test enable on ``scan_en`` so
+that in ``shift`` every memory sees every edge as before. Its enable is the registered enable that the memory samples
+at the same edge, so the gate passes exactly the edges at which the memory reads or writes, and a memory's outputs
+hold between its reads. No behaviour at the ports or at a register changes.
+
+The memory gates take no reset term. The specification ORs the synchronized reset into the enable of every register
+gate, so that the registers see edges in reset. A memory needs no edge in reset, and its enable is low there, so a
+reset term would only give the memory about 43 edges with no access in each ``clk`` reset.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The gates are new cells, and no spare is a clock gate, so revision 2 is a scripted change in every layer on each
+grade's revision 1 final database, not a new layout: every placed cell, the wiring of every net that the change does
+not touch, the supply grid and the timing of revision 1 stay. The script runs no clock tree synthesis. It places the
+library's strongest gate, ``ICGx8DC``, in a run of fill beside its macro's clock pin, removes only that fill and
+refills the gap, with no cell moved, since a small gate cannot drive a macro clock pin within the clock-pin slew.
+
+Each memory is clocked ahead of its channel registers, because its inputs need 55 ps of hold at FF with the derate.
+A gate fed at the pin's old arrival would add its own delay, eat that lead and call for hold cells in the pin
+channels. Each gate is therefore fed from a point of the memory's own branch about one gate delay earlier, with a
+delay buffer where needed, so that each memory's arrival stays within 5 ps of revision 1's at SS and FF and its
+inputs' hold and outputs' setup keep their margins. A buffer of the old branch that is left without a load stays in
+place. The enables come from the registers beside each bank and from the search control for the register file, whose
+enable setup to its earlier-clocked gates is checked. Only the changed nets are routed, in a session in which every
+other net is held as special wiring, as in revision 1.
+
+Clock skew and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory gate's clock pin arrives up to about 80 ps before the registers' mean, since it is fed ahead of its memory.
+It clocks no state: its timing is the check of its enable. From release 1.4 skew is therefore taken over the pins that
+clock state, every register and memory clock pin, and stays within 60 ps at SS in every configuration. The spread over
+every clock pin, clock gates included, is still reported. Insertion, the earliest and latest arrival at a register or
+memory clock pin as the Liberty models carry it, stays within 10 ps of release 1.2's at each corner, since the chip's
+spine is balanced on the released models.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The change adds cells and removes fill, so it changes the base layers beside each macro clock pin as well as the metal
+and via layers of the changed nets. The hand-off lists the masks that differ from revision 1, layer by layer.
+
+Revision 2 beside the earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL change and the testbench's monitor change are patches in ``eco/``, applied after revision 1's, so nothing of
+release 1.2 or revision 1 changes. ``make TARGET-eco2`` and ``make TARGET-1500-eco2`` build revision 2 of each grade in
+folders and view names with ``_eco2`` after the grade, each from its grade's revision 1 as make builds it. The
+patched RTL is synthesized at the grade's period, and that netlist is the reference for equivalence. The sign-off
+configurations ``signoff/pochard_cde_eco2.toml`` and ``signoff/pochard_cde_1500_eco2.toml`` carry the grade's limits,
+a frozen table that starts from revision 1's final layout and keeps its ports, pins, their order, the outline, the
+placement but for the fill that the gates replace, and every metal and via layer but for the changed nets, a goal of
+no cell moved, and a goal of the sweep's power at least 20 mW (1,350 MHz) and 22 mW (1,500 MHz) below revision 1's.
 
 Size
 ----

@@ -136,7 +136,49 @@ revision's clock tree    ``make check-clock-change-eco1``: insertion within   a 
 revision's LEF           the revision's own abstract against release 1.2's    a LEF copy with one VDD rectangle moved
                          pin by pin (``make handoff-eco1``)
 revision's masks         the hand-off's mask list, flat per layer             a GDS copy with one M1 box added
+power window             the probe in every workload run: window against      ``make window-check-fault``, a probe whose
+                         ``sweep_cycles`` within one cycle                    start is one pass (256 edges) late
+skew over registers and  ``make check-clock``, 60 ps at SS over every         a copy of the check with 60 ps added to the
+memories                 register and memory clock pin                        ``wclk`` wire (69.0 ps)
+memory clock pins of     the pin check of revision 2's extra bench (``make    ``make check-gate-fault-eco2``: the register
+revision 2               revision-bench-eco2``): one edge for each access     file's read gate held open fails all 12 runs
+                                                                              at ``rclk`` alone
+idle power               ``make idle-power``: no macro clock pin toggling     revision 2's limits on revision 1's netlist,
+                         in revision 2, and 45 and 50 mW below revision 1     and a netlist copy with one gate's enable
+                                                                              tied high (3.6 mW, 1 of 14 pins)
+revision 2's clock tree  ``make check-clock-change-eco2``: insertion within   log copies with the earliest insertion at
+                         10 ps of release 1.2's, each memory within 5 ps of   TT 10.5 ps low, a bank 6 ps late at FF, and
+                         revision 1's at SS and FF, slews                     61 ps of slew at ``wclk``
+revision 2's cells and   ``make check-change-eco2``: no cell moved, every     a DEF copy with one feed buffer moved by one
+nets                     added cell and routed net on the change's lists      site
+revision 2's models      ``make check-models-release-eco2``: within 10 ps of  release 1.2's models in every arc
+                         revision 1's, and of release 1.2's insertion         (``est_valid`` 93.5 ps off at SS)
 =======================  ===================================================  ============================================
+
+Revision 2's benches
+--------------------
+
+Revision 2 passes revision 1's testbench and model unchanged. Its patch ``eco/eco2_tb.patch`` changes only the monitor
+of the memory enables: it is clocked by the block's ungated ``clk`` and no longer by the macro's own pin, with every
+rule of the schedule as before. It stays bound in the memory models rather than in the wrappers, since sign-off's
+mutant check builds a flattened copy in which the wrappers are gone, and a bind there judged no mutant run. Beside
+it a check at each of the 14 macro clock pins, ``rclk`` and ``wclk`` apart, requires exactly one rising edge at each
+``clk`` edge at which the memory's enable is high and none otherwise. It starts at the first known enable and never
+pauses, so it holds through every reset, since the memory gates take no reset term.
+
+``make revision-bench-eco2`` and ``-1500-eco2`` pass 12 of 12 runs in Verilator and in the simulator, with
+``sweep_cycles`` 17,762. In the workload run the pin check passes 17,664 accesses at each S0 bank, 1,024 at each S1
+bank, 17,408 at each phase bank and 64 at each of ``rclk`` and ``wclk``. Coverage and mutants on the patched RTL,
+with the extra benches, are 99.8% of lines, 99.7% of branches and 30 of 30 and 20 of 20 mutants; by the top-level
+bench alone, which a release counts, 99.4%, 98.7%, 29 of 30 and 19 of 20. Two mutants survive there, the register
+file's ``wen_in`` held at 1 at the pin and an extra read enable of the S0 banks; no port shows either, and only the
+pin check catches the first. A copy with the synchronized reset ORed into the write gate failed at ``wclk`` alone,
+with 56 edges and no access in bring-up and 5,407 in ``test=reset_core``.
+
+The pin check runs only in the extra bench, which a release leaves out, so it has no sign-off fault entry; ``make
+check-gate-fault-eco2`` stands in, in CI. The functional bench holds ``scan_en`` at 0, so the gates' test enable is
+not exercised; that every memory sees every edge in ``shift`` rests on the RTL and the equivalence. The check has no
+delays and does not judge the last edge of a run.
 
 Known limits
 ------------
