@@ -4,7 +4,8 @@ Revision 2
 Revision 2 of each grade gates the 14 memory clock pins, made by a scripted change in every layer on revision 1's
 final database (``flow/pochard_cde/change2.tcl``, ``change2_route.tcl``, ``change2_finish.tcl``). Every figure below
 is from the layouts that make built from commit 9da8226 with the change script of that commit, unless a row names
-another run.
+another run. A clean clone of commit f62b52b rebuilt both revision 2 layouts in CI with final DEFs equal to these by
+MD5.
 
 The gates and their feeds
 -------------------------
@@ -112,17 +113,18 @@ Timing, power and sign-off
 =============================  ====================  ====================  ====================  ====================
 Figure                         1,350 MHz, rev. 1     revision 2            1,500 MHz, rev. 1     revision 2
 =============================  ====================  ====================  ====================  ====================
-setup at SS (sign-off)         +35.8 ps              +35.8 ps              +32.1 ps              see below
-hold at FF (sign-off)          +11.0 ps              +11.0 ps              +7.5 ps               see below
-power at the sweep, TT         161.51 mW             139.46 mW             179.96 mW             see below
-memories at the sweep          80.08 mW              57.95 mW              88.82 mW              see below
-IR drop at the sweep, VDD      2.02%                 1.75%                 2.24%                 see below
+setup at SS (sign-off)         +35.8 ps              +35.8 ps              +32.1 ps              +28.3 ps
+hold at FF (sign-off)          +11.0 ps              +11.0 ps              +7.5 ps               +7.8 ps
+power at the sweep, TT         161.51 mW             139.46 mW             179.96 mW             155.48 mW
+memories at the sweep          80.08 mW              57.95 mW              88.82 mW              64.23 mW
+IR drop at the sweep, VDD      2.02%                 1.75%                 2.24%                 1.94%
 idle power, TT                 67.16 mW              16.25 mW              74.44 mW              17.82 mW
 idle power of the memories     50.82 mW              0                     56.46 mW              0
 macro clock pin edges in idle  2,000 each            0                     2,000 each            0
 =============================  ====================  ====================  ====================  ====================
 
-The sweep's power falls by 22.05 mW at 1,350 MHz, all of it at the memories (goal at least 20 mW: at most 141.51 mW).
+The sweep's power falls by 22.05 mW at 1,350 MHz and 24.48 mW at 1,500 MHz, all of it at the memories (goals at least
+20 and 22 mW: at most 141.51 and 157.96 mW).
 Idle power falls by 50.9 and 56.6 mW (``make idle-power-eco2`` and ``-1500-eco2``; limits 45 and 50 mW); what is left
 is the tree up to the register gates (9.8 and 10.7 mW), the 1,400 ungated channel registers and the search's
 registers (3.1 and 3.5 mW), the through bus's 513 registers (1.5 and 1.6 mW) and leakage.
@@ -132,6 +134,10 @@ the frozen table, whose only failure was its list of exemptions, which named the
 replaced; sign-off's frozen placement does not count fill and fails an exemption that matches no change. With the
 exemptions cut to the routed nets (commit 4c71c82) the frozen check passes alone (``--only frozen``). Its goals held:
 no cell moved, 25 added, power 139.46 mW.
+
+The 1,500 MHz revision, with the corrected exemptions, ended in ``SIGNOFF PASS`` with 29 checks passed (``--record``,
+commit 4c71c82): no cell moved, 28 added, 69 nets rerouted, setup +28.3 ps at SS, 3.8 ps below revision 1's (the
+path was not traced), hold +7.8 ps at FF, clock-pin slew 27.6 ps at TT, power 155.48 mW, IR 1.94%. @RERUN1350@
 
 Hand-off
 --------
