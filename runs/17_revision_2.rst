@@ -4,8 +4,8 @@ Revision 2
 Revision 2 of each grade gates the 14 memory clock pins, made by a scripted change in every layer on revision 1's
 final database (``flow/pochard_cde/change2.tcl``, ``change2_route.tcl``, ``change2_finish.tcl``). Every figure below
 is from the layouts that make built from commit 9da8226 with the change script of that commit, unless a row names
-another run. A clean clone of commit f62b52b rebuilt both revision 2 layouts in CI with final DEFs equal to these by
-MD5.
+another run. ``make ci`` on a clean clone of commit f62b52b with an empty HOME passed its 29 targets in 44 minutes,
+beside a sign-off run on the same machine, and rebuilt both revision 2 layouts with final DEFs equal to these by MD5.
 
 The gates and their feeds
 -------------------------
@@ -137,7 +137,8 @@ no cell moved, 25 added, power 139.46 mW.
 
 The 1,500 MHz revision, with the corrected exemptions, ended in ``SIGNOFF PASS`` with 29 checks passed (``--record``,
 commit 4c71c82): no cell moved, 28 added, 69 nets rerouted, setup +28.3 ps at SS, 3.8 ps below revision 1's (the
-path was not traced), hold +7.8 ps at FF, clock-pin slew 27.6 ps at TT, power 155.48 mW, IR 1.94%. @RERUN1350@
+path was not traced), hold +7.8 ps at FF, clock-pin slew 27.6 ps at TT, power 155.48 mW, IR 1.94%. The 1,350 MHz revision was then signed off whole again with the corrected exemptions
+(``--record``, commit da04c1f) and ended in ``SIGNOFF PASS`` with 29 checks passed, with the same figures.
 
 Hand-off
 --------
