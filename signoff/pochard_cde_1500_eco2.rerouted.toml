@@ -45,6 +45,8 @@ except = [
   "u_datapath.u_spectrum_bank7.ram_clk",
   "u_datapath_u_phase_bank0_u_ram_clock4200",
   "u_datapath_u_phase_bank0_u_ram_clock_delay_output_0",
+  "u_datapath_u_phase_bank0_u_ram_clock_delay_output_1",
+  "u_datapath_u_phase_bank0_u_ram_clock_feed4201",
   "u_datapath_u_phase_bank1_u_ram_clock4202",
   "u_datapath_u_phase_bank1_u_ram_clock_branch_output",
   "u_datapath_u_phase_bank1_u_ram_clock_delay_output_0",
@@ -52,10 +54,16 @@ except = [
   "u_datapath_u_phase_bank3_u_ram_clock4206",
   "u_datapath_u_spectrum_bank0_u_ram_clock4208",
   "u_datapath_u_spectrum_bank0_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank0_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank0_u_ram_clock_feed4209",
   "u_datapath_u_spectrum_bank1_u_ram_clock4210",
   "u_datapath_u_spectrum_bank1_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank1_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank1_u_ram_clock_feed4211",
   "u_datapath_u_spectrum_bank2_u_ram_clock4212",
   "u_datapath_u_spectrum_bank2_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank2_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank2_u_ram_clock_feed4213",
   "u_datapath_u_spectrum_bank3_u_ram_clock4214",
   "u_datapath_u_spectrum_bank3_u_ram_clock_branch_output",
   "u_datapath_u_spectrum_bank3_u_ram_clock_delay_output_0",

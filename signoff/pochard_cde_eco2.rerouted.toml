@@ -46,13 +46,17 @@ except = [
   "u_datapath_u_phase_bank0_u_ram_clock_delay_output_0",
   "u_datapath_u_phase_bank1_u_ram_clock4377",
   "u_datapath_u_phase_bank2_u_ram_clock4379",
-  "u_datapath_u_phase_bank2_u_ram_clock_feed4380",
+  "u_datapath_u_phase_bank2_u_ram_clock_branch_output",
   "u_datapath_u_phase_bank3_u_ram_clock4381",
   "u_datapath_u_phase_bank3_u_ram_clock_branch_output",
   "u_datapath_u_spectrum_bank0_u_ram_clock4383",
   "u_datapath_u_spectrum_bank0_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank0_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank0_u_ram_clock_feed4384",
   "u_datapath_u_spectrum_bank1_u_ram_clock4385",
   "u_datapath_u_spectrum_bank1_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank1_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank1_u_ram_clock_feed4386",
   "u_datapath_u_spectrum_bank2_u_ram_clock4387",
   "u_datapath_u_spectrum_bank3_u_ram_clock4389",
   "u_datapath_u_spectrum_bank3_u_ram_clock_delay_output_0",

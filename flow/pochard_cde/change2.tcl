@@ -117,10 +117,19 @@ set delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_
   HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set branch_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set options {}
+# two delay buffers of different sizes step the arrival more finely than a pair of one size: between two BUFx4f and
+# two BUFx3 the register file's pins move about 4 ps at SS and 2 ps at FF, more than the bound allows
 foreach tap {near feed} {
   lappend options [list $tap {} {}]
   foreach buffer $delay_buffers {
     lappend options [list $tap {} [list $buffer]] [list $tap {} [list $buffer $buffer]]
+  }
+  foreach first $delay_buffers {
+    foreach second $delay_buffers {
+      if {$first ne $second} {
+        lappend options [list $tap {} [list $first $second]]
+      }
+    }
   }
 }
 foreach branch $branch_buffers {
@@ -163,6 +172,9 @@ if {$change_pass > 1} {
 }
 set uncertainty 2.0
 set feed_tolerance 1.0
+# the bound on each memory's arrival against revision 1, and the part of it that a feed's prediction may take
+set arrival_bound 5.0
+set choice_bound 4.0
 
 for {set round 0} {$round < [llength $options]} {incr round} {
   dict for {macro entry} $macros {
@@ -193,6 +205,30 @@ dict for {macro entry} $macros {
   if {[dict exists $feedback $macro]} {
     set previous [dict get $feedback $macro]
   }
+  # the best that a feed already tried came to: where every tried feed missed the bound, a new branch is judged on its
+  # estimate alone, without the margin, since a known miss is worse than an estimate within the bound
+  set known_best ""
+  if {$previous ne ""} {
+    foreach trial $trials($macro) {
+      lassign $trial index shifts
+      set option [lindex $options $index]
+      set worst ""
+      foreach {pin_name values} $shifts {
+        if {![dict exists $previous error [list $option $pin_name]]} {
+          set worst ""
+          break
+        }
+        set values [lmap value $values error [dict get $previous error [list $option $pin_name]] {expr {$value + $error}}]
+        foreach value [arrival_offsets $values] {
+          set worst [expr {$worst eq "" ? abs($value) : max($worst, abs($value))}]
+        }
+      }
+      if {$worst ne "" && ($known_best eq "" || $worst < $known_best)} {
+        set known_best $worst
+      }
+    }
+  }
+  set branch_margin [expr {$previous ne "" && ($known_best eq "" || $known_best <= $arrival_bound) ? $uncertainty : 0.0}]
   foreach trial $trials($macro) {
     lassign $trial index shifts slew
     set option [lindex $options $index]
@@ -202,7 +238,7 @@ dict for {macro entry} $macros {
     set worst 0.0
     set predicted {}
     foreach {pin_name values} $shifts {
-      set margin [expr {$previous ne "" && $tap eq "branch" ? $uncertainty : 0.0}]
+      set margin [expr {$tap eq "branch" ? $branch_margin : 0.0}]
       if {$previous ne ""} {
         foreach key [list [list $option $pin_name] [list [list $tap $branch_master] $pin_name] [list $tap $pin_name]] {
           if {[dict exists $previous error $key]} {
@@ -217,8 +253,11 @@ dict for {macro entry} $macros {
       }
       lappend predicted $pin_name $values
     }
+    # a feed predicted within the choice bound comes before any that is not, and a new cell costs as much as the
+    # tolerance among them; the rest rank by their worst shift alone
     set cells [expr {[llength $buffers] + ($tap eq "branch")}]
-    lappend ranked [list [expr {$worst + $feed_tolerance * $cells}] $worst $index $predicted $slew $tap $shifts]
+    set score [expr {$worst <= $choice_bound ? $worst + $feed_tolerance * $cells : 1000.0 + $worst}]
+    lappend ranked [list $score $worst $index $predicted $slew $tap $shifts]
   }
   set private [lsearch -all -inline -not -index 5 $ranked branch]
   if {[llength $private] > 0 && [lindex [lsort -real -index 1 $private] 0 1] <= $private_limit} {
