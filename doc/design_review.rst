@@ -432,15 +432,16 @@ before the window, the patches and the change script were written. The runs are 
        10 ps of release 1.2's.
      - ``make check-clock`` on all six configurations with both figures; ``make check-clock-change`` on revision 2;
        the models' insertion against release 1.2's (``make check-models-release``)
-     - passed: revision 2 at SS 46.1 ps (1,350 MHz) and 52.7 ps (1,500 MHz) over registers and memories, 84.9 and
-       88.8 ps over every pin; insertion within 1.4 ps of release 1.2's but the earliest at SS of the 1,500 MHz grade,
-       9.2 ps earlier (the register file's gated pins)
+     - passed: revision 2 at SS 46.1 ps (1,350 MHz) and 50.8 ps (1,500 MHz) over registers and memories, 84.5 and
+       86.9 ps over every pin; insertion within 2.2 ps of release 1.2's but the earliest at SS of the 1,500 MHz grade,
+       7.5 ps earlier (the register file's gated pins); each memory's arrival within 5 ps of revision 1's at SS and FF
+       (worst 4.9 and 4.6 ps) after the fourth attempt at the feeds (``runs/17_revision_2.rst``)
    * - G4
      - The design's gate wrapper holds ``ICGx1``, which cannot drive a macro pin: about 325 ps of slew at SS.
      - serious
      - The change script places ``ICGx8DC`` in a gap beside each macro clock pin and reports each pin's slew.
      - the gates' and macro pins' slew in ``make check-clock-change``; sign-off's clock-pin slew at TT
-     - passed: macro pins 21 to 25 ps at TT, the gates' clock pins at most 49.9 ps at TT (limit 60 ps)
+     - passed: macro pins 21.1 to 25.0 ps at TT, the gates' clock pins at most 44.6 ps at TT (limit 60 ps)
    * - G5
      - The reset term of the design's gates gives a memory gate about 43 edges with no access in each ``clk`` reset.
      - minor

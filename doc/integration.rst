@@ -311,8 +311,9 @@ changes at the ports, in software or at the lane equalizer:
 
 * The ports, pin positions, register map, timing of every access and every behaviour are revision 1's.
 * The LEF is release 1.2's file: the revision's own abstract equals it in every pin and obstruction.
-* The timing models stay within 10 ps of release 1.2's port timing and insertion at every corner, so the chip's spine
-  balanced on release 1.2 needs no change (``make check-models-release-eco2``).
+* The timing models stay within 10 ps of revision 1's in every arc and of release 1.2's clock insertion at every
+  corner, so the chip's spine balanced on release 1.2 needs no change (``make check-models-release-eco2``); revision 1
+  itself moved ``est_valid`` (93.5 ps at SS) and the APB inputs that its changes tap (16.2 ps) from release 1.2.
 * The GDS differs from revision 1's in the base layers beside each macro clock pin, where a gate and its feed buffers
   stand in place of fill, and in the metal and via layers of the changed nets; ``pochard_cde_eco2.masks.txt``
   (``pochard_cde_1500_eco2.masks.txt``) lists the layers against revision 1. Wafers of revision 1 cannot be finished
@@ -323,5 +324,5 @@ changes at the ports, in software or at the lane equalizer:
 
 Skew is defined over the pins that clock state, every register and memory clock pin: within 60 ps at SS in every
 configuration. The spread over every clock pin with the clock gates included is reported beside it; in revision 2 a
-memory gate is clocked ahead of its memory, and that spread is 85 to 89 ps at SS. A gate's clock pin clocks no state,
+memory gate is clocked ahead of its memory, and that spread is 84.5 ps (1,350 MHz) and 86.9 ps (1,500 MHz) at SS. A gate's clock pin clocks no state,
 and its enable's setup and hold are timed.

@@ -665,9 +665,10 @@ refills the gap, with no cell moved, since a small gate cannot drive a macro clo
 
 Each memory is clocked ahead of its channel registers, because its inputs need 55 ps of hold at FF with the derate.
 A gate fed at the pin's old arrival would add its own delay, eat that lead and call for hold cells in the pin
-channels. Each gate is therefore fed from a point of the memory's own branch about one gate delay earlier, with a
-delay buffer where needed, so that each memory's arrival stays within 5 ps of revision 1's at SS and FF and its
-inputs' hold and outputs' setup keep their margins. A buffer of the old branch that is left without a load stays in
+channels. Each gate is therefore fed from a point of the memory's own branch about one gate delay earlier, or, where
+no such point keeps the arrival, from a new buffer beside the branch's first buffer on the tree net above it, with one
+or two delay buffers where needed, so that each memory's arrival, midway between early and late as skew takes it,
+stays within 5 ps of revision 1's at SS and FF and its inputs' hold and outputs' setup keep their margins. A buffer of the old branch that is left without a load stays in
 place. The enables come from the registers beside each bank and from the search control for the register file, whose
 enable setup to its earlier-clocked gates is checked. Only the changed nets are routed, in a session in which every
 other net is held as special wiring, as in revision 1.

@@ -47,6 +47,8 @@ release 1.3, rev 1     baaa3cd    GDS              +35.8       0         +11.0  
 release 1.3, 1500 r1   baaa3cd    GDS              +32.1       0         +7.5      0         0      11,724     ``15_release_1_3.rst``
 revision 2, 1,350      9da8226    GDS              +35.8       0         +11.0     0         0      11,673     ``17_revision_2.rst``
 revision 2, 1,500      9da8226    GDS              +28.3       0         +7.8      0         0      11,736     ``17_revision_2.rst``
+rev. 2 try 4, 1,350    fa69385    GDS              +35.8       0         +11.0     0         0      11,674     ``17_revision_2.rst``
+rev. 2 try 4, 1,500    fa69385    GDS              +28.2       0         +8.1      0         0      11,736     ``17_revision_2.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,

@@ -50,19 +50,19 @@ pochard_cde_1500_eco1,wire_length_um,556019
 pochard_cde_1500_eco2,bench_sweep_cycles,17762
 pochard_cde_1500_eco2,bench_sweep_end_ns,69344.3
 pochard_cde_1500_eco2,bench_sweep_start_ns,57497.7
-pochard_cde_1500_eco2,cell_area_um2,11735.8
+pochard_cde_1500_eco2,cell_area_um2,11735.9
 pochard_cde_1500_eco2,core_area_um2,29242.8
 pochard_cde_1500_eco2,die_area_um2,29617.2
 pochard_cde_1500_eco2,excepted_endpoints,812
 pochard_cde_1500_eco2,exceptions,7
-pochard_cde_1500_eco2,hold_slack_ns,0.007839
+pochard_cde_1500_eco2,hold_slack_ns,0.008126
 pochard_cde_1500_eco2,max_delays_ns,0.667
 pochard_cde_1500_eco2,period_ns,0.667
-pochard_cde_1500_eco2,power_mw,155.478
-pochard_cde_1500_eco2,setup_slack_ns,0.028251
+pochard_cde_1500_eco2,power_mw,155.479
+pochard_cde_1500_eco2,setup_slack_ns,0.028248
 pochard_cde_1500_eco2,synth_cells,60517
 pochard_cde_1500_eco2,timed_endpoints,53580
-pochard_cde_1500_eco2,wire_length_um,556349
+pochard_cde_1500_eco2,wire_length_um,556352
 pochard_cde_eco1,bench_sweep_cycles,17762
 pochard_cde_eco1,bench_sweep_end_ns,70659.2
 pochard_cde_eco1,bench_sweep_start_ns,57498.3
@@ -82,7 +82,7 @@ pochard_cde_eco1,wire_length_um,546469
 pochard_cde_eco2,bench_sweep_cycles,17762
 pochard_cde_eco2,bench_sweep_end_ns,70659.2
 pochard_cde_eco2,bench_sweep_start_ns,57498.3
-pochard_cde_eco2,cell_area_um2,11673.4
+pochard_cde_eco2,cell_area_um2,11673.5
 pochard_cde_eco2,core_area_um2,29242.8
 pochard_cde_eco2,die_area_um2,29617.2
 pochard_cde_eco2,excepted_endpoints,812
@@ -90,8 +90,8 @@ pochard_cde_eco2,exceptions,7
 pochard_cde_eco2,hold_slack_ns,0.011022
 pochard_cde_eco2,max_delays_ns,0.741
 pochard_cde_eco2,period_ns,0.741
-pochard_cde_eco2,power_mw,139.462
+pochard_cde_eco2,power_mw,139.473
 pochard_cde_eco2,setup_slack_ns,0.035791
 pochard_cde_eco2,synth_cells,59009
 pochard_cde_eco2,timed_endpoints,53560
-pochard_cde_eco2,wire_length_um,546761
+pochard_cde_eco2,wire_length_um,546819
