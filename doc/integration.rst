@@ -312,7 +312,9 @@ changes at the ports, in software or at the lane equalizer:
 * The ports, pin positions, register map, timing of every access and every behaviour are revision 1's.
 * The LEF is release 1.2's file: the revision's own abstract equals it in every pin and obstruction.
 * The timing models stay within 10 ps of revision 1's in every arc and of release 1.2's clock insertion at every
-  corner, so the chip's spine balanced on release 1.2 needs no change (``make check-models-release-eco2``); revision 1
+  corner, so the chip's spine balanced on release 1.2 needs no change (``make check-models-release-eco2``), but for
+  the 1,500 MHz grade's earliest insertion at SS, 10.2 ps after revision 1's in the release run's clean build, which is
+  listed as open in the README; revision 1
   itself moved ``est_valid`` (93.5 ps at SS) and the APB inputs that its changes tap (16.2 ps) from release 1.2.
 * The GDS differs from revision 1's in the base layers beside each macro clock pin, where a gate and its feed buffers
   stand in place of fill, and in the metal and via layers of the changed nets; ``pochard_cde_eco2.masks.txt``

@@ -155,7 +155,10 @@ The sweep's power falls by 22.04 mW at 1,350 MHz and 24.48 mW at 1,500 MHz, all 
 20 and 22 mW: at most 141.51 and 157.96 mW). Idle power falls by 50.9 and 56.5 mW (limits 45 and 50 mW); what is left
 is the tree up to the register gates (9.8 and 10.8 mW), the 1,400 ungated channel registers and the search's
 registers (3.1 and 3.5 mW), the through bus's 513 registers (1.5 and 1.6 mW) and leakage. The 1,500 MHz setup is
-3.9 ps below revision 1's; the path was not traced.
+3.9 ps below revision 1's. Its worst path in sign-off's report, ``u_datapath.u_butterfly.high_s_q[21]`` to
+``out_q[177]``, launches under ``clkbuf_2_3_0``, whose net two of the new branch buffers load (phase bank 1 and
+spectrum bank 3), and captures under ``clkbuf_2_1_0``, whose net one loads (spectrum bank 5); the same path was not
+timed on revision 1, so how much of the 3.9 ps those loads take is not measured.
 
 Earlier sign-offs of the third attempt's layouts: the first whole run at 1,350 MHz (``--record``, commit 9da8226)
 passed every check but the frozen table, whose only failure was its list of exemptions, which named the pieces of fill
