@@ -39,13 +39,13 @@ moved, power at the sweep under its goal) in both grades. Figures at the release
 
 Every own check passed on five configurations. On ``pochard_cde_1500_eco2`` every own check passed but
 ``check-models-release``: its comparison of revision 2's models with revision 1's failed 2 of 36 rows, the earliest
-``clk`` insertion at SS in both modes, 216.2 ps against 206.0 ps, 10.2 ps over revision 1's (bound 10 ps). The check
+``clk`` insertion of the falling edge at SS in both modes, 216.2 ps against 206.0 ps, 10.2 ps over revision 1's (bound 10 ps). The check
 stops there, so its comparison with release 1.2's insertion did not run in that build. In the working build the same
 check had passed at 9.6 ps, against a copy of revision 1's model at 206.6 ps: the working build's copy predated the
 step that takes revision 1's insertion over registers and memories (its register file's ``wclk`` sets the earliest,
 0.6 ps below the registers'). The clean build is the one that counts. Revision 2's model takes its earliest insertion
 from the registers, with its memories' earliest only 0.2 ps below by the model's own offset table, while the clock
-check puts the register file's gated pins at 207.0 ps at SS, the earliest of all registers and memories and 8.2 ps
+check puts the register file's gated pins at 207.0 ps on the rising edge at SS, the earliest of all registers and memories and 8.2 ps
 before their revision 1 figure; why the model and the clock check disagree in revision 2 was not traced.
 The miss is listed in ``signoff/pending`` as the project's own row.
 
