@@ -51,3 +51,10 @@ The miss is listed in ``signoff/pending`` as the project's own row.
 
 The final DEFs of all six configurations, and the placed DEFs of both grades, equal those of the working build by MD5,
 so the layouts of revision 2 are those of the ``--record`` sign-offs in ``17_revision_2.rst``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 06891d9, with an empty home folder and no other run on the machine, passed its
+29 targets in 33 minutes, rebuilding both revision 2 layouts with the fourth attempt's change script; the commits
+after it change documents only.
