@@ -164,10 +164,15 @@ ifeq ($(REVISION),eco2)
 MODEL_BASES := build/handoff$(grade_suffix):release build/handoff$(grade_suffix)_eco1:eco1
 base_model_rows = $(foreach model,$(HANDOFF_MODELS),$(1)/check/model_$(model).tsv)
 
-$(call base_model_rows,build/handoff$(grade_suffix)):
+# the other configurations' rows are made by their own make, which alone knows their inputs, so it is asked every
+# time: a row kept because it existed was once older than its model
+.PHONY: base-model-rows
+base-model-rows:
+
+$(call base_model_rows,build/handoff$(grade_suffix)): base-model-rows
 	$(MAKE) --no-print-directory REVISION= $@
 
-$(call base_model_rows,build/handoff$(grade_suffix)_eco1):
+$(call base_model_rows,build/handoff$(grade_suffix)_eco1): base-model-rows
 	$(MAKE) --no-print-directory REVISION=eco1 $@
 
 check-models-release: $(call base_model_rows,build/handoff$(grade_suffix)) \

@@ -80,4 +80,6 @@ except = [
   "u_search_u_figure_memory_u_ram_clock4224",
   "u_search_u_figure_memory_u_ram_clock_delay_output_0",
   "u_search_u_figure_memory_u_ram_clock_delay_output_1",
+  "u_search_u_figure_memory_u_ram_clock_split_delay_output_0",
+  "u_search_u_figure_memory_u_ram_clock_split_delay_output_1",
 ]

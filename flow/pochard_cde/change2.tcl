@@ -21,14 +21,18 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
 
-# revision 1's arrivals at the macro clock pins, earliest and latest at SS and at FF, with its extracted parasitics
+# revision 1's arrivals at the macro clock pins, earliest and latest at SS and at FF, with its extracted parasitics,
+# and the block's earliest insertion of each edge that they give
 set pins [macro_clock_pins]
 read_spef $env(BASE_DIR)/6_final.spef
+set base {}
 foreach entry $pins {
   lassign $entry iterm
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set base_arrivals($name) [corner_arrivals $name]
+  dict set base $name $base_arrivals($name)
 }
+set earliest [earliest_insertion $base]
 
 # the same from the placement, against which each feed is judged, since the new wires have no extraction yet; the
 # estimates follow the extraction rules
@@ -149,6 +153,7 @@ foreach branch $branch_buffers {
 set gate_slew_limit 48.0
 set slew_margin 7.0
 set feedback {}
+set split_feedback {}
 set change_pass 1
 if {[info exists env(CHANGE_PASS)]} {
   set change_pass $env(CHANGE_PASS)
@@ -159,11 +164,17 @@ if {$change_pass > 1} {
   while {[gets $file line] >= 0} {
     lassign [split $line \t] pass macro pin tap branch_master buffers errors verdict gate_slew
     set option [list $tap $branch_master [split $buffers ,]]
+    # a gate fed apart from the other gate of its macro is a unit named by its pin
+    if {[string first / $macro] >= 0} {
+      set macro [lindex [split $macro /] 0]
+      dict set split_feedback $macro $pin [dict create option $option verdict $verdict]
+    } else {
+      dict set feedback $macro option $option
+      dict set feedback $macro verdict $verdict
+    }
     if {$gate_slew > $gate_slew_limit + $slew_margin} {
       lappend slow($macro) $option
     }
-    dict set feedback $macro option $option
-    dict set feedback $macro verdict $verdict
     dict set feedback $macro error [list $option $pin] [split $errors ,]
     dict set feedback $macro error [list [list $tap $branch_master] $pin] [split $errors ,]
     dict set feedback $macro error [list $tap $pin] [split $errors ,]
@@ -175,6 +186,9 @@ set feed_tolerance 1.0
 # the bound on each memory's arrival against revision 1, and the part of it that a feed's prediction may take
 set arrival_bound 5.0
 set choice_bound 4.0
+# the models' bound on the block's clock insertion against revision 1's, and the part of it that a feed may take
+set insertion_bound 10.0
+set insertion_choice_bound 9.0
 
 for {set round 0} {$round < [llength $options]} {incr round} {
   dict for {macro entry} $macros {
@@ -199,7 +213,12 @@ for {set round 0} {$round < [llength $options]} {incr round} {
 # private limit
 set private_limit 2.5
 set chosen {}
+# every feed that each macro weighed, with its predicted shifts, for reading why a feed won
+set trial_file [open $change_dir/change_trials.tsv w]
+puts $trial_file "macro\ttap\tbranch buffer\tdelay buffers\tscore\tarrival shift ps\tinsertion offset ps\tpredicted shifts, each pin's earliest and latest at SS and at FF and earliest fall at SS and at FF, ps"
+set arrival_feasible {}
 dict for {macro entry} $macros {
+  if {[dict exists $split_feedback $macro]} continue
   set ranked {}
   set previous {}
   if {[dict exists $feedback $macro]} {
@@ -236,6 +255,7 @@ dict for {macro entry} $macros {
     if {$slew > $gate_slew_limit || ([info exists slow($macro)] && $option in $slow($macro))} continue
     if {$previous ne "" && [dict get $previous verdict] eq "keep" && [dict get $previous option] ne $option} continue
     set worst 0.0
+    set insertion 0.0
     set predicted {}
     foreach {pin_name values} $shifts {
       set margin [expr {$tap eq "branch" ? $branch_margin : 0.0}]
@@ -251,13 +271,28 @@ dict for {macro entry} $macros {
       foreach value [arrival_offsets $values] {
         set worst [expr {max($worst, abs($value) + $margin)}]
       }
+      set insertion [expr {max($insertion, [insertion_offset $pin_name $base_arrivals($pin_name) $values $earliest] + $margin)}]
       lappend predicted $pin_name $values
     }
-    # a feed predicted within the choice bound comes before any that is not, and a new cell costs as much as the
-    # tolerance among them; the rest rank by their worst shift alone
+    # a feed predicted within both choice bounds comes before any that is not, and a new cell costs as much as the
+    # tolerance among them; then those within both bounds, and then the rest, each by the larger of its arrival shift
+    # and its insertion offset as shares of their bounds. The register file of the 1,500 MHz grade sets revision 1's
+    # earliest insertion of the falling edge at SS through a weak buffer whose long net into the pin made the fall
+    # 15 ps quicker than the rise in that stage; behind a gate the edges come alike, so the arrival bound leaves its
+    # feed a window of about 1 ps at SS in which that insertion stays within the models' bound too
+    if {$worst <= $arrival_bound} {
+      dict set arrival_feasible $macro 1
+    }
     set cells [expr {[llength $buffers] + ($tap eq "branch")}]
-    set score [expr {$worst <= $choice_bound ? $worst + $feed_tolerance * $cells : 1000.0 + $worst}]
-    lappend ranked [list $score $worst $index $predicted $slew $tap $shifts]
+    set share [expr {10.0 * max($worst / $arrival_bound, $insertion / $insertion_bound)}]
+    if {$worst <= $choice_bound && $insertion <= $insertion_choice_bound} {
+      set score [expr {$worst + $feed_tolerance * $cells}]
+    } elseif {$worst <= $arrival_bound && $insertion <= $insertion_bound} {
+      set score [expr {1000.0 + $share}]
+    } else {
+      set score [expr {2000.0 + $share}]
+    }
+    lappend ranked [list $score $worst $index $predicted $slew $tap $shifts $insertion]
   }
   set private [lsearch -all -inline -not -index 5 $ranked branch]
   if {[llength $private] > 0 && [lindex [lsort -real -index 1 $private] 0 1] <= $private_limit} {
@@ -268,19 +303,168 @@ dict for {macro entry} $macros {
   }
   set ranked [lsort -real -index 0 $ranked]
   dict set chosen $macro [lindex $ranked 0]
-  foreach trial [lrange $ranked 0 2] {
-    lassign $trial score worst index predicted slew
+  foreach trial $ranked {
+    lassign $trial score worst index predicted slew tap shifts insertion
     lassign [lindex $options $index] tap branch_master buffers
-    puts [format "%s: tap %s %s, %d delay buffers %s, worst shift %.1f ps (%s), clock pin slew %.1f ps at TT" \
-      $macro $tap $branch_master [llength $buffers] [lindex $buffers 0] $worst \
-      [join [lmap {pin values} $predicted {join [lmap value $values {format %+.1f $value}] /}] " "] $slew]
+    puts $trial_file [format "%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%s" $macro $tap $branch_master [join $buffers ,] $score $worst \
+      $insertion [join [lmap {pin values} $predicted {join [lmap value $values {format %.2f $value}] ,}] " "]]
+  }
+  foreach trial [lrange $ranked 0 2] {
+    lassign $trial score worst index predicted slew tap shifts insertion
+    lassign [lindex $options $index] tap branch_master buffers
+    puts [format "%s: tap %s %s, %d delay buffers %s, worst shift %.1f ps (%s), insertion offset %.1f ps, clock pin slew %.1f ps at TT" \
+      $macro $tap $branch_master [llength $buffers] [join $buffers ,] $worst \
+      [join [lmap {pin values} $predicted {join [lmap value $values {format %+.1f $value}] /}] " "] $insertion $slew]
   }
 }
 
+# a macro with two gates feeds them over one chain. Where every such feed misses the bounds while some keep the
+# arrival bound alone, the insertion's bound is what fails, and the two pins may want different feeds: the register
+# file of the 1,500 MHz grade has its read clock 0.4 ps ahead of its write clock, which holds the shared feed's
+# arrival at SS back from the one that keeps the write clock's falling insertion. Each gate then takes a chain of its
+# own from the same taps, judged pin by pin; a pass that fed them apart feeds them apart again
+set split_macros {}
+dict for {macro entry} $macros {
+  if {[llength [dict get $entry gates]] < 2} continue
+  if {[dict exists $split_feedback $macro] ||
+      ([lindex [dict get $chosen $macro] 0] >= 2000.0 && [dict exists $arrival_feasible $macro])} {
+    lappend split_macros $macro
+  }
+}
+set units {}
+set unit_choice {}
+set unit_taps {}
+dict for {macro entry} $macros {
+  if {$macro ni $split_macros} {
+    dict set units $macro [dict replace $entry macro $macro]
+    dict set unit_choice $macro [dict get $chosen $macro]
+  }
+}
+foreach macro $split_macros {
+  set entry [dict get $macros $macro]
+  lassign [dict get $entry gates] first second
+  lassign [dict get $entry pin_names] first_pin second_pin
+  set prefix [string map {. _} $macro]_clock_split
+  set delays {}
+  set delay_nets {}
+  foreach index {0 1} {
+    set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] ${prefix}_delay_$index]
+    $delay setLocation {*}[$second getLocation]
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}_delay_output_$index]
+    $net setSigType CLOCK
+    lappend delays $delay
+    lappend delay_nets ${prefix}_delay_output_$index
+  }
+  set branch [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${prefix}_branch]
+  $branch setLocation {*}[[dict get $entry feed] getLocation]
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block ${prefix}_branch_output]
+  $branch_net setSigType CLOCK
+  dict set units $first_pin [dict replace $entry macro $macro gates [list $first] pin_names [list $first_pin]]
+  dict set units $second_pin [dict replace $entry macro $macro gates [list $second] pin_names [list $second_pin] \
+    delays $delays delay_nets $delay_nets branch $branch branch_net $branch_net]
+}
+if {[llength $split_macros] > 0} {
+  puts "change 2: [join $split_macros {, }] feeds its gates apart"
+  dict for {unit entry} $units {
+    if {[dict get $entry macro] ni $split_macros} {
+      lassign [dict get $unit_choice $unit] score worst index
+      apply_feed $entry {*}[lindex $options $index]
+    }
+  }
+  for {set round 0} {$round < [llength $options]} {incr round} {
+    dict for {unit entry} $units {
+      if {[dict get $entry macro] in $split_macros} {
+        apply_feed $entry {*}[lindex $options $round]
+      }
+    }
+    estimate_parasitics -placement
+    dict for {unit entry} $units {
+      if {[dict get $entry macro] ni $split_macros} continue
+      set pin_name [lindex [dict get $entry pin_names] 0]
+      set shifts [list $pin_name [shifts_from [corner_arrivals $pin_name] $estimate_arrivals($pin_name)]]
+      lappend trials($unit) [list $round $shifts [corner_slew [[lindex [dict get $entry gates] 0] getName]/CLK TT]]
+    }
+  }
+  # each pin by its own trials, with the errors that the passes before measured at that pin
+  dict for {unit entry} $units {
+    set macro [dict get $entry macro]
+    if {$macro ni $split_macros} continue
+    set previous {}
+    if {[dict exists $feedback $macro]} {
+      set previous [dict get $feedback $macro]
+    }
+    set kept {}
+    if {[dict exists $split_feedback $macro $unit] && [dict get $split_feedback $macro $unit verdict] eq "keep"} {
+      set kept [dict get $split_feedback $macro $unit option]
+    }
+    set ranked {}
+    foreach trial $trials($unit) {
+      lassign $trial index shifts slew
+      set option [lindex $options $index]
+      lassign $option tap branch_master buffers
+      if {$slew > $gate_slew_limit || ([info exists slow($macro)] && $option in $slow($macro))} continue
+      if {$kept ne "" && $kept ne $option} continue
+      set worst 0.0
+      set insertion 0.0
+      set predicted {}
+      foreach {pin_name values} $shifts {
+        set margin [expr {$tap eq "branch" ? $uncertainty : 0.0}]
+        foreach key [list [list $option $pin_name] [list [list $tap $branch_master] $pin_name] [list $tap $pin_name]] {
+          if {$previous ne "" && [dict exists $previous error $key]} {
+            set values [lmap value $values error [dict get $previous error $key] {expr {$value + $error}}]
+            set margin 0.0
+            break
+          }
+        }
+        foreach value [arrival_offsets $values] {
+          set worst [expr {max($worst, abs($value) + $margin)}]
+        }
+        set insertion [expr {max($insertion, [insertion_offset $pin_name $base_arrivals($pin_name) $values $earliest] + $margin)}]
+        lappend predicted $pin_name $values
+      }
+      set cells [expr {[llength $buffers] + ($tap eq "branch")}]
+      set share [expr {10.0 * max($worst / $arrival_bound, $insertion / $insertion_bound)}]
+      if {$worst <= $choice_bound && $insertion <= $insertion_choice_bound} {
+        set score [expr {$worst + $feed_tolerance * $cells}]
+      } elseif {$worst <= $arrival_bound && $insertion <= $insertion_bound} {
+        set score [expr {1000.0 + $share}]
+      } else {
+        set score [expr {2000.0 + $share}]
+      }
+      lappend ranked [list $score $worst $index $predicted $slew $tap $shifts $insertion]
+    }
+    set private [lsearch -all -inline -not -index 5 $ranked branch]
+    if {[llength $private] > 0 && [lindex [lsort -real -index 1 $private] 0 1] <= $private_limit} {
+      set ranked $private
+    }
+    if {$ranked eq ""} {
+      error "no feed of $unit is left to choose"
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    dict set unit_choice $unit [lindex $ranked 0]
+    foreach trial $ranked {
+      lassign $trial score worst index predicted slew tap shifts insertion
+      lassign [lindex $options $index] tap branch_master buffers
+      puts $trial_file [format "%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%s" $unit $tap $branch_master [join $buffers ,] $score $worst \
+        $insertion [join [lmap {pin values} $predicted {join [lmap value $values {format %.2f $value}] ,}] " "]]
+    }
+    foreach trial [lrange $ranked 0 2] {
+      lassign $trial score worst index predicted slew tap shifts insertion
+      lassign [lindex $options $index] tap branch_master buffers
+      puts [format "%s: tap %s %s, %d delay buffers %s, worst shift %.1f ps (%s), insertion offset %.1f ps, clock pin slew %.1f ps at TT" \
+        $unit $tap $branch_master [llength $buffers] [join $buffers ,] $worst \
+        [join [lmap {pin values} $predicted {join [lmap value $values {format %+.1f $value}] /}] " "] $insertion $slew]
+    }
+  }
+}
+close $trial_file
+
 # the chosen feeds, with their new buffers placed in the fill by the gate or by the branch's first buffer; an old
 # buffer whose output no longer has a load stays, with its input on its net
-dict for {macro entry} $macros {
-  lassign [dict get $chosen $macro] score worst index predicted slew tap estimated
+dict for {unit entry} $units {
+  lassign [dict get $unit_choice $unit] score worst index predicted slew tap estimated
   lassign [lindex $options $index] tap branch_master buffers
   apply_feed $entry $tap $branch_master $buffers
   dict with entry {
@@ -291,8 +475,9 @@ dict for {macro entry} $macros {
       if {$i < $used} {
         lassign [instance_center $gate] x y
         place_in_fill $delay $x $y
-        note_cell [$delay getName] [[$delay getMaster] getName] added \
-          "delay buffer $i of the gates of $macro, which keeps the macro's arrival"
+        note_cell [$delay getName] [[$delay getMaster] getName] added [expr {$unit eq $macro ?
+          "delay buffer $i of the gates of $macro, which keeps the macro's arrival" :
+          "delay buffer $i of the gate of $unit alone, which keeps the pin's arrival and the falling edge's insertion"}]
       } else {
         odb::dbInst_destroy $delay
         odb::dbNet_destroy [$block findNet [lindex $delay_nets $i]]
@@ -306,13 +491,14 @@ dict for {macro entry} $macros {
       odb::dbInst_destroy $branch
       odb::dbNet_destroy $branch_net
     }
-    if {$tap ne "near"} {
+    if {$tap ne "near" && $unit eq $macro} {
       note_cell [$near getName] [[$near getMaster] getName] disconnected \
         "clock buffer that drove $macro, left without load by its gates, which take the $tap; it stays with its input on its net"
     }
-    set feed_of($macro) [list $tap $branch_master $buffers [expr {$tap eq "near" ? [$old_net getName] : $tap eq "feed" ? [$feed_net getName] : [$tree_net getName]}]]
-    set prediction($macro) $predicted
-    set estimate($macro) $estimated
+    dict lappend unit_taps $macro $tap
+    set feed_of($unit) [list $tap $branch_master $buffers [expr {$tap eq "near" ? [$old_net getName] : $tap eq "feed" ? [$feed_net getName] : [$tree_net getName]}]]
+    set prediction($unit) $predicted
+    set estimate($unit) $estimated
   }
 }
 
@@ -330,12 +516,20 @@ foreach fill $removed_fill {
   lassign $fill name master cell
   note_cell $name $master removed "fill under $cell"
 }
+# a macro whose gates are fed apart leaves its old buffer without load only where neither takes it
+foreach macro $split_macros {
+  if {"near" ni [dict get $unit_taps $macro]} {
+    set near [dict get $macros $macro near]
+    note_cell [$near getName] [[$near getMaster] getName] disconnected \
+      "clock buffer that drove $macro, left without load by its gates, which are fed apart; it stays with its input on its net"
+  }
+}
 
 # the arrivals as placed, against revision 1's
 estimate_parasitics -placement
 set lines {}
-dict for {macro entry} $macros {
-  lassign $feed_of($macro) tap branch_master buffers feed_net
+dict for {unit entry} $units {
+  lassign $feed_of($unit) tap branch_master buffers feed_net
   foreach gate [dict get $entry gates] {
     lassign $gate_info([$gate getName]) pin_name distance enable scan_enable
     lassign [instance_center $gate] x y
@@ -376,7 +570,7 @@ foreach cell $change_cells {
 }
 close $file
 set file [open $change_dir/change_base_arrivals.tsv w]
-puts $file "pin\tearliest at SS ps\tlatest at SS ps\tearliest at FF ps\tlatest at FF ps"
+puts $file "pin\tearliest at SS ps\tlatest at SS ps\tearliest at FF ps\tlatest at FF ps\tearliest fall at SS ps\tearliest fall at FF ps"
 foreach entry $pins {
   lassign $entry iterm
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -384,7 +578,7 @@ foreach entry $pins {
 }
 close $file
 set file [open $change_dir/change_gates.tsv w]
-puts $file "gate\tpin\tx um\ty um\tdistance um\ttap\ttap net\tbranch buffer\tdelay buffers\tenable net\tscan_en net\testimated shift earliest SS ps\tlatest SS ps\tearliest FF ps\tlatest FF ps"
+puts $file "gate\tpin\tx um\ty um\tdistance um\ttap\ttap net\tbranch buffer\tdelay buffers\tenable net\tscan_en net\testimated shift earliest SS ps\tlatest SS ps\tearliest FF ps\tlatest FF ps\tearliest fall SS ps\tearliest fall FF ps"
 foreach row $gate_rows {
   puts $file [join $row \t]
 }
@@ -392,11 +586,11 @@ close $file
 
 # the chosen feeds and their estimated shifts, which the finish compares with the extracted result
 set file [open $change_dir/change_choice.tsv w]
-puts $file "macro\tpin\ttap\tbranch buffer\tdelay buffers\testimated shifts, earliest and latest at SS and at FF, ps"
-dict for {macro entry} $macros {
-  lassign $feed_of($macro) tap branch_master buffers
-  foreach {pin_name values} $estimate($macro) {
-    puts $file [format "%s\t%s\t%s\t%s\t%s\t%s" $macro $pin_name $tap $branch_master [join $buffers ,] \
+puts $file "macro\tpin\ttap\tbranch buffer\tdelay buffers\testimated shifts, earliest and latest at SS and at FF, earliest fall at SS and at FF, ps"
+dict for {unit entry} $units {
+  lassign $feed_of($unit) tap branch_master buffers
+  foreach {pin_name values} $estimate($unit) {
+    puts $file [format "%s\t%s\t%s\t%s\t%s\t%s" $unit $pin_name $tap $branch_master [join $buffers ,] \
       [join [lmap value $values {format %.2f $value}] ,]]
   }
 }

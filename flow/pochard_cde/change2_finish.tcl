@@ -48,6 +48,7 @@ while {[gets $file line] >= 0} {
   dict set base [lindex $fields 0] [lrange $fields 1 end]
 }
 close $file
+set earliest [earliest_insertion $base]
 set gate_of {}
 foreach inst [$block getInsts] {
   if {![regexp {\.u_(clock|read|write)_gate\.u_cell$} [$inst getName]]} continue
@@ -58,15 +59,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# a memory off by more than the tolerance, or whose gate's clock pin is over the slew limit, takes another feed in
-# the next pass, which gets this pass's error against the prediction
+# a memory off by more than the tolerance, or by more than the insertion's tolerance from the block's earliest
+# insertion of revision 1, or whose gate's clock pin is over the slew limit, takes another feed in the next pass,
+# which gets this pass's error against the prediction
 set arrival_tolerance 4.0
+set insertion_tolerance 9.0
 set slew_limit 55.0
 set change_pass [expr {[info exists env(CHANGE_PASS)] ? $env(CHANGE_PASS) : 1}]
 set feedback_path $env(PNR_DIR)/change_feedback.tsv
 if {$change_pass == 1 || ![file exists $feedback_path]} {
   set feedback [open $feedback_path w]
-  puts $feedback "pass\tmacro\tpin\ttap\tbranch buffer\tdelay buffers\terrors, earliest and latest at SS and at FF, ps\tverdict\tgate slew TT ps"
+  puts $feedback "pass\tmacro\tpin\ttap\tbranch buffer\tdelay buffers\terrors, earliest and latest at SS and at FF, earliest fall at SS and at FF, ps\tverdict\tgate slew TT ps"
 } else {
   set feedback [open $feedback_path a]
 }
@@ -83,15 +86,17 @@ while {[gets $file line] >= 0} {
   set pin_slew [corner_slew $pin TT]
   set worst_slew [expr {max($worst_slew, $gate_slew, $pin_slew)}]
   set off [tcl::mathfunc::max {*}[lmap shift [arrival_offsets $shifts] {expr {abs($shift)}}]]
-  set fits [expr {$off <= $arrival_tolerance && $gate_slew <= $slew_limit && $pin_slew <= $slew_limit}]
+  set insertion [insertion_offset $pin [dict get $base $pin] $shifts $earliest]
+  set fits [expr {$off <= $arrival_tolerance && $insertion <= $insertion_tolerance && $gate_slew <= $slew_limit &&
+    $pin_slew <= $slew_limit}]
   if {!$fits || ![dict exists $verdicts $macro]} {
     dict set verdicts $macro [expr {$fits ? "keep" : "again"}]
   }
   set errors [lmap shift $shifts estimate [split $estimated ,] {format %.2f [expr {$shift - $estimate}]}]
   lappend rows [list $macro $pin $tap $branch_master $buffers [join $errors ,] $gate_slew]
-  lassign $shifts early_ss late_ss early_ff late_ff
-  puts [format "change 2: %-36s arrival against revision 1 %+.1f/%+.1f ps at SS and %+.1f/%+.1f ps at FF (earliest/latest), slew at TT %.1f ps at the gate and %.1f ps at the pin" \
-    $pin $early_ss $late_ss $early_ff $late_ff $gate_slew $pin_slew]
+  lassign $shifts early_ss late_ss early_ff late_ff fall_ss fall_ff
+  puts [format "change 2: %-36s arrival against revision 1 %+.1f/%+.1f ps at SS and %+.1f/%+.1f ps at FF (earliest/latest), earliest fall %+.1f ps at SS and %+.1f ps at FF, insertion offset %.1f ps, slew at TT %.1f ps at the gate and %.1f ps at the pin" \
+    $pin $early_ss $late_ss $early_ff $late_ff $fall_ss $fall_ff $insertion $gate_slew $pin_slew]
 }
 close $file
 foreach row $rows {
@@ -113,6 +118,19 @@ dict for {pin arrivals} $base {
 }
 puts [format "change 2: pass %d, memory arrivals within %.1f ps of revision 1's, setup %.1f ps at SS, hold %.1f ps at FF, %d memories to choose again" \
   $change_pass $worst $setup $hold [llength $again]]
+
+# the block's earliest insertion of each edge over the memory pins, against revision 1's
+set now {}
+dict for {pin arrivals} $base {
+  dict set now $pin [corner_arrivals $pin]
+}
+set moved {}
+dict for {entry best} [earliest_insertion $now] {
+  lassign $entry edge corner
+  lappend moved [format "%s at %s %+.1f ps (%s)" $edge $corner \
+    [expr {[lindex $best 1] - [lindex [dict get $earliest $entry] 1]}] [lindex $best 0]]
+}
+puts "change 2: the memories' earliest insertion against revision 1's: [join $moved {, }]"
 
 if {$markers > 0} {
   error "the revision has $markers router violations"

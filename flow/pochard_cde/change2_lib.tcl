@@ -277,17 +277,60 @@ proc apply_feed {entry tap branch_master buffers} {
   }
 }
 
-# a pin's earliest and latest rise at SS and at FF, from the timer's report
+# a pin's earliest and latest arrival of clk's rising edge at SS and at FF, then the earliest of its falling edge at
+# SS and at FF, which the block's insertion of that edge takes
 proc corner_arrivals {pin} {
   set arrivals {}
+  set falls {}
   foreach corner {SS FF} {
     set report [with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}]
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
       error "no rise of clk at $pin at $corner"
     }
+    if {![regexp {\(clk v\) r \S+ f ([-0-9.]+):([-0-9.]+)} $text - fall_early fall_late]} {
+      error "no fall of clk at $pin at $corner"
+    }
     lappend arrivals $early $late
+    lappend falls $fall_early
   }
-  return $arrivals
+  return [concat $arrivals $falls]
+}
+
+# the block's earliest clock insertion of each edge at SS and at FF comes from a memory in both grades (revision 1's
+# registers come 14 ps or more later), and the models hold it within 10 ps of revision 1's. From revision 1's arrivals at the
+# memory pins, by name: for each edge and corner, the earliest arrival and the pin that has it
+set insertion_entries {{rise SS 0} {rise FF 2} {fall SS 4} {fall FF 5}}
+
+proc earliest_insertion {base} {
+  set earliest {}
+  foreach entry $::insertion_entries {
+    lassign $entry edge corner index
+    set best ""
+    dict for {pin arrivals} $base {
+      set value [lindex $arrivals $index]
+      if {$best eq "" || $value < [lindex $best 1]} {
+        set best [list $pin $value]
+      }
+    }
+    dict set earliest $entry $best
+  }
+  return $earliest
+}
+
+# how far a pin's shifted arrivals take the block's earliest insertion from revision 1's: by the pin coming earlier
+# than revision 1's earliest, or, for the pin that set it, by coming later; 0 where neither
+proc insertion_offset {pin arrivals shifts earliest} {
+  set worst 0.0
+  foreach entry $::insertion_entries {
+    lassign $entry edge corner index
+    lassign [dict get $earliest $entry] setter value
+    set moved [expr {[lindex $arrivals $index] + [lindex $shifts $index]}]
+    set worst [expr {max($worst, $value - $moved)}]
+    if {$pin eq $setter} {
+      set worst [expr {max($worst, $moved - $value)}]
+    }
+  }
+  return $worst
 }
 
 proc shifts_from {arrivals reference} {
