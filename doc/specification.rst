@@ -668,8 +668,15 @@ A gate fed at the pin's old arrival would add its own delay, eat that lead and c
 channels. Each gate is therefore fed from a point of the memory's own branch about one gate delay earlier, or, where
 no such point keeps the arrival, from a new buffer beside the branch's first buffer on the tree net above it, with one
 or two delay buffers where needed, so that each memory's arrival, midway between early and late as skew takes it,
-stays within 5 ps of revision 1's at SS and FF and its inputs' hold and outputs' setup keep their margins. A buffer of the old branch that is left without a load stays in
-place. The enables come from the registers beside each bank and from the search control for the register file, whose
+stays within 5 ps of revision 1's at SS and FF and its inputs' hold and outputs' setup keep their margins. The feeds
+are also held so that the block's earliest insertion of each ``clk`` edge at SS and FF, which a memory sets in both
+grades, stays within the models' 10 ps of revision 1's: a memory must not come more than that before revision 1's
+earliest, and the memory that set it must not come more than that after it. The register file's two gates share one
+chain of delay buffers; where every shared chain misses these bounds while some keep the arrival alone, each gate
+takes a chain of its own from the same tap, chosen pin by pin. That is so at 1,500 MHz, where revision 1's register
+file set the earliest insertion of the falling edge through a weak buffer on a long net, whose fall came 15 ps
+quicker than its rise, while behind a gate both edges come alike. A buffer of the old branch that is left without a
+load stays in place. The enables come from the registers beside each bank and from the search control for the register file, whose
 enable setup to its earlier-clocked gates is checked. Only the changed nets are routed, in a session in which every
 other net is held as special wiring, as in revision 1.
 

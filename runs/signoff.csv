@@ -50,7 +50,7 @@ pochard_cde_1500_eco1,wire_length_um,556019
 pochard_cde_1500_eco2,bench_sweep_cycles,17762
 pochard_cde_1500_eco2,bench_sweep_end_ns,69344.3
 pochard_cde_1500_eco2,bench_sweep_start_ns,57497.7
-pochard_cde_1500_eco2,cell_area_um2,11735.9
+pochard_cde_1500_eco2,cell_area_um2,11736
 pochard_cde_1500_eco2,core_area_um2,29242.8
 pochard_cde_1500_eco2,die_area_um2,29617.2
 pochard_cde_1500_eco2,excepted_endpoints,812
@@ -58,11 +58,11 @@ pochard_cde_1500_eco2,exceptions,7
 pochard_cde_1500_eco2,hold_slack_ns,0.008126
 pochard_cde_1500_eco2,max_delays_ns,0.667
 pochard_cde_1500_eco2,period_ns,0.667
-pochard_cde_1500_eco2,power_mw,155.479
+pochard_cde_1500_eco2,power_mw,155.481
 pochard_cde_1500_eco2,setup_slack_ns,0.028248
 pochard_cde_1500_eco2,synth_cells,60517
 pochard_cde_1500_eco2,timed_endpoints,53580
-pochard_cde_1500_eco2,wire_length_um,556352
+pochard_cde_1500_eco2,wire_length_um,556353
 pochard_cde_eco1,bench_sweep_cycles,17762
 pochard_cde_eco1,bench_sweep_end_ns,70659.2
 pochard_cde_eco1,bench_sweep_start_ns,57498.3
