@@ -432,10 +432,13 @@ before the window, the patches and the change script were written. The runs are 
        10 ps of release 1.2's.
      - ``make check-clock`` on all six configurations with both figures; ``make check-clock-change`` on revision 2;
        the models' insertion against release 1.2's (``make check-models-release``)
-     - passed: revision 2 at SS 46.1 ps (1,350 MHz) and 50.8 ps (1,500 MHz) over registers and memories, 84.5 and
-       86.9 ps over every pin; insertion within 2.2 ps of release 1.2's but the earliest at SS of the 1,500 MHz grade,
-       7.5 ps earlier (the register file's gated pins); each memory's arrival within 5 ps of revision 1's at SS and FF
-       (worst 4.9 and 4.6 ps) after the fourth attempt at the feeds (``runs/17_revision_2.rst``)
+     - passed: revision 2 at SS 46.1 ps (1,350 MHz) and 51.6 ps (1,500 MHz) over registers and memories, 84.5 and
+       86.8 ps over every pin; rising insertion within 2.2 ps of release 1.2's but the earliest at SS of the 1,500 MHz
+       grade, 7.6 ps earlier (the register file's gated pins); each memory's arrival within 5 ps of revision 1's at SS
+       and FF (worst 4.9 and 4.1 ps) after the fourth attempt at the feeds (``runs/17_revision_2.rst``); at 1,500 MHz
+       the models' earliest falling insertion at SS +8.9 ps against revision 1's, after the fifth attempt fed the
+       register file's gates apart (``runs/19_falling_insertion.rst``); the release run of bfd5d2a had failed it at
+       +10.2 ps
    * - G4
      - The design's gate wrapper holds ``ICGx1``, which cannot drive a macro pin: about 325 ps of slew at SS.
      - serious

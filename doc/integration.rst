@@ -298,8 +298,8 @@ From release 1.4 power is given for the sweep, the block's sustained operation, 
 as an average over the workload run. Power at the sweep is sign-off's figure at TT over the sweep of the workload run,
 with the specification's memory power for IR added; idle power is measured at TT on the final layout with its
 parasitics, after bring-up and configuration with no run and both clocks running, with the memories at their Liberty
-power alone. The figures of every configuration are in the README, from ``runs/16_power_window.rst`` and
-``runs/17_revision_2.rst``. Each lane's
+power alone. The figures of every configuration are in the README, from ``runs/16_power_window.rst``,
+``runs/17_revision_2.rst`` and ``runs/19_falling_insertion.rst``. Each lane's
 block is idle except at link bring-up and after a fiber switchover, so a chip of eight copies spends most of its
 energy at the idle figure.
 
@@ -312,9 +312,9 @@ changes at the ports, in software or at the lane equalizer:
 * The ports, pin positions, register map, timing of every access and every behaviour are revision 1's.
 * The LEF is release 1.2's file: the revision's own abstract equals it in every pin and obstruction.
 * The timing models stay within 10 ps of revision 1's in every arc and of release 1.2's clock insertion at every
-  corner, so the chip's spine balanced on release 1.2 needs no change (``make check-models-release-eco2``), but for
-  the 1,500 MHz grade's earliest insertion at SS, 10.2 ps after revision 1's in the release run's clean build, which is
-  listed as open in the README; revision 1
+  corner, so the chip's spine balanced on release 1.2 needs no change (``make check-models-release-eco2``). The
+  nearest to the bound is the 1,500 MHz grade's earliest insertion of the falling edge at SS, 8.9 ps after revision
+  1's (``runs/19_falling_insertion.rst``); its rising edge's comes 7.6 ps before release 1.2's. Revision 1
   itself moved ``est_valid`` (93.5 ps at SS) and the APB inputs that its changes tap (16.2 ps) from release 1.2.
 * The GDS differs from revision 1's in the base layers beside each macro clock pin, where a gate and its feed buffers
   stand in place of fill, and in the metal and via layers of the changed nets; ``pochard_cde_eco2.masks.txt``
@@ -326,5 +326,5 @@ changes at the ports, in software or at the lane equalizer:
 
 Skew is defined over the pins that clock state, every register and memory clock pin: within 60 ps at SS in every
 configuration. The spread over every clock pin with the clock gates included is reported beside it; in revision 2 a
-memory gate is clocked ahead of its memory, and that spread is 84.5 ps (1,350 MHz) and 86.9 ps (1,500 MHz) at SS. A gate's clock pin clocks no state,
+memory gate is clocked ahead of its memory, and that spread is 84.5 ps (1,350 MHz) and 86.8 ps (1,500 MHz) at SS. A gate's clock pin clocks no state,
 and its enable's setup and hold are timed.

@@ -4,7 +4,9 @@ Revision 2
 Revision 2 of each grade gates the 14 memory clock pins, made by a scripted change in every layer on revision 1's
 final database (``flow/pochard_cde/change2.tcl``, ``change2_route.tcl``, ``change2_finish.tcl``). Every figure below
 is from the layouts that make built with the change script of commit fa69385, the fourth attempt at the feeds (below),
-unless a row names another run. The third attempt's layouts were built from commit 9da8226; ``make ci`` on a clean
+unless a row names another run. At 1,500 MHz a fifth attempt later fed the register file's two gates apart, so that
+the models' earliest falling insertion stays within 10 ps of revision 1's; ``19_falling_insertion.rst`` gives that
+layout, which changes the register file's feed alone. The third attempt's layouts were built from commit 9da8226; ``make ci`` on a clean
 clone of commit f62b52b with an empty HOME passed its 29 targets in 44 minutes, beside a sign-off run on the same
 machine, and rebuilt both of those layouts with final DEFs equal by MD5.
 

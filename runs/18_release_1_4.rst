@@ -46,7 +46,9 @@ step that takes revision 1's insertion over registers and memories (its register
 0.6 ps below the registers'). The clean build is the one that counts. Revision 2's model takes its earliest insertion
 from the registers, with its memories' earliest only 0.2 ps below by the model's own offset table, while the clock
 check puts the register file's gated pins at 207.0 ps on the rising edge at SS, the earliest of all registers and memories and 8.2 ps
-before their revision 1 figure; why the model and the clock check disagree in revision 2 was not traced.
+before their revision 1 figure; why the model and the clock check disagree in revision 2 was not traced. (Traced later in
+``19_falling_insertion.rst``: they do not disagree, since the clock check reports the rising edge and the miss is
+the falling edge of the same pin.)
 The miss is listed in ``signoff/pending`` as the project's own row.
 
 The final DEFs of all six configurations, and the placed DEFs of both grades, equal those of the working build by MD5,

@@ -98,3 +98,44 @@ earliest insertion at FF, rise / fall  +2.2 / +4.4 ps                      +1.7 
 Arrivals are each pin's midway between early and late against revision 1's, and insertions the earliest over the
 memory pins against revision 1's, both from the change's own timing of the routed and extracted result; every other
 memory's feed is the fourth attempt's.
+
+Checks and sign-off
+-------------------
+
+``make own-checks-1500-eco2`` on this layout passed every own check. ``check-models-release`` holds revision 2's models
+within 10 ps of revision 1's in every arc and of release 1.2's in the insertion: the largest difference is the earliest
+falling insertion at SS, 214.9 ps against 206.0 ps (+8.9 ps), then at TT +5.7 ps and at FF +4.5 ps, in both modes.
+``make check-clock-1500-eco2``: skew over registers and memories at SS 51.6 ps (limit 60 ps), over every clock pin
+86.8 ps; the earliest rising insertion at SS 206.9 ps against release 1.2's 214.5 ps (-7.6 ps, bound 10 ps); macro
+clock pins 21.1 to 23.4 ps of slew at TT, the gates' clock pins at most 34.3 ps at TT and 42.2 ps at SS.
+``make check-clock-change-1500-eco2``: every memory arrival within 5 ps of revision 1's at SS and FF (worst 4.1 ps,
+``wclk`` at SS). ``make idle-power-1500-eco2``: 17.90 mW, 56.54 mW below revision 1's, no macro clock pin toggling.
+``make check-change-1500-eco2`` 10 of 10 with 79 exemptions (``make frozen-except-1500-eco2`` rewrote them), and the
+routed netlist is equivalent to the patched RTL in both steps.
+
+The whole sign-off with ``--record`` on this layout ended in ``SIGNOFF PASS`` with 29 checks passed (frozen 23 of 23,
+goals 4 of 4):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       23 of 23 items passed
+   PASS  power        4 of 4 items passed      155.5 mW on the run test=workload,seed=1, mode func, corner TT
+   PASS  ir           2 of 2 items passed      VDD 1.9403 % (at most 3), VSS 1.4477 %
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS pochard_cde_1500_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS +28.2 ps and hold at FF +8.1 ps, as in the fourth attempt; power at the sweep 155.48 mW (goal at most
+157.96 mW), memories 64.23 mW, clock network 19.46 mW, leakage 1.85 mW; IR drop 1.94% of VDD. The record in
+``runs/signoff.csv`` moved by rounding alone (cell area 11,736 um2, wire 556,353 um). With the check passing, the
+project's own pending row of the miss is gone and ``signoff/pending`` is empty, so it is removed.
+
+The working build
+-----------------
+
+A run of the other configurations' model rows with ``make -j4`` started four copies of release 1.2's make at once.
+Each rewrote the 1,500 MHz layout's input stamps, and they began to rebuild its floorplan, placement and clock tree in
+the same folder. They were stopped within a minute; the floorplan and placement were rebuilt alone, the placed DEF
+equal by MD5 to the one that the parallel copies had written, and their dates were set back to before the clock tree's,
+so that make kept the later stages, which were not rewritten. The README now says to run such targets without
+``-j``. The release run starts from a clean clone and is not touched by it.
