@@ -50,6 +50,10 @@ revision 2, 1,500      9da8226    GDS              +28.3       0         +7.8   
 rev. 2 try 4, 1,350    fa69385    GDS              +35.8       0         +11.0     0         0      11,674     ``17_revision_2.rst``
 rev. 2 try 4, 1,500    fa69385    GDS              +28.2       0         +8.1      0         0      11,736     ``17_revision_2.rst``
 rev. 2 try 5, 1,500    cc5158a    GDS              +28.2       0         +8.1      0         0      11,736     ``19_falling_insertion.rst``
+release 1.4, 1,350     1f8fd7a    GDS              +35.8       0         +11.0     0         0      11,662     ``20_release_1_4_second_run.rst``
+release 1.4, 1,500     1f8fd7a    GDS              +32.1       0         +7.4      0         0      11,724     ``20_release_1_4_second_run.rst``
+release 1.4, rev 2     1f8fd7a    GDS              +35.8       0         +11.0     0         0      11,674     ``20_release_1_4_second_run.rst``
+release 1.4, 1500 r2   1f8fd7a    GDS              +28.2       0         +8.1      0         0      11,736     ``20_release_1_4_second_run.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,
