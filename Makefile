@@ -19,12 +19,30 @@ REVISION ?=
 ifneq ($(filter-out $(REVISIONS),$(REVISION)),)
 $(error unknown revision $(REVISION): one of $(REVISIONS))
 endif
-build_suffix := $(grade_suffix)$(if $(REVISION),_$(REVISION))
+
+# outline: column for the grades and their revisions, or row for the derivative of the 1,350 MHz grade on the outline
+# turned a quarter, for a die on which the lanes stand side by side; the row takes revision 2's sources and builds in
+# folders and names views with _row after the grade
+OUTLINES := column row
+OUTLINE ?= column
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error unknown outline $(OUTLINE): one of $(OUTLINES))
+endif
+ifeq ($(OUTLINE),row)
+ifneq ($(REVISION)$(grade_suffix),)
+$(error the row derivative is of the 1,350 MHz grade with revision 2's sources, and takes no GRADE or REVISION)
+endif
+endif
+export LAYOUT_OUTLINE := $(OUTLINE)
+outline_suffix := $(if $(filter row,$(OUTLINE)),_row)
+
+build_suffix := $(grade_suffix)$(if $(REVISION),_$(REVISION))$(outline_suffix)
 CONFIG := signoff/$(TOP)$(build_suffix).toml
 # the design description, which gives the bench its clk period
-DESIGN_JSON := $(if $(REVISION)$(grade_suffix),designs/$(TOP)$(build_suffix).json,design.json)
-ifneq ($(REVISION),)
+DESIGN_JSON := $(if $(REVISION)$(grade_suffix)$(outline_suffix),designs/$(TOP)$(build_suffix).json,design.json)
+ifneq ($(REVISION)$(outline_suffix),)
 RTL_FILES := $(filter-out models/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+ifneq ($(REVISION),)
 
 # what a revision takes from its base: the placement stage's scan chains, and the placed layout for the floorplan
 # and spare checks, which the change does not alter; the spares are those that revision 1 used, which revision 2
@@ -34,6 +52,7 @@ CHECK_FLOORPLAN_DEF := build/pnr$(build_suffix)/6_final.def
 SPARES_PLACED_DEF := build/pnr$(grade_suffix)/2_place.def
 SPARE_CHANGE_OPTION := --change build/pnr$(grade_suffix)_eco1/change_spares.csv
 EQUIV_USED_SPARES := build/pnr$(grade_suffix)_eco1/change_spare_names.txt
+endif
 endif
 
 .PHONY: all ci test function early equiv-final signoff signoff-grade own-checks clean
@@ -46,6 +65,7 @@ include tools/bench.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/column.mk
+include flow/row.mk
 include tools/checks.mk
 include flow/revision.mk
 
@@ -98,6 +118,9 @@ test: ci
 
 %-eco2:
 	$(MAKE) --no-print-directory REVISION=eco2 $*
+
+%-row:
+	$(MAKE) --no-print-directory OUTLINE=row $*
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function$(build_suffix)

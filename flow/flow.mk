@@ -4,7 +4,7 @@ LAYOUT_NETLIST ?= $(SYNTH_DIR)/$(LAYOUT_TOP).v
 LAYOUT_SDC ?= constraints/$(LAYOUT_TOP).sdc
 LAYOUT_BLOCK := flow/$(LAYOUT_TOP)
 DOC_PICTURE := doc/layout$(build_suffix).png
-SPARE_PICTURE := doc/spares$(grade_suffix).png
+SPARE_PICTURE := doc/spares$(grade_suffix)$(outline_suffix).png
 
 include tools/pnr.mk
 
@@ -12,12 +12,16 @@ layout_env = NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) PNR_DIR=$(LAYOUT_DIR)
 picture_env = QT_QPA_PLATFORM=offscreen BLOCK_SETUP=$(LAYOUT_BLOCK)/setup.tcl
 
 LAYOUT_LIBRARY := flow/lib/stage.tcl flow/lib/reports.tcl flow/lib/flavours.tcl
-STAGE_INPUTS := $(LAYOUT_SDC) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_LIBRARY) tools/pnr.mk tools/pnr_options.tcl
+# the row derivative's floorplan and clock have scripts of their own, and its settings change the grade's
+OUTLINE_SETUP := $(if $(outline_suffix),$(LAYOUT_BLOCK)/setup$(outline_suffix).tcl)
+FLOORPLAN_SCRIPT := $(LAYOUT_BLOCK)/floorplan$(outline_suffix).tcl
+CLOCK_SCRIPT := $(LAYOUT_BLOCK)/clock$(outline_suffix).tcl
+STAGE_INPUTS := $(LAYOUT_SDC) $(LAYOUT_BLOCK)/setup.tcl $(OUTLINE_SETUP) $(LAYOUT_LIBRARY) tools/pnr.mk tools/pnr_options.tcl
 
-FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_BLOCK)/setup.tcl $(LAYOUT_BLOCK)/floorplan.tcl \
+FLOORPLAN_INPUTS := $(LAYOUT_NETLIST) $(LAYOUT_BLOCK)/setup.tcl $(OUTLINE_SETUP) $(FLOORPLAN_SCRIPT) \
 	$(LAYOUT_BLOCK)/scan_swap.tcl flow/lib/stage.tcl flow/lib/outline.tcl tools/pnr.mk tools/pnr_options.tcl
 PLACE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/place.tcl $(LAYOUT_BLOCK)/spares.tcl $(LAYOUT_BLOCK)/scan_stitch.tcl
-CLOCK_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/clock.tcl
+CLOCK_INPUTS := $(STAGE_INPUTS) $(CLOCK_SCRIPT)
 GROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/global_route.tcl
 ROUTE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/route.tcl
 ECO_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/eco.tcl
@@ -56,13 +60,13 @@ INPUTS_finish = $(FINISH_INPUTS)
 
 ifeq ($(REVISION),)
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.inputs
-	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/floorplan.tcl,$(LAYOUT_DIR)/floorplan.log)
+	$(layout_env) $(call run_layout,$(FLOORPLAN_SCRIPT),$(LAYOUT_DIR)/floorplan.log)
 
 $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/place.inputs
 	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/place.tcl,$(LAYOUT_DIR)/place.log)
 
 $(LAYOUT_DIR)/3_clock.odb: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/clock.inputs
-	$(layout_env) $(call run_layout,$(LAYOUT_BLOCK)/clock.tcl,$(LAYOUT_DIR)/clock.log)
+	$(layout_env) $(call run_layout,$(CLOCK_SCRIPT),$(LAYOUT_DIR)/clock.log)
 
 # the global route stops the flow where it overflows or where timing is not nearly met
 $(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_DIR)/3_clock.odb $(LAYOUT_DIR)/groute.inputs
@@ -193,7 +197,7 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/lib/picture.tcl
 
 # the floorplan and scan targets, and the outline, pins, macros, power grid and scan chains of release 1.0, which
 # every grade keeps; the record was written by the same script from the placed DEF of release 1.0
-FLOORPLAN_RECORD := $(LAYOUT_BLOCK)/release_floorplan.json
+FLOORPLAN_RECORD := $(LAYOUT_BLOCK)/$(if $(outline_suffix),row,release)_floorplan.json
 
 CHECK_FLOORPLAN_DEF ?= $(LAYOUT_DIR)/2_place.def
 
@@ -308,7 +312,7 @@ IDLE_NAME ?= $(LAYOUT_TOP)$(build_suffix)
 IDLE_BASE := build/idle_power$(grade_suffix)_eco1/idle_power.json
 IDLE_SAVING_1350 := 45
 IDLE_SAVING_1500 := 50
-IDLE_CHECKS := $(if $(filter eco2,$(REVISION)),--base $(IDLE_BASE) --saving-mw $(IDLE_SAVING_$(GRADE)))
+IDLE_CHECKS := $(if $(filter eco2,$(REVISION)),--base $(IDLE_BASE) --saving-mw $(IDLE_SAVING_$(GRADE)))$(if $(outline_suffix), --no-macro-edges)
 
 $(IDLE_DIR)/pins.saif $(IDLE_DIR)/kinds.tsv $(IDLE_DIR)/edges.json &: $(IDLE_DIR)/idle.saif $(IDLE_NETLIST) \
 		$(LAYOUT_BLOCK)/idle_power.py

@@ -1,6 +1,7 @@
 # a revision's sources: the frozen sources with the patches of eco/ applied, in a copy that both grades share;
-# revision 2 applies its own patches after those of revision 1, and a make without a revision takes revision 1's
-REVISION_NAME := $(or $(REVISION),eco1)
+# revision 2 applies its own patches after those of revision 1, the row derivative takes revision 2's, and a make
+# without a revision takes revision 1's
+REVISION_NAME := $(or $(REVISION),$(if $(outline_suffix),eco2),eco1)
 REVISION_SOURCE_DIR := build/$(REVISION_NAME)/src
 REVISION_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch) $(wildcard eco/model.patch)
 ifeq ($(REVISION_NAME),eco2)
@@ -77,6 +78,11 @@ ifneq ($(REVISION),)
 # a revision's layout comes from its base, but its sign-off reads the patched sources and takes the patched RTL's
 # synthesis as the reference for equivalence
 finish: synth revision-sources
+endif
+
+# the row derivative synthesizes revision 2's patched sources, which its sign-off reads too
+ifneq ($(outline_suffix),)
+finish: revision-sources
 endif
 
 ifeq ($(REVISION),eco1)

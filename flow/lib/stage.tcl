@@ -64,6 +64,9 @@ proc slew_margin_missed {} {
 proc apply_dont_use {} {
   global dont_use
   set_dont_use $dont_use
+  if {[info exists ::dont_use_except]} {
+    unset_dont_use $::dont_use_except
+  }
 }
 
 proc load_constraints {sdc} {

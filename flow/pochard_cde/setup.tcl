@@ -1,5 +1,6 @@
 set design pochard_cde
 set threads 4
+set outline column
 
 # kit
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -177,3 +178,8 @@ set cell_gds [list \
   $platform/gds/asap7sc7p5t_28_R_220121a.gds]
 set empty_cells {^fake(ram|regfile)}
 set physical_cells [concat $tap_cell $fill_cells]
+
+# the row derivative changes what its outline needs
+if {[info exists ::env(LAYOUT_OUTLINE)] && $::env(LAYOUT_OUTLINE) eq "row"} {
+  source [file join [file dirname [file normalize [info script]]] setup_row.tcl]
+}

@@ -30,6 +30,8 @@ proc overlap_area {a b} {
 set macro_boxes {}
 set west_end $core_x1
 set east_end $core_x0
+set north_row $core_y1
+set south_row $core_y0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
@@ -38,6 +40,11 @@ foreach inst [$block getInsts] {
   set west_end [expr {min($west_end, $x0)}]
   if {[string match *bank* [$inst getName]]} {
     set east_end [expr {max($east_end, $x1)}]
+    if {$y0 > ($core_y0 + $core_y1) / 2} {
+      set north_row [expr {min($north_row, $y0)}]
+    } else {
+      set south_row [expr {max($south_row, $y1)}]
+    }
   }
 }
 set region_boxes {}
@@ -223,13 +230,31 @@ for {set j 0} {$j < $grid_rows} {incr j} {
     }
     if {$over} continue
     set clocks clk
-    if {$x < $west_end} {
+    if {$outline eq "row"} {
+      # on the row's outline the pockets lie at mid-edge between the halves of the macro rows, the APB side in
+      # the north one
+      if {$y > $north_row} {
+        set clocks {clk pclk}
+      } elseif {$y < $south_row} {
+        set clocks {clk clk}
+      }
+    } elseif {$x < $west_end} {
       set clocks {clk clk}
     } elseif {$x > $east_end} {
       set clocks {clk pclk}
     }
+    # on the row's outline a point on the through-bus strip looks for its gap beside the strip
+    set reach $spare_search
+    if {$outline eq "row"} {
+      foreach {name keep} $region_boxes {
+        lassign $keep rx0 ry0 rx1 ry1
+        if {$name eq "through_bus_strip" && $x > $rx0 && $x < $rx1 && $y > $ry0 && $y < $ry1} {
+          set reach [expr {$spare_search + ($rx1 - $rx0) / 2 + $group_width / 2}]
+        }
+      }
+    }
     foreach clock $clocks {
-      set box [find_gap $x $y {} $spare_search $spare_search]
+      set box [find_gap $x $y {} $reach $spare_search]
       lappend placed [add_group $index $box $clock {}] $clock $x $y
       incr index
     }
