@@ -133,8 +133,8 @@ equiv-final: $(LAYOUT_DIR)/6_final.v
 	$(MAKE) equiv
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_final.v
 
-# sign-off of both grades from a clean build, one after the other, and then of revision 1 and revision 2 of each: the
-# command, then the project's own checks of the targets that it does not measure
+# sign-off of both grades from a clean build, one after the other, then of revision 1 and revision 2 of each, and
+# then of the row derivative: the command, then the project's own checks of the targets that it does not measure
 signoff:
 	status=0; \
 	for grade in $(GRADES); do \
@@ -145,6 +145,7 @@ signoff:
 			$(MAKE) --no-print-directory GRADE=$$grade REVISION=$$revision signoff-grade || status=1; \
 		done; \
 	done; \
+	$(MAKE) --no-print-directory OUTLINE=row signoff-grade || status=1; \
 	exit $$status
 
 # the whole sign-off runs with the release bars, so that a clean build's run is also the release run; the release
@@ -161,8 +162,8 @@ signoff-grade: finish handoff
 
 # a revision adds its comparison with the base and the equivalence of its routed netlist with its RTL
 OWN_CHECKS := check-floorplan check-spares check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
-	check-column column-drc column-timing idle-power $(if $(REVISION),check-change check-clock-change equiv-final) \
-	$(if $(filter eco2,$(REVISION)),check-models-release)
+	$(if $(outline_suffix),check-row row-drc row-timing equiv-final,check-column column-drc column-timing) idle-power \
+	$(if $(REVISION),check-change check-clock-change equiv-final) $(if $(filter eco2,$(REVISION)),check-models-release)
 
 own-checks: finish handoff
 	status=0; \

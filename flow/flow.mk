@@ -43,12 +43,13 @@ picture-doc: $(DOC_PICTURE) $(SPARE_PICTURE)
 picture-final: $(LAYOUT_DIR)/final.png
 
 # a stage is redone when the content of its inputs changes, whatever their dates; the inputs are made first where
-# a rule makes them, as synthesis makes the netlist
+# a rule makes them, as synthesis makes the netlist. Each make writes its own scratch copy, since two makes that ask
+# for the same configuration at once wrote one scratch file together and left a stamp of neither, which rebuilt
+# the stage.
 .SECONDEXPANSION:
 $(LAYOUT_DIR)/%.inputs: layout-inputs $$(INPUTS_$$*)
 	@mkdir -p $(@D)
-	@md5sum $(INPUTS_$*) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@scratch=$@.$$$$.new; md5sum $(INPUTS_$*) > $$scratch && { cmp -s $$scratch $@ && rm $$scratch || mv $$scratch $@; }
 
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
@@ -267,7 +268,7 @@ check-base: $$(BASE_DEF) $$(BASE_GDS) $(LAYOUT_BLOCK)/base_digest.py
 
 # feed points of the supply rails for the sign-off IR check, where the chip's M8 straps cross the final layout's M7 pins
 power-sources: $(LAYOUT_DIR)/6_final.def signoff/power_sources.py
-	python3 signoff/power_sources.py --def $< --out signoff/$(LAYOUT_TOP).power.toml
+	python3 signoff/power_sources.py --def $< --out signoff/$(LAYOUT_TOP)$(outline_suffix).power.toml
 
 # the worst clk paths of each mode at SS and FF, with the parasitics of the last whole sign-off run where it left them
 WORST_PATHS_DIR ?= build/worst_paths$(build_suffix)

@@ -193,7 +193,7 @@ foreach {gate inst macro_pin} $memory_gates {
 
   set name [string map {. _ / _} [$gate getName]]_feed
   set feed_buffer [odb::dbInst_create $block [$db findMaster $macro_feed_buffer] $name]
-  set feed_net [odb::dbNet_create $block $name]
+  set feed_net [odb::dbNet_create $block ${name}_clock]
   [$feed_buffer findITerm Y] connect $feed_net
   [$gate findITerm CLK] connect $feed_net
   [$feed_buffer findITerm A] connect [lindex $feeds 0]
@@ -205,55 +205,76 @@ foreach {gate inst macro_pin} $memory_gates {
 global_connect
 detailed_placement
 
-# each gate's feed and the size of its feed buffer are chosen so that the memory is clocked just far enough ahead of
-# its input registers for their short wires into it to meet its hold time at the fast corner, with derates, without
-# delay cells; the lead stays within macro_lead_limit, and hold repair mends the rest. The gates are tuned one after
-# the other, and the memory of a gate that waits has no clock, so its inputs do not count.
+# each gate's feed and the delay ahead of its feed buffer are chosen so that the memory is clocked just far enough
+# ahead of its input registers for their short wires into it to meet its hold time at the fast corner, with derates;
+# the lead stays within macro_lead_limit, and hold repair mends the rest. The feed buffer, which drives the long
+# wire to the gate, keeps one strong size, since a weak one made the routed lead up to 40 ps longer than its
+# estimate; the tree's levels lie 30 to 40 ps apart, and up to two delay cells beside the feed's driver fill the
+# lead between them. The gates are tuned one after the other, and the memory of a gate that waits has no clock, so
+# its inputs do not count.
 set trials [open $env(PNR_DIR)/memory_feeds.tsv w]
-puts $trials "memory clock pin\tfeed\tbuffer\tlead ps\thold ps"
+puts $trials "memory clock pin\tfeed\tdelay\tlead ps\thold ps"
 foreach {gate feed_buffer feeds memory_pin register_pins input_pins} $feeds_of {
   set input [$feed_buffer findITerm A]
+  set delays {}
+  set outputs {}
+  foreach stage {1 2} {
+    set name [$feed_buffer getName]_delay_$stage
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $macro_delay_cells 0]] $name]
+    set output [odb::dbNet_create $block ${name}_clock]
+    [$delay findITerm Y] connect $output
+    lappend delays $delay
+    lappend outputs $output
+  }
+  lassign $delays first second
+  lassign $outputs first_output second_output
 
-  # the tree's levels lie about 30 ps apart, so each feed is also tried behind a delay buffer of its own, which
-  # fills the lead between them
-  set name [$feed_buffer getName]_delay
-  set delay [odb::dbInst_create $block [$db findMaster $macro_delay_buffer] $name]
-  set delayed [odb::dbNet_create $block $name]
-  [$delay findITerm Y] connect $delayed
   set choices {}
   foreach feed $feeds {
     set origin [[[driving_pin $feed] getInst] getLocation]
-    $feed_buffer setLocation {*}$origin
-    $feed_buffer setPlacementStatus PLACED
-    $delay setLocation {*}$origin
-    $delay setPlacementStatus PLACED
-    foreach stages {1 2} {
-      $input disconnect
-      [$delay findITerm A] disconnect
-      if {$stages == 1} {
-        $input connect $feed
-      } else {
-        [$delay findITerm A] connect $feed
-        $input connect $delayed
+    foreach inst [concat $feed_buffer $delays] {
+      $inst setLocation {*}$origin
+      $inst setPlacementStatus PLACED
+    }
+    foreach {stages cells} [concat 0 {{}} {*}[lmap cell $macro_delay_cells {list 1 $cell}] \
+        {*}[lmap cell $macro_delay_cells {list 2 $cell}]] {
+      foreach iterm [list $input [$first findITerm A] [$second findITerm A]] {
+        $iterm disconnect
       }
-      foreach cell $macro_clock_buffers {
-        $feed_buffer swapMaster [$db findMaster $cell]
-        estimate_parasitics -placement
-        set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
-        set lead [expr {[mean $arrivals] - [get_property $memory_pin arrival_max_rise]}]
-        set hold [tcl::mathfunc::min {*}[lmap pin $input_pins {get_property $pin slack_min}]]
-        set chain [expr {$stages == 1 ? $cell : "$macro_delay_buffer $cell"}]
-        lappend choices [list $feed $origin $cell $lead $hold $stages]
-        puts $trials [format "%s\t%s\t%s\t%.1f\t%.1f" [get_full_name $memory_pin] [$feed getName] $chain $lead $hold]
+      switch $stages {
+        0 {
+          $input connect $feed
+        }
+        1 {
+          [$first findITerm A] connect $feed
+          $input connect $first_output
+        }
+        2 {
+          [$first findITerm A] connect $feed
+          [$second findITerm A] connect $first_output
+          $input connect $second_output
+        }
       }
+      foreach delay $delays {
+        if {$cells ne {}} {
+          $delay swapMaster [$db findMaster $cells]
+        }
+      }
+      estimate_parasitics -placement
+      set arrivals [lmap pin $register_pins {get_property $pin arrival_max_rise}]
+      set lead [expr {[mean $arrivals] - [get_property $memory_pin arrival_max_rise]}]
+      set hold [tcl::mathfunc::min {*}[lmap pin $input_pins {get_property $pin slack_min}]]
+      set chain [expr {$stages == 0 ? "none" : [join [lrepeat $stages $cells] " "]}]
+      lappend choices [list $feed $origin $stages $cells $lead $hold]
+      puts $trials [format "%s\t%s\t%s\t%.1f\t%.1f" [get_full_name $memory_pin] [$feed getName] $chain $lead $hold]
     }
   }
   set met {}
   set allowed {}
   foreach choice $choices {
-    if {[lindex $choice 3] <= $macro_lead_limit} {
+    if {[lindex $choice 4] <= $macro_lead_limit} {
       lappend allowed $choice
-      if {[lindex $choice 4] >= $macro_hold_margin} {
+      if {[lindex $choice 5] >= $macro_hold_margin} {
         lappend met $choice
       }
     }
@@ -262,28 +283,32 @@ foreach {gate feed_buffer feeds memory_pin register_pins input_pins} $feeds_of {
     error "[get_full_name $memory_pin]: every feed puts the memory more than $macro_lead_limit ps ahead of its registers"
   }
   if {[llength $met] > 0} {
-    set best [lindex [lsort -real -index 3 $met] 0]
+    set best [lindex [lsort -real -index 4 $met] 0]
   } else {
-    set best [lindex [lsort -real -decreasing -index 4 $allowed] 0]
+    set best [lindex [lsort -real -decreasing -index 5 $allowed] 0]
   }
-  lassign $best feed origin cell lead hold stages
-  $input disconnect
-  [$delay findITerm A] disconnect
-  if {$stages == 1} {
-    $input connect $feed
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delayed
-    set chain $cell
-  } else {
-    [$delay findITerm A] connect $feed
-    $input connect $delayed
+
+  lassign $best feed origin stages cells lead hold
+  foreach iterm [list $input [$first findITerm A] [$second findITerm A]] {
+    $iterm disconnect
+  }
+  set used [lrange $delays 0 [expr {$stages - 1}]]
+  set source $feed
+  foreach delay $used output [lrange $outputs 0 [expr {$stages - 1}]] {
+    [$delay findITerm A] connect $source
+    $delay swapMaster [$db findMaster $cells]
     $delay setLocation {*}$origin
-    set chain "$macro_delay_buffer $cell"
+    set source $output
   }
+  $input connect $source
   $feed_buffer setLocation {*}$origin
-  $feed_buffer swapMaster [$db findMaster $cell]
-  puts [format "%s: %s from %s, %.1f ps ahead of its registers, hold %.1f ps" [get_full_name $memory_pin] $chain \
-    [$feed getName] $lead $hold]
+  foreach delay [lrange $delays $stages end] output [lrange $outputs $stages end] {
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+  }
+  set chain [expr {$stages == 0 ? "no delay" : "[join [lrepeat $stages $cells] " and "] ahead"}]
+  puts [format "%s: from %s with %s, %.1f ps ahead of its registers, hold %.1f ps" [get_full_name $memory_pin] \
+    [$feed getName] $chain $lead $hold]
 }
 close $trials
 detailed_placement

@@ -303,7 +303,9 @@ foreach layer $seam_layers {
 foreach layer $seam_pin_layers {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set pitch [$tech_layer getPitchY]
-  set opening [expr {3 * $pitch / 2}]
+  # the pieces of the band are wide metal, which must keep 72 nm from a pin of minimum width, so the opening reaches
+  # two tracks from each pin's centre
+  set opening [expr {2 * $pitch}]
   set pins {}
   foreach {pin_layer y} $bus_places {
     if {$pin_layer eq $layer} {

@@ -24,13 +24,18 @@ set strap_edge_clearance 0.2
 set bus_strip_width 5.4
 
 # clock tree
-# the clock enters at the north mid-edge and drops down the pocket to the band's centre; a memory gate's feed may
-# take a delay buffer ahead of its feed buffer
+# the clock enters at the north mid-edge and drops down the pocket to the band's centre; a memory gate's feed buffer
+# drives a wire of up to 130 um to the gate, and one or two delay cells of one kind may stand ahead of it
 set clock_trunk_inset 4.0
-set macro_delay_buffer BUFx2_ASAP7_75t_L
+set macro_feed_buffer BUFx12_ASAP7_75t_L
+set macro_delay_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L}
 
 # repair
 # the memory gates leave the memories short of lead at FF, so their inputs take hold cells at the channel tops,
 # where the grades' channels already came near their routing capacity; the hold buffer HB1xp67 gives about twice a
 # BUFx2's delay in the same area, so the row frees it for repair
 set dont_use_except {HB1xp67_ASAP7_75t_L}
+
+# the routed leads of the first whole layout came 2 to 26 ps longer than the clock stage's estimates, which put a
+# phase bank 55 ps ahead and the skew over 60 ps, so the feeds are chosen for half the lead that the grades allow
+set macro_lead_limit 20
