@@ -15,10 +15,20 @@ SCAN_CHAINS = 16
 CLK_CHAINS = 15
 CHAIN_BALANCE = 0.05
 STRAP_GAP_UM = 10.0
+# the row's seam band is wide metal, which keeps 72 nm from a bus pin of minimum width, so its opening on a bus pin
+# layer reaches two tracks from the pin's centre
+SEAM_OPENING_TRACKS = 2.0
 
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 FIRST_STAGE = re.compile(r"(^|[./])stage1([\[$_.]|$)")
 SPARE = re.compile(r"^spare_p?clk_\d+_")
+
+# the edges of the tap-update bus and of the other interfaces, by outline
+OUTLINES = ("column", "row")
+PIN_EDGES = {
+    "column": {"bus_in": "north", "bus_out": "south", "sample": "west", "control": "east"},
+    "row": {"bus_in": "west", "bus_out": "east", "sample": "south", "control": "north"},
+}
 
 
 def read_settings(path):
@@ -39,6 +49,22 @@ def read_settings(path):
     settings["scan_chains"] = int(value("scan_chains"))
     settings["clk_chains"] = int(value("clk_chains"))
     settings["chain_balance"] = float(value("chain_balance"))
+
+    # the row derivative's outline puts the bus on the west and east edges and the seams there
+    settings["outline"] = value("outline") if tcl.eval("info exists outline") == "1" else "column"
+    if settings["outline"] not in OUTLINES:
+        raise ValueError(f"unknown outline {settings['outline']} in the flow settings")
+    if settings["outline"] == "row":
+        settings["bus_layers"] = list(words("bus_pin_layers"))
+        settings["port_layers"] = list(words("edge_pin_layers"))
+        settings["seam_layers"] = list(words("seam_layers"))
+        settings["seam_pin_layers"] = list(words("seam_pin_layers"))
+        settings["seam_band"] = float(value("shared_edge_band"))
+        settings["bus_keepout"] = float(value("bus_keepout"))
+        settings["pin_clearance"] = float(value("pin_clearance"))
+    else:
+        settings["bus_layers"] = [settings["bus_pin_layer"]]
+        settings["port_layers"] = settings["side_pin_layers"]
     return settings
 
 
@@ -147,11 +173,22 @@ def read_def(path, sites):
                       "box": tuple(v / units for v in box)}
 
     blockages = []
+    obstructions = []
     for record in records(parts.get("BLOCKAGES", "")):
         match = re.search(r"PLACEMENT(?:\s+\+ COMPONENT (\S+))?.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", record, re.S)
         if match:
             owner = unescape(match.group(1)) if match.group(1) else None
             blockages.append((owner, tuple(float(v) / units for v in match.groups()[1:])))
+        layer = re.match(r"-\s+LAYER\s+(\S+)", record)
+        if layer:
+            if "POLYGON" in record:
+                raise ValueError(f"a routing blockage on {layer.group(1)} is a polygon, which is not read")
+            for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", record):
+                obstructions.append((layer.group(1), tuple(float(v) / units for v in box)))
+
+    tracks = {}
+    for match in re.finditer(r"^TRACKS ([XY]) -?\d+ DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M):
+        tracks.setdefault((match.group(3), match.group(1)), float(match.group(2)) / units)
 
     stripes = []
     wire_layers = set()
@@ -172,7 +209,8 @@ def read_def(path, sites):
         wire_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+|Pad)\b", record))
 
     return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
-            "stripes": stripes, "nets": nets, "wire_layers": wire_layers}
+            "obstructions": obstructions, "tracks": tracks, "stripes": stripes, "nets": nets,
+            "wire_layers": wire_layers}
 
 
 class Checks:
@@ -201,7 +239,7 @@ def check_layers(checks, settings, routing, layout):
         low, high = settings[key].split("-")
         checks.expect(low in allowed and high in allowed, f"{key} within {LAYER_RANGE[0]} to {LAYER_RANGE[1]}",
                       settings[key])
-    checks.expect(settings["bus_pin_layer"] in allowed and set(settings["side_pin_layers"]) <= set(allowed),
+    checks.expect(set(settings["bus_layers"]) <= set(allowed) and set(settings["port_layers"]) <= set(allowed),
                   "pin layers within range")
     outside = sorted({pin["layer"] for pin in layout["pins"].values() if pin["layer"] and pin["layer"] not in allowed}
                      | {layer for layer in layout["wire_layers"] if layer not in allowed})
@@ -232,6 +270,7 @@ def check_macros(checks, settings, masters, layout):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, b, _ in macros.values())
     utilization = 100.0 * (cell_area + macro_area) / core_area
+    layout["utilization"] = utilization
     print(f"info  utilization {utilization:.1f} % (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"core {core_area:.0f} um2)")
     if settings.get("utilization") is not None:
@@ -246,7 +285,14 @@ def check_macros(checks, settings, masters, layout):
     for name, (orientation, box, _) in sorted(macros.items()):
         checks.expect(orientation in ORIENTATIONS, f"orientation of {name}", orientation)
         gap = min(box[1] - core[1], core[3] - box[3])
-        checks.expect(0.0 <= gap < row_height, f"{name} flush with the core edge", f"{gap:.3f} um")
+        # on the row's outline the register file stands at the band's north edge under a macro of the north row
+        above = [(other[1] - box[3], other_name) for other_name, (_, other, _) in macros.items()
+                 if other_name != name and other[0] < box[2] and box[0] < other[2] and other[1] >= box[3]]
+        if settings["outline"] == "row" and not 0.0 <= gap < row_height and above:
+            gap, neighbour = min(above)
+            checks.expect(0.0 <= gap < row_height, f"{name} flush with {neighbour} above it", f"{gap:.3f} um")
+        else:
+            checks.expect(0.0 <= gap < row_height, f"{name} flush with the core edge", f"{gap:.3f} um")
         keepout = (max(core[0], box[0] - halo), max(core[1], box[1] - halo),
                    min(core[2], box[2] + halo), min(core[3], box[3] + halo))
         covered = any(owner == name and b[0] <= keepout[0] + 1e-3 and b[1] <= keepout[1] + 1e-3
@@ -257,18 +303,29 @@ def check_macros(checks, settings, masters, layout):
                       f"blockage {'present' if covered else 'missing'}, {len(intruders)} cells inside")
 
 
+def on_edge(box, die, edge):
+    return {"north": box[3] >= die[3] - 1e-3, "south": box[1] <= die[1] + 1e-3,
+            "west": box[0] <= die[0] + 1e-3, "east": box[2] >= die[2] - 1e-3}[edge]
+
+
+def along(box, edge):
+    """The span of a shape along an edge of the die."""
+    return (box[0], box[2]) if edge in ("north", "south") else (box[1], box[3])
+
+
 def check_pins(checks, settings, layout):
     die_width, die_height = layout["die"][2], layout["die"][3]
-    middle = die_height / 2
-    bus = settings["bus_pin_layer"]
-    sides = set(settings["side_pin_layers"])
+    edges = PIN_EDGES[settings["outline"]]
+    bus = set(settings["bus_layers"])
+    sides = set(settings["port_layers"])
+    control_length = die_height if edges["control"] in ("west", "east") else die_width
     rules = [
-        (r"tu_in_", "north", {bus}, None),
-        (r"tu_out_", "south", {bus}, None),
-        (r"(smp|est)_", "west", sides, None),
-        (r"(clk|pclk)$", "east", sides, 2.0),
-        (r"(apb_|done$)", "east", sides, die_height / 6),
-        (r"(rst_n|prst_n|scan_)", "east", sides, None),
+        (r"tu_in_", edges["bus_in"], bus, None),
+        (r"tu_out_", edges["bus_out"], bus, None),
+        (r"(smp|est)_", edges["sample"], sides, None),
+        (r"(clk|pclk)$", edges["control"], sides, 2.0),
+        (r"(apb_|done$)", edges["control"], sides, control_length / 6),
+        (r"(rst_n|prst_n|scan_)", edges["control"], sides, None),
     ]
     misplaced = []
     for name, pin in sorted(layout["pins"].items()):
@@ -277,9 +334,8 @@ def check_pins(checks, settings, layout):
             misplaced.append(f"{name} unexpected or unplaced")
             continue
         x0, y0, x1, y1 = pin["box"]
-        edge = {"north": y1 >= die_height - 1e-3, "south": y0 <= 1e-3,
-                "west": x0 <= 1e-3, "east": x1 >= die_width - 1e-3}[rule[1]]
-        near_middle = rule[3] is None or abs((y0 + y1) / 2 - middle) <= rule[3]
+        edge = on_edge(pin["box"], layout["die"], rule[1])
+        near_middle = rule[3] is None or abs(sum(along(pin["box"], rule[1])) / 2 - control_length / 2) <= rule[3]
         if not edge or pin["layer"] not in rule[2] or not near_middle:
             misplaced.append(f"{name} on {pin['layer']} at ({(x0 + x1) / 2:.2f}, {(y0 + y1) / 2:.2f})")
     checks.expect(not misplaced, "pin sides and layers", "; ".join(misplaced[:5]) or f"{len(layout['pins'])} pins")
@@ -290,22 +346,179 @@ def check_pins(checks, settings, layout):
             continue
         partner = layout["pins"].get("tu_out_" + name[len("tu_in_"):])
         if partner is None or partner["layer"] is None or pin["layer"] is None or \
-                abs((pin["box"][0] + pin["box"][2]) - (partner["box"][0] + partner["box"][2])) > 2e-3:
+                abs(sum(along(pin["box"], edges["bus_in"])) - sum(along(partner["box"], edges["bus_in"]))) > 2e-3:
             unpaired.append(name)
-    checks.expect(not unpaired, "tap-update bit b at one x on both edges", ", ".join(unpaired[:5]) or "513 pairs")
+    coordinate = "x" if edges["bus_in"] in ("north", "south") else "y"
+    checks.expect(not unpaired, f"tap-update bit b at one {coordinate} on both edges",
+                  ", ".join(unpaired[:5]) or "513 pairs")
 
-    straps = [s for s in layout["stripes"] if s[1] == bus and s[0] in ("VDD", "VSS")]
-    blocked = [name for name, pin in layout["pins"].items() if name.startswith("tu_") and pin["layer"] == bus and any(
-        overlaps(pin["box"], (s[3] - s[2] / 2, min(s[4], s[6]), s[3] + s[2] / 2, max(s[4], s[6]))) for s in straps)]
-    checks.expect(not blocked, "tap-update pins between the supply straps", ", ".join(blocked[:5]) or "clear")
+    if settings["outline"] == "column":
+        straps = [s for s in layout["stripes"] if s[1] == settings["bus_pin_layer"] and s[0] in ("VDD", "VSS")]
+        blocked = [name for name, pin in layout["pins"].items() if name.startswith("tu_") and pin["layer"] in bus
+                   and any(overlaps(pin["box"], (s[3] - s[2] / 2, min(s[4], s[6]), s[3] + s[2] / 2, max(s[4], s[6])))
+                           for s in straps)]
+        checks.expect(not blocked, "tap-update pins between the supply straps", ", ".join(blocked[:5]) or "clear")
 
+    top = settings["top_layer"]
+    straps = [s for s in layout["stripes"] if s[1] == top and s[0] in ("VDD", "VSS")]
     for net in ("VDD", "VSS"):
         full = sorted(s[3] for s in straps if s[0] == net and min(s[4], s[6]) <= 1e-3
                       and max(s[4], s[6]) >= die_height - 1e-3)
         gaps = [b - a for a, b in zip(full, full[1:])]
         checks.expect(len(full) > 1 and max(gaps) <= STRAP_GAP_UM,
-                      f"{net} straps on {bus} over the full height at most {STRAP_GAP_UM} um apart",
+                      f"{net} straps on {top} over the full height at most {STRAP_GAP_UM} um apart",
                       f"{len(full)} straps, widest gap {max(gaps, default=0):.2f} um")
+
+
+def stripe_box(stripe):
+    _, _, width, x0, y0, x1, y1 = stripe
+    if x0 == x1:
+        return (x0 - width / 2, min(y0, y1), x0 + width / 2, max(y0, y1))
+    return (min(x0, x1), y0 - width / 2, max(x0, x1), y0 + width / 2)
+
+
+def uncovered(spans, low, high):
+    """The parts of low to high that no span covers."""
+    gaps = []
+    reached = low
+    for start, end in sorted(spans):
+        if start > reached + 1e-6:
+            gaps.append((reached, min(start, high)))
+        reached = max(reached, end)
+    if reached < high - 1e-6:
+        gaps.append((reached, high))
+    return [(start, end) for start, end in gaps if end > start + 1e-6]
+
+
+def row_macros(layout, masters):
+    """The macros of the north and south rows, flush with the core edges, and the others."""
+    rows = layout["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] + r[3] for r in rows))
+    row_height = min(r[3] for r in rows)
+    found = {"north": [], "south": [], "other": []}
+    for name, (master, _, x, y, orientation) in layout["components"].items():
+        if not masters[master]["class"].startswith("BLOCK"):
+            continue
+        width, height = masters[master]["size"]
+        if orientation in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        box = (x, y, x + width, y + height)
+        place = "south" if box[1] - core[1] < row_height else "north" if core[3] - box[3] < row_height else "other"
+        found[place].append((box, name, master))
+    return found
+
+
+def check_row_pins(checks, settings, masters, layout):
+    """The row's bus in the band below the register file, the other pins in the pockets at mid-edge, every pin
+    clear of its layer's straps, and the seams clear of supply straps."""
+    die = layout["die"]
+    halo = settings["macro_halo"]
+    macros = row_macros(layout, masters)
+    bus_pins = {name: pin for name, pin in layout["pins"].items() if name.startswith("tu_") and pin["layer"]}
+
+    register_files = [box for box, _, master in macros["other"] if master.startswith("fakeregfile")]
+    if not macros["south"] or len(register_files) != 1 or not bus_pins:
+        checks.expect(False, "tap-update pins in the band below the register file",
+                      f"{len(macros['south'])} macros in the south row, {len(register_files)} register files in the "
+                      f"band, {len(bus_pins)} bus pins")
+    else:
+        low = max(box[3] for box, _, _ in macros["south"]) + halo + settings["bus_keepout"]
+        high = register_files[0][1] - halo - settings["bus_keepout"]
+        centres = {name: (pin["box"][1] + pin["box"][3]) / 2 for name, pin in bus_pins.items()}
+        outside = sorted(name for name, y in centres.items() if not low - 1e-3 <= y <= high + 1e-3)
+        checks.expect(not outside, "tap-update pins in the band below the register file",
+                      ", ".join(outside[:5]) or f"{len(centres)} pins from {min(centres.values()):.2f} to "
+                      f"{max(centres.values()):.2f} um, band {low:.2f} to {high:.2f} um")
+
+    middle = (die[0] + die[2]) / 2
+    for edge in ("north", "south"):
+        row = sorted(macros[edge])
+        pocket = next(((left[2], right[0]) for (left, _, _), (right, _, _) in zip(row, row[1:])
+                       if left[2] < middle < right[0]), None)
+        pins = {name: pin for name, pin in layout["pins"].items() if pin["layer"] and on_edge(pin["box"], die, edge)}
+        if pocket is None:
+            checks.expect(False, f"{edge} pins in the pocket of the {edge} row at mid-edge",
+                          f"no gap of the {edge} row spans the middle at {middle:.2f} um")
+            continue
+        outside = sorted(name for name, pin in pins.items() if pin["box"][0] < pocket[0] or pin["box"][2] > pocket[1])
+        spans = [pin["box"][0] for pin in pins.values()] + [pin["box"][2] for pin in pins.values()]
+        checks.expect(bool(pins) and not outside, f"{edge} pins in the pocket of the {edge} row at mid-edge",
+                      ", ".join(outside[:5]) or f"{len(pins)} pins from {min(spans, default=0):.2f} to "
+                      f"{max(spans, default=0):.2f} um, pocket {pocket[0]:.2f} to {pocket[1]:.2f} um")
+
+    # a pin reaches into the die on its layer's tracks, so no strap of that layer may run beside it
+    clearance = settings["pin_clearance"]
+    crowded = []
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["layer"] is None:
+            continue
+        edge = next((edge for edge in ("west", "east", "north", "south") if on_edge(pin["box"], die, edge)), None)
+        if edge is None:
+            crowded.append(f"{name} on no edge")
+            continue
+        low, high = along(pin["box"], edge)
+        for stripe in layout["stripes"]:
+            running_in = (stripe[4] == stripe[6]) if edge in ("west", "east") else (stripe[3] == stripe[5])
+            if stripe[1] != pin["layer"] or not running_in:
+                continue
+            start, end = along(stripe_box(stripe), edge)
+            if start - clearance < high and low < end + clearance:
+                crowded.append(f"{name} on {pin['layer']} beside {stripe[0]} at {(start + end) / 2:.3f} um")
+                break
+    checks.expect(not crowded, f"pins at least {clearance:g} um from the supply straps of their layer",
+                  "; ".join(crowded[:4]) + (f" and {len(crowded) - 4} more" if len(crowded) > 4 else "")
+                  if crowded else f"{len(layout['pins'])} pins")
+
+    band = settings["seam_band"]
+    crossing = sorted({f"{stripe[0]} {stripe[1]}" for stripe in layout["stripes"]
+                       if stripe_box(stripe)[0] < die[0] + band or stripe_box(stripe)[2] > die[2] - band})
+    checks.expect(not crossing, f"no supply strap in the {band:g} um seam bands of the west and east edges",
+                  ", ".join(crossing) or f"{len(layout['stripes'])} straps clear")
+
+
+def check_seams(checks, settings, layout):
+    """The west and east edges, where the copies abut: some layers kept clear over the whole band, the bus pin
+    layers but for each bus pin and the tracks beside it."""
+    die = layout["die"]
+    band = settings["seam_band"]
+    bands = {"west": (die[0], die[0] + band), "east": (die[2] - band, die[2])}
+    for layer in settings["seam_layers"] + settings["seam_pin_layers"]:
+        pitch = layout["tracks"].get((layer, "Y"))
+        openings = 0
+        bus_pins = 0
+        faults = []
+        for edge, (x0, x1) in bands.items():
+            spans = [(box[1], box[3]) for name, box in layout["obstructions"]
+                     if name == layer and box[0] <= x0 + 1e-6 and box[2] >= x1 - 1e-6]
+            gaps = uncovered(spans, die[1], die[3])
+            if layer in settings["seam_layers"]:
+                faults += [f"{edge} open from {start:.3f} to {end:.3f} um" for start, end in gaps]
+                continue
+            if pitch is None:
+                faults.append(f"no tracks of {layer} across the {edge} edge in the DEF")
+                continue
+            pins = [along(pin["box"], edge) for name, pin in layout["pins"].items()
+                    if name.startswith("tu_") and pin["layer"] == layer and on_edge(pin["box"], die, edge)]
+            reach = SEAM_OPENING_TRACKS * pitch
+            windows = [((low + high) / 2 - reach, (low + high) / 2 + reach) for low, high in pins]
+            for start, end in gaps:
+                if uncovered([(max(a, start), min(b, end)) for a, b in windows if a < end and start < b], start, end):
+                    faults.append(f"{edge} open from {start:.3f} to {end:.3f} um beyond a bus pin's tracks")
+            closed = [(low, high) for low, high in pins
+                      if not any(start <= low + 1e-6 and high <= end + 1e-6 for start, end in gaps)]
+            faults += [f"{edge} bus pin at {(low + high) / 2:.3f} um closed" for low, high in closed]
+            openings += len(gaps)
+            bus_pins += len(pins)
+        if layer in settings["seam_layers"]:
+            checks.expect(not faults, f"{layer} kept clear over the whole west and east edges in a band of {band:g} um",
+                          "; ".join(faults[:4]) or "closed over both edges")
+        else:
+            checks.expect(not faults, f"{layer} kept clear along the west and east edges in a band of {band:g} um but "
+                          "for the bus pins and the tracks beside each",
+                          "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "")
+                          if faults else f"{bus_pins} bus pins in {openings} openings, none open beyond "
+                          f"{SEAM_OPENING_TRACKS:g} tracks of a pin")
 
 
 def check_scan(checks, settings, masters, layout):
@@ -395,65 +608,108 @@ def check_scan(checks, settings, masters, layout):
     checks.expect(enables == {"scan_en"}, "scan enable from scan_en", ", ".join(sorted(map(str, enables))))
 
 
-def floorplan_record(layout):
-    """What every grade shares with release 1.0: outline, pins, macros, power grid and the scan chains."""
+def floorplan_record(layout, settings, def_file):
+    """The outline, pins, macros, power grid and scan chains that every grade shares with release 1.0, and the
+    utilization, routing keep-outs and spare flops that the row's record keeps besides."""
     grid = sorted(f"{net} {layer} {width:.4f} {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f}"
                   for net, layer, width, x0, y0, x1, y1 in layout["stripes"])
     macros = {}
     for name, (master, _, x, y, orientation) in layout["components"].items():
         if master.startswith(("fakeram", "fakeregfile")):
             macros[name] = [master, round(x, 4), round(y, 4), orientation]
-    return {
-        "generated_by": "check_floorplan.py --write-reference from the placed DEF of release 1.0",
+    record = {
+        "generated_by": f"check_floorplan.py --write-reference with LAYOUT_OUTLINE={settings['outline']} "
+                        f"from {def_file}",
+        "name": f"the recorded {settings['outline']}",
         "die": [round(v, 4) for v in layout["die"]],
+        "utilization": round(layout["utilization"], 2),
         "pins": {name: [pin["layer"], [round(v, 4) for v in pin["box"]]] if pin["layer"] else None
                  for name, pin in sorted(layout["pins"].items())},
         "macros": dict(sorted(macros.items())),
         "grid_stripes": len(grid),
         "grid_sha256": hashlib.sha256("\n".join(grid).encode()).hexdigest(),
-        "chains": layout["chain_lengths"],
     }
+    keepouts = obstruction_lines(layout)
+    record["obstructions"] = len(keepouts)
+    record["obstructions_sha256"] = hashlib.sha256("\n".join(keepouts).encode()).hexdigest()
+    record["chains"] = layout["chain_lengths"]
+    record["spare_flops"] = layout["spare_flops"]
+    return record
 
 
-def check_reference(checks, layout, path):
-    with open(path) as file:
-        reference = json.load(file)
-    record = floorplan_record(layout)
-    checks.expect(record["die"] == reference["die"], "outline of release 1.0",
+def obstruction_lines(layout):
+    return sorted(f"{layer} {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f}" for layer, (x0, y0, x1, y1) in layout["obstructions"])
+
+
+def check_reference(checks, layout, settings, reference):
+    record = floorplan_record(layout, settings, "")
+    name = reference.get("name", "release 1.0")
+    checks.expect(record["die"] == reference["die"], f"outline of {name}",
                   f"{record['die']} against {reference['die']}")
-    moved = sorted(name for name in set(record["pins"]) | set(reference["pins"])
-                   if record["pins"].get(name) != reference["pins"].get(name))
-    checks.expect(not moved, "pins of release 1.0, by name, layer and shape",
+    moved = sorted(pin for pin in set(record["pins"]) | set(reference["pins"])
+                   if record["pins"].get(pin) != reference["pins"].get(pin))
+    checks.expect(not moved, f"pins of {name}, by name, layer and shape",
                   ", ".join(moved[:5]) + (f" and {len(moved) - 5} more" if len(moved) > 5 else "")
                   if moved else f"{len(record['pins'])} pins")
-    moved = sorted(name for name in set(record["macros"]) | set(reference["macros"])
-                   if record["macros"].get(name) != reference["macros"].get(name))
-    checks.expect(not moved, "macros of release 1.0, by master, place and orientation",
+    moved = sorted(macro for macro in set(record["macros"]) | set(reference["macros"])
+                   if record["macros"].get(macro) != reference["macros"].get(macro))
+    checks.expect(not moved, f"macros of {name}, by master, place and orientation",
                   ", ".join(moved) if moved else f"{len(record['macros'])} macros")
-    checks.expect(record["grid_sha256"] == reference["grid_sha256"], "power grid of release 1.0, stripe by stripe",
+    checks.expect(record["grid_sha256"] == reference["grid_sha256"], f"power grid of {name}, stripe by stripe",
                   f"{record['grid_stripes']} stripes against {reference['grid_stripes']}")
+    if "obstructions_sha256" in reference:
+        checks.expect(record["obstructions_sha256"] == reference["obstructions_sha256"],
+                      f"routing keep-outs of {name}, shape by shape",
+                      f"{record['obstructions']} shapes against {reference['obstructions']}")
     # spare flops join the chains from release 1.2, so the function's flops are counted apart
     lengths, released = record["chains"], reference["chains"]
     spares = layout["spare_flops"]
+    recorded_spares = reference.get("spare_flops", 0)
     spread = (max(lengths[:CLK_CHAINS]) - min(lengths[:CLK_CHAINS])) / max(min(lengths[:CLK_CHAINS]), 1)
-    checks.expect(len(lengths) == len(released) and sum(lengths) - spares == sum(released) and spread <= CHAIN_BALANCE,
-                  "scan chains of release 1.0, in number and balance",
+    if "spare_flops" in reference:
+        against = (f"{name} {len(released)} chains of {min(released[:CLK_CHAINS])} to {max(released[:CLK_CHAINS])}, "
+                   f"{sum(released) - recorded_spares} of the function and {recorded_spares} spares")
+    else:
+        against = (f"{name} {len(released)} chains of {min(released[:CLK_CHAINS])} to {max(released[:CLK_CHAINS])}, "
+                   f"{sum(released)} in all")
+    checks.expect(len(lengths) == len(released) and sum(lengths) - spares == sum(released) - recorded_spares
+                  and spread <= CHAIN_BALANCE,
+                  f"scan chains of {name}, in number and balance",
                   f"{len(lengths)} chains of {min(lengths[:CLK_CHAINS])} to {max(lengths[:CLK_CHAINS])} flops on clk, "
-                  f"{sum(lengths) - spares} of the function and {spares} spares; release 1.0 {len(released)} chains "
-                  f"of {min(released[:CLK_CHAINS])} to {max(released[:CLK_CHAINS])}, {sum(released)} in all")
+                  f"{sum(lengths) - spares} of the function and {spares} spares; {against}")
+
+
+def write_reference(record, path):
+    lines = []
+    for key, value in record.items():
+        if isinstance(value, dict):
+            inner = ",\n".join(f"  {json.dumps(k)}: {json.dumps(v)}" for k, v in value.items())
+            lines.append(f" {json.dumps(key)}: {{\n{inner}\n }}")
+        else:
+            lines.append(f" {json.dumps(key)}: {json.dumps(value)}")
+    with open(path, "w") as file:
+        file.write("{\n" + ",\n".join(lines) + "\n}\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--setup", required=True, help="the block's flow settings (setup.tcl)")
     parser.add_argument("--def", dest="def_file", required=True, help="the placed DEF")
-    parser.add_argument("--utilization", type=float, help="utilization target in percent, once the outline is frozen")
-    parser.add_argument("--reference", help="the floorplan record of release 1.0, which every grade keeps")
+    parser.add_argument("--utilization", type=float, help="utilization target in percent, once the outline is frozen; "
+                        "a record that keeps a utilization sets it otherwise")
+    parser.add_argument("--reference", help="the floorplan record of release 1.0, which every grade keeps, or the "
+                        "row's own")
     parser.add_argument("--write-reference", help="write the DEF's floorplan record here instead of checking")
     options = parser.parse_args()
 
     settings = read_settings(options.setup)
+    reference = None
+    if options.reference and not options.write_reference:
+        with open(options.reference) as file:
+            reference = json.load(file)
     settings["utilization"] = options.utilization
+    if options.utilization is None and reference is not None:
+        settings["utilization"] = reference.get("utilization")
     routing, masters, sites = read_lefs(settings["lefs"])
     layout = read_def(options.def_file, sites)
 
@@ -461,21 +717,15 @@ def main():
     check_layers(checks, settings, routing, layout)
     check_macros(checks, settings, masters, layout)
     check_pins(checks, settings, layout)
+    if settings["outline"] == "row":
+        check_row_pins(checks, settings, masters, layout)
+        check_seams(checks, settings, layout)
     check_scan(checks, settings, masters, layout)
     if options.write_reference:
-        record = floorplan_record(layout)
-        lines = []
-        for key, value in record.items():
-            if isinstance(value, dict):
-                inner = ",\n".join(f"  {json.dumps(k)}: {json.dumps(v)}" for k, v in value.items())
-                lines.append(f" {json.dumps(key)}: {{\n{inner}\n }}")
-            else:
-                lines.append(f" {json.dumps(key)}: {json.dumps(value)}")
-        with open(options.write_reference, "w") as file:
-            file.write("{\n" + ",\n".join(lines) + "\n}\n")
+        write_reference(floorplan_record(layout, settings, options.def_file), options.write_reference)
         print(f"floorplan record written to {options.write_reference}")
-    elif options.reference:
-        check_reference(checks, layout, options.reference)
+    elif reference is not None:
+        check_reference(checks, layout, settings, reference)
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 

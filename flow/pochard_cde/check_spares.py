@@ -31,13 +31,6 @@ GROUP_MIX = {
     "tielo": ("TIELOx1_ASAP7_75t_L", 1),
 }
 GROUP_CELLS = 19
-GROUPS = 86
-GRID_POINTS = 46
-SECOND_GROUPS = 28
-CHANNEL_GROUPS = 12
-CHANNELS = 6
-PCLK_GROUPS = 14
-GRID_PITCH_UM = 20.0
 REACH_UM = 20.0
 ARRIVAL_WINDOW_PS = 30.0
 ARRIVAL_CORNER = "SS"
@@ -47,7 +40,26 @@ SPARE = re.compile(r"^(spare_(clk|pclk)_(\d+))_(.+)$")
 CHANNEL = re.compile(r"^channel_")
 TIE = re.compile(r"^TIE(HI|LO)")
 PORT_REGISTER = re.compile(r"^(\S+) port register\b")
-REGION_ORDER = ["west pocket", "middle band", "east pocket"]
+
+# the number and placement of the groups by outline, under the same rules; on the row derivative's outline the grid
+# of 8 by 11 points at 18.5 um holds 56 points in the band and four in each pocket, at mid-edge between the halves of
+# a macro row with the APB side in the north one, and there are four pin channels
+TARGETS = {
+    "column": {"groups": 86, "grid points": 46, "second groups": 28, "channel groups": 12, "channels": 6,
+               "pclk groups": 14},
+    "row": {"groups": 80, "grid points": 64, "second groups": 8, "channel groups": 8, "channels": 4,
+            "pclk groups": 4},
+}
+REGION_ORDER = {
+    "column": ["west pocket", "middle band", "east pocket"],
+    "row": ["south pocket", "middle band", "north pocket"],
+}
+POINT_CLOCKS = {"west pocket": ["clk", "clk"], "east pocket": ["clk", "pclk"], "south pocket": ["clk", "clk"],
+                "north pocket": ["clk", "pclk"], None: ["clk"]}
+POINT_RULE = {
+    "column": "clk and clk in the west pocket, clk and pclk in the east, clk in the band",
+    "row": "clk and clk in the south pocket, clk and pclk in the north, clk in the band",
+}
 
 # gate functions of the group's kinds, by pin
 GATE_FUNCTIONS = {
@@ -76,9 +88,14 @@ def read_settings(path):
     def words(name):
         return list(tcl.splitlist(tcl.eval(f"set {name}")))
 
+    outline = tcl.eval("set outline") if tcl.eval("info exists outline") == "1" else "column"
+    if outline not in TARGETS:
+        raise ValueError(f"unknown outline {outline} in the flow settings")
     return {
         "lefs": [tcl.eval("set tech_lef"), *words("cell_lefs"), *words("macro_lefs")],
         "spare_cells": words("spare_cells"),
+        "outline": outline,
+        "grid_pitch": float(tcl.eval("set spare_pitch")),
     }
 
 
@@ -218,8 +235,9 @@ def macro_label(name):
     return re.sub(r"^u_", "", parts[-2] if len(parts) > 1 else parts[0])
 
 
-def floorplan_regions(layout, masters):
-    """The pockets beyond the macro rows, the band between them and the pin channels between macro pairs."""
+def floorplan_regions(layout, masters, outline):
+    """The pockets beyond the macro rows, or on the row's outline between the halves of each macro row at mid-edge,
+    the band between the rows and the pin channels between macro pairs."""
     rows = layout["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] for r in rows), max(r[1] + r[3] for r in rows))
@@ -236,47 +254,70 @@ def floorplan_regions(layout, masters):
     if not south or not north:
         raise ValueError("the DEF has no macro row at the south or north core edge")
 
-    # a channel is a gap of at least a micron between neighbours in a row, over the height they share
+    # a channel is a gap of at least a micron between neighbours in a row, over the height they share; on the row's
+    # outline the gap across the middle of the die is the row's pocket
+    middle = (core[0] + core[2]) / 2
     channels = {}
+    pockets = 0
     for row in (north, south):
         row.sort()
         for (left, left_name), (right, right_name) in zip(row, row[1:]):
-            if right[0] - left[2] >= 1.0:
+            if outline == "row" and left[2] < middle < right[0]:
+                pockets += 1
+            elif right[0] - left[2] >= 1.0:
                 label = f"channel_{macro_label(left_name)}_{macro_label(right_name)}"
                 channels[label] = (left[2], max(left[1], right[1]), right[0], min(left[3], right[3]))
+    if outline == "row" and pockets != 2:
+        raise ValueError(f"{pockets} of the two macro rows are split at mid-edge by a pocket")
     return {
+        "outline": outline,
         "core": core,
         "west_end": max(min(b[0] for b, _ in south), min(b[0] for b, _ in north)),
         "east_end": min(max(b[2] for b, _ in south), max(b[2] for b, _ in north)),
+        "north_row": min(b[1] for b, _ in north),
+        "south_row": max(b[3] for b, _ in south),
         "channels": channels,
+        "targets": TARGETS[outline],
+        "order": REGION_ORDER[outline],
     }
+
+
+def pocket_of(point, plan):
+    if plan["outline"] == "row":
+        if point[1] > plan["north_row"]:
+            return "north pocket"
+        if point[1] < plan["south_row"]:
+            return "south pocket"
+        return None
+    if point[0] < plan["west_end"]:
+        return "west pocket"
+    if point[0] > plan["east_end"]:
+        return "east pocket"
+    return None
 
 
 def region_of(point, plan):
     for name, box in plan["channels"].items():
         if inside(point, box):
             return name
-    if point[0] < plan["west_end"]:
-        return "west pocket"
-    if point[0] > plan["east_end"]:
-        return "east pocket"
-    return "middle band"
+    return pocket_of(point, plan) or "middle band"
 
 
-def check_mix(checks, settings, groups, layout, change=None):
+def check_mix(checks, settings, groups, layout, plan, change=None):
+    targets = plan["targets"]
     listed = settings["spare_cells"]
     flow_mix = {listed[i]: (listed[i + 1], int(listed[i + 2])) for i in range(0, len(listed) - 2, 3)}
     checks.expect(flow_mix == GROUP_MIX and sum(c for _, c in GROUP_MIX.values()) == GROUP_CELLS,
                   "spare mix of the flow settings", f"{sum(c for _, c in flow_mix.values())} cells of "
                   f"{len(flow_mix)} kinds against {GROUP_CELLS} of {len(GROUP_MIX)}")
 
-    checks.expect(len(groups) == GROUPS, f"{GROUPS} spare groups", f"{len(groups)} found")
+    checks.expect(len(groups) == targets["groups"], f"{targets['groups']} spare groups", f"{len(groups)} found")
     indices = collections.Counter(entry["index"] for entry in groups.values())
     bad = [f"{group}" for group, entry in groups.items()
            if len(entry["index"]) != 2 or indices[entry["index"]] > 1]
     checks.expect(not bad, "group indices of two digits, each used once", some(bad) or f"{len(indices)} indices")
     pclk = sum(entry["clock"] == "pclk" for entry in groups.values())
-    checks.expect(pclk == PCLK_GROUPS, f"{PCLK_GROUPS} groups on pclk", f"{pclk} found")
+    checks.expect(pclk == targets["pclk groups"], f"{targets['pclk groups']} groups on pclk", f"{pclk} found")
 
     partial = []
     for group, entry in sorted(groups.items()):
@@ -296,7 +337,7 @@ def check_mix(checks, settings, groups, layout, change=None):
     used = collections.Counter(layout["components"][name][0] for name in cells_of(groups) if name in (change or {}))
     for kind, (master, count) in GROUP_MIX.items():
         split = f", {used[master]} used and {counts[master] - used[master]} free" if change is not None else ""
-        checks.expect(counts[master] == GROUPS * count, f"{GROUPS * count} {master} in spares",
+        checks.expect(counts[master] == targets["groups"] * count, f"{targets['groups'] * count} {master} in spares",
                       f"{counts[master]} found{split}")
     others = {master: n for master, n in counts.items() if master not in {m for m, _ in GROUP_MIX.values()}}
     checks.expect(not others, "no spare of another master", some(f"{n} {m}" for m, n in others.items()) or "none")
@@ -316,9 +357,10 @@ def check_mix(checks, settings, groups, layout, change=None):
 
 
 def check_placement(checks, groups, plan):
+    targets = plan["targets"]
     core = plan["core"]
-    columns = max(1, round((core[2] - core[0]) / GRID_PITCH_UM))
-    rows = max(1, round((core[3] - core[1]) / GRID_PITCH_UM))
+    columns = max(1, round((core[2] - core[0]) / plan["grid_pitch"]))
+    rows = max(1, round((core[3] - core[1]) / plan["grid_pitch"]))
     pitch_x = (core[2] - core[0]) / columns
     pitch_y = (core[3] - core[1]) / rows
 
@@ -338,23 +380,19 @@ def check_placement(checks, groups, plan):
         points[point].append(group)
 
     second = sum(len(members) - 1 for members in points.values())
-    checks.expect(len(points) == GRID_POINTS, f"{GRID_POINTS} grid points of {GRID_PITCH_UM:g} um with groups",
+    checks.expect(len(points) == targets["grid points"],
+                  f"{targets['grid points']} grid points of {plan['grid_pitch']:g} um with groups",
                   f"{len(points)} points, {columns} by {rows} grid of {pitch_x:.2f} by {pitch_y:.2f} um, "
                   f"groups up to {offset:.1f} um from their point")
-    checks.expect(second == SECOND_GROUPS, f"{SECOND_GROUPS} second groups in the pockets", f"{second} found")
+    checks.expect(second == targets["second groups"], f"{targets['second groups']} second groups in the pockets",
+                  f"{second} found")
 
     wrong = []
     for point, members in sorted(points.items()):
         clocks = sorted(groups[group]["clock"] for group in members)
-        if point[0] < plan["west_end"]:
-            expected = ["clk", "clk"]
-        elif point[0] > plan["east_end"]:
-            expected = ["clk", "pclk"]
-        else:
-            expected = ["clk"]
-        if clocks != expected:
+        if clocks != POINT_CLOCKS[pocket_of(point, plan)]:
             wrong.append(f"({point[0]:.1f}, {point[1]:.1f}) {'+'.join(clocks)}")
-    checks.expect(not wrong, "clk and clk in the west pocket, clk and pclk in the east, clk in the band",
+    checks.expect(not wrong, POINT_RULE[plan["outline"]],
                   some(wrong) if wrong else f"{len(points)} points")
 
     count = sum(len(members) for members in channel_groups.values())
@@ -367,8 +405,9 @@ def check_placement(checks, groups, plan):
         if len(members) != 2 or share[0] >= 0.5 or share[1] < 0.5 \
                 or any(groups[g]["clock"] != "clk" for g in members):
             uneven.append(f"{name} {len(members)} groups at {', '.join(f'{s:.2f}' for s in share)}")
-    checks.expect(count == CHANNEL_GROUPS and len(plan["channels"]) == CHANNELS and not uneven,
-                  f"{CHANNEL_GROUPS} clk groups in the {CHANNELS} channels, one in each half of each",
+    checks.expect(count == targets["channel groups"] and len(plan["channels"]) == targets["channels"] and not uneven,
+                  f"{targets['channel groups']} clk groups in the {targets['channels']} channels, one in each half of "
+                  "each",
                   "; ".join(uneven) if uneven else
                   f"{count} groups at {min(shares, default=0):.2f} to {max(shares, default=0):.2f} of the length")
 
@@ -667,7 +706,7 @@ def report_regions(groups, plan, change):
         if entry["used"]:
             row["used"][group] = len(entry["used"])
 
-    order = REGION_ORDER + sorted(plan["channels"])
+    order = plan["order"] + sorted(plan["channels"])
     keys = sorted(rows, key=lambda key: (order.index(key[0]), key[1]))
     total = {"groups": sum(rows[key]["groups"] for key in keys), "full": sum(rows[key]["full"] for key in keys),
              "free": sum((rows[key]["free"] for key in keys), collections.Counter())}
@@ -711,7 +750,7 @@ def check_reach(checks, groups, layout, masters, netlist, plan, change=None):
 
     checks.expect(not unknown, "registers of the function clocked from clk or pclk",
                   some(unknown, 3) if unknown else f"{sum(n for n, _, _ in worst.values())} registers")
-    order = REGION_ORDER + sorted(plan["channels"])
+    order = plan["order"] + sorted(plan["channels"])
     for clock in ("clk", "pclk"):
         for region in order:
             if (clock, region) not in worst:
@@ -868,7 +907,8 @@ def main():
         settings = read_settings(options.setup)
         _, masters, sites = read_lefs(settings["lefs"])
         layout = read_def(options.def_file, sites)
-        plan = floorplan_regions(layout, masters)
+        plan = floorplan_regions(layout, masters, settings["outline"])
+        plan["grid_pitch"] = settings["grid_pitch"]
         netlist = Netlist(layout, masters)
         change = read_change(options.change) if options.change else None
         groups = collect_spares(layout, masters, change or ())
@@ -886,7 +926,7 @@ def main():
     if change is not None:
         print(f"info  revision of the placed layout {options.placed}, {len(change)} spares used by {options.change}")
     checks = Checks()
-    check_mix(checks, settings, groups, layout, change)
+    check_mix(checks, settings, groups, layout, plan, change)
     check_placement(checks, groups, plan)
     check_ties(checks, groups, netlist, change)
     check_flops(checks, groups, netlist, change)

@@ -322,13 +322,14 @@ def report(args):
         failures.append(f"the window holds {cycles} clk cycles, fewer than 2,000")
     if edges["duration_ps"] != cycles * period:
         failures.append(f"the activity lasts {edges['duration_ps']} ps, not the window's {cycles * period} ps")
-    if args.saving_mw is not None:
+    if args.saving_mw is not None or args.no_macro_edges:
         lines.append("")
-        try:
-            base = json.load(open(args.base))
-        except OSError as error:
-            base = None
-            failures.append(f"no result of the base: {error}")
+        base = None
+        if args.saving_mw is not None:
+            try:
+                base = json.load(open(args.base))
+            except OSError as error:
+                failures.append(f"no result of the base: {error}")
         verdict = "FAIL" if toggling else "pass"
         lines.append(f"{verdict}  macro clock pins that toggle in idle: {len(toggling)} of {len(MACRO_CLOCK_PINS)}"
                      + (f" ({', '.join(toggling)})" if toggling else ""))
@@ -388,6 +389,8 @@ def main():
     command.add_argument("--result", required=True)
     command.add_argument("--base")
     command.add_argument("--saving-mw", type=float)
+    command.add_argument("--no-macro-edges", action="store_true",
+                         help="fail where any macro clock pin toggles in idle, with no base to compare with")
     command.set_defaults(run=report)
 
     args = parser.parse_args()

@@ -39,3 +39,8 @@ set dont_use_except {HB1xp67_ASAP7_75t_L}
 # the routed leads of the first whole layout came 2 to 26 ps longer than the clock stage's estimates, which put a
 # phase bank 55 ps ahead and the skew over 60 ps, so the feeds are chosen for half the lead that the grades allow
 set macro_lead_limit 20
+
+# spare cells
+# the pockets are 36.6 um wide, so a 20 um grid stands one column in each, 21 um from registers at their edges; at
+# 18.5 um each pocket holds two columns
+set spare_pitch 18.5
