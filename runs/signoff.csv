@@ -95,3 +95,19 @@ pochard_cde_eco2,setup_slack_ns,0.035791
 pochard_cde_eco2,synth_cells,59009
 pochard_cde_eco2,timed_endpoints,53560
 pochard_cde_eco2,wire_length_um,546819
+pochard_cde_row,bench_sweep_cycles,17762
+pochard_cde_row,bench_sweep_end_ns,70659.2
+pochard_cde_row,bench_sweep_start_ns,57498.3
+pochard_cde_row,cell_area_um2,11454.7
+pochard_cde_row,core_area_um2,29242.8
+pochard_cde_row,die_area_um2,29617.2
+pochard_cde_row,excepted_endpoints,812
+pochard_cde_row,exceptions,7
+pochard_cde_row,hold_slack_ns,0.008498
+pochard_cde_row,max_delays_ns,0.741
+pochard_cde_row,period_ns,0.741
+pochard_cde_row,power_mw,137.871
+pochard_cde_row,setup_slack_ns,0.056358
+pochard_cde_row,synth_cells,59009
+pochard_cde_row,timed_endpoints,53458
+pochard_cde_row,wire_length_um,536094
