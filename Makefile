@@ -69,38 +69,44 @@ include flow/row.mk
 include tools/checks.mk
 include flow/revision.mk
 
-# landing checks: the testbench with coverage and mutants, the model, the layouts of both grades through detailed
-# routing and the ECO, the floorplan, scan and spare targets of both, the constraints on both placed layouts, and the
-# routed netlist against the RTL; then revision 1 and revision 2 of both grades: the patched testbench on the patched
-# RTL (with revision 2's check of the memory clock pins), the base against its digest and the change with its router
-# check, the nets and cells that it changed, and its routed netlist against the patched RTL; the workload runs of every
-# bench check the power window, and the window check and the pin check are each seen to fail once
-CI_BESIDE := function model finish finish-1500
-CI_AFTER := check-floorplan check-floorplan-1500 check-spares-placed check-spares-placed-1500 early early-1500 equiv-final \
-	revision-bench revision-bench-1500 finish-eco1 finish-1500-eco1 check-change-eco1 check-change-1500-eco1 \
-	equiv-final-eco1 equiv-final-1500-eco1 revision-bench-eco2 revision-bench-1500-eco2 finish-eco2 finish-1500-eco2 \
-	check-change-eco2 check-change-1500-eco2 equiv-final-eco2 equiv-final-1500-eco2 window-check-fault check-gate-fault-eco2
+# landing checks: the testbench with coverage and mutants, the model, the layouts of both grades and of the row
+# derivative through detailed routing and the ECO, the floorplan, scan and spare targets of each, the constraints on
+# each placed layout, and each routed netlist against its RTL; then revision 1 and revision 2 of both grades: the
+# patched testbench on the patched RTL (with revision 2's check of the memory clock pins), the base against its digest
+# and the change with its router check, the nets and cells that it changed, and its routed netlist against the
+# patched RTL; the workload runs of every bench check the power window, and the window check and the pin check are
+# each seen to fail once
+CI_FIRST := revision-sources revision-sources-eco2
+CI_BESIDE := function model finish finish-1500 finish-row
+CI_CHAIN_1350 := check-floorplan check-spares-placed early equiv-final revision-bench finish-eco1 check-change-eco1 \
+	equiv-final-eco1 revision-bench-eco2 finish-eco2 check-change-eco2 equiv-final-eco2 window-check-fault \
+	check-gate-fault-eco2
+CI_CHAIN_1500 := check-floorplan-1500 check-spares-placed-1500 early-1500 equiv-final-1500 revision-bench-1500 \
+	finish-1500-eco1 check-change-1500-eco1 equiv-final-1500-eco1 revision-bench-1500-eco2 finish-1500-eco2 \
+	check-change-1500-eco2 equiv-final-1500-eco2
+CI_CHAIN_ROW := check-floorplan-row check-spares-placed-row early-row equiv-final-row
+CI_CHAINS := CI_CHAIN_1350 CI_CHAIN_1500 CI_CHAIN_ROW
+CI_TARGETS := $(CI_FIRST) $(CI_BESIDE) $(foreach chain,$(CI_CHAINS),$($(chain)))
 
-# each target in a make of its own, the first four side by side, and the tally counts the targets that passed
+# each target in a make of its own: the revisions' shared sources first, then the layouts side by side, and then
+# one chain of targets for each configuration family, the chains side by side and each in order, since a revision's
+# make builds its base; no two makes ask for one configuration at once. Every tool keeps its own pinned thread count,
+# so a layout comes out the same as alone. The tally counts the targets that passed.
+ci_target = { $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1 && echo pass || echo FAIL; } > build/ci/$(1).result
+
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.result
-	@for target in $(CI_BESIDE); do \
-		{ $(MAKE) --no-print-directory $$target > build/ci/$$target.log 2>&1 && echo pass || echo FAIL; } \
-			> build/ci/$$target.result & \
-	done; \
-	wait
-	@for target in $(CI_AFTER); do \
-		{ $(MAKE) --no-print-directory $$target > build/ci/$$target.log 2>&1 && echo pass || echo FAIL; } \
-			> build/ci/$$target.result; \
-	done
+	@$(foreach target,$(CI_FIRST),$(call ci_target,$(target));)
+	@$(foreach target,$(CI_BESIDE),$(call ci_target,$(target)) &) wait
+	@$(foreach chain,$(CI_CHAINS),( $(foreach target,$($(chain)),$(call ci_target,$(target));) ) &) wait
 	@passed=0; failed=""; \
-	for target in $(CI_BESIDE) $(CI_AFTER); do \
+	for target in $(CI_TARGETS); do \
 		echo "=== make $$target"; \
 		cat build/ci/$$target.log; \
 		if [ "$$(cat build/ci/$$target.result)" = pass ]; then passed=$$((passed + 1)); else failed="$$failed $$target"; fi; \
 	done; \
-	for target in $(CI_BESIDE) $(CI_AFTER); do \
+	for target in $(CI_TARGETS); do \
 		echo "$$(cat build/ci/$$target.result) $$target"; \
 	done; \
 	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed$$failed"; \
@@ -133,19 +139,30 @@ equiv-final: $(LAYOUT_DIR)/6_final.v
 	$(MAKE) equiv
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(LAYOUT_DIR)/6_final.v
 
-# sign-off of both grades from a clean build, one after the other, then of revision 1 and revision 2 of each, and
-# then of the row derivative: the command, then the project's own checks of the targets that it does not measure
+# sign-off of every configuration from a clean build: the command, then the project's own checks of the targets that
+# it does not measure. The configurations run in two lanes side by side, the 1,350 MHz family with the row
+# derivative and the 1,500 MHz family, each lane in order, since a revision's make builds its base and no two makes
+# may ask for one configuration at once; the revisions' shared sources are made first. The row's whole sign-off
+# held at most 9.1 GB in its largest process and 16 GB of the machine in all, so two lanes fit in 48 GB. Each lane
+# writes a log of its own.
+SIGNOFF_LANE_1350 := "GRADE=1350" "GRADE=1350 REVISION=eco1" "GRADE=1350 REVISION=eco2" "OUTLINE=row"
+SIGNOFF_LANE_1500 := "GRADE=1500" "GRADE=1500 REVISION=eco1" "GRADE=1500 REVISION=eco2"
+SIGNOFF_LANES := 1350 1500
+
 signoff:
-	status=0; \
-	for grade in $(GRADES); do \
-		$(MAKE) --no-print-directory GRADE=$$grade signoff-grade || status=1; \
+	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory revision-sources
+	$(MAKE) --no-print-directory revision-sources-eco2
+	@$(foreach lane,$(SIGNOFF_LANES),( for config in $(SIGNOFF_LANE_$(lane)); do \
+		echo "=== make $$config signoff-grade"; \
+		$(MAKE) --no-print-directory $$config signoff-grade || echo "SIGNOFF LANE FAILED: $$config"; \
+	done ) > build/signoff/lane_$(lane).log 2>&1 &) wait
+	@status=0; \
+	for lane in $(SIGNOFF_LANES); do \
+		cat build/signoff/lane_$$lane.log; \
+		if grep -q '^SIGNOFF LANE FAILED' build/signoff/lane_$$lane.log; then status=1; fi; \
 	done; \
-	for grade in $(GRADES); do \
-		for revision in $(REVISIONS); do \
-			$(MAKE) --no-print-directory GRADE=$$grade REVISION=$$revision signoff-grade || status=1; \
-		done; \
-	done; \
-	$(MAKE) --no-print-directory OUTLINE=row signoff-grade || status=1; \
+	grep -h '^SIGNOFF LANE FAILED' $(foreach lane,$(SIGNOFF_LANES),build/signoff/lane_$(lane).log); \
 	exit $$status
 
 # the whole sign-off runs with the release bars, so that a clean build's run is also the release run; the release
