@@ -465,3 +465,62 @@ before the window, the patches and the change script were written. The runs are 
      - Corrected to 50.8 mW at the clock pins.
      - none needed
      - the idle power measurement gives 50.8 mW (1,350 MHz) and 56.5 mW (1,500 MHz) at the 14 pins, with leakage apart
+
+Row derivative review
+---------------------
+
+The findings below concern the row derivative, the 1,350 MHz grade on its outline turned a quarter with the bus
+crossing from the west edge to the east edge. The runs are in the run record "Row derivative".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 20 13
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H1
+     - A tree built through the memory gates loses the memories' hold lead. The tree builder balances clock gates as
+       sinks about 30 ps ahead of what they drive, so a memory behind its gate arrives with its channel registers or
+       later, where its inputs need it 6 to 40 ps ahead for 55 ps of hold at FF. The memories that needed 40 ps come
+       out about 35 ps short. The wrapper's ``ICGx1`` into a macro pin also gives about 325 ps of slew at SS.
+     - serious
+     - The clock script builds the memory branches as revision 2 of the grades builds its macro branches. Each gate
+       is an ``ICGx8DC`` beside its macro's pin, kept out of the builder's sinks and fed a gate delay plus the lead
+       early, for at least 5 ps of input hold at FF and a lead of at most 40 ps. The gates count only in the spread
+       over every clock pin.
+     - hold at FF in both modes in sign-off, and the memory leads and the gates' and macro pins' slew in ``make
+       check-clock-row``
+     - met: hold at FF +8.5 ps in both modes, memory leads -0.3 to +37.6 ps at SS, gate inputs at most 49.7 ps and memory clock pins 22.7 ps of slew at TT (run record "Row derivative")
+   * - H2
+     - The register file in the band blocks the straight bus. With the register file at the band's north edge, about
+       y = 127 to 156 um with its halo, about a quarter of evenly spread bus pins, about 131 bits, would fall in its
+       span. It blocks M4 across its width, and its own grid, at a pitch that does not line up with the core's,
+       blocks about 29% of the M6 tracks there.
+     - medium
+     - The bus pins spread over the band below the register file, whose lower 85 um hold about 990 free M6 and 1,760
+       free M4 tracks.
+     - the floorplan check of the pin positions (``make check-floorplan-row``), and the router's overflow and
+       violations at global and detailed route
+     - met: every bus pin below the register file, 0 overflow at global route and 0 router violations (run record "Row derivative")
+   * - H3
+     - The seam keep-out contradicts the bus pins. The grades keep M1 to M6 out of a band of 0.1 um along their seam
+       edges, since only M7 reaches them. At the row's seams the 1,026 bus pins stand on M4 and M6, so the same rule
+       would cover every pin or be broken, and the column check's continuity of the M7 straps across the seam has
+       nothing to find at a west or east edge.
+     - medium
+     - The band keeps M1 to M3 and M5 out over the whole edge, and M4 and M6 everywhere but the bus pin shapes, with
+       the tracks beside each pin clear. The row check counts the 513 bus pin pairs at each seam and checks no strap
+       continuity.
+     - ``make check-row-row`` and ``make row-drc-row``, each seen to fail once on a copy shifted by one track
+     - met for check-row and row-timing, which fail on the shifted copy; row-drc passes it, since a shift by one track brings no shape within a rule of the neighbour's at a west or east seam, and fails on a wire beside a bus pin that reaches the edge (run record "Row derivative")
+   * - H4
+     - The clock distance was misstated. From the north mid-edge pin the south row's channel registers, memory pins
+       and port registers lie about 74 + 198 = 272 um away, as in the grades, not 230 um.
+     - minor
+     - Stated as about 272 um, with the grades' 296 ps of insertion at SS as the estimate against 380 ps.
+     - the clock check's insertion at SS (``make check-clock-row``)
+     - met: 277.3 ps at SS, against 380 ps (run record "Row derivative")

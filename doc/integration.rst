@@ -328,3 +328,72 @@ Skew is defined over the pins that clock state, every register and memory clock 
 configuration. The spread over every clock pin with the clock gates included is reported beside it; in revision 2 a
 memory gate is clocked ahead of its memory, and that spread is 84.5 ps (1,350 MHz) and 86.8 ps (1,500 MHz) at SS. A gate's clock pin clocks no state,
 and its enable's setup and hold are timed.
+
+Row derivative
+--------------
+
+The row derivative ``pochard_cde_row`` is the 1,350 MHz grade on its outline turned a quarter, 149.04 um wide and 198.72
+um tall, for a die on which eight copies abut west to east with no channel and the tap-update bus passes straight
+through them. It is built from revision 2's sources, so its ports, register map and behaviour for chip software and the
+lane equalizer are those of revision 2, which are revision 1's (see Metal revision 1 and Revision 2). The
+specification's section "Row derivative" gives its pins, floorplan, grid, seams and clock tree.
+
+What the chip provides differs from the table at the top in these items:
+
+======================  ==================================================================================================
+Item                    Row derivative
+======================  ==================================================================================================
+``clk``                 741 ps at SS. The copy to the east may be clocked at most 65 ps later than its
+                        western neighbour (hold of the tap-update bus at FF) and at most 342 ps earlier
+                        (setup at SS), after the 22 ps setup and 8 ps hold uncertainty, as ``make row-timing-row``
+                        measures them.
+``pclk``, resets        as the 1,350 MHz grade.
+scan shift              as the 1,350 MHz grade, but ``scan_en`` must settle 1,315 ps before a ``clk``
+                        edge and hold 117 ps after it at SS.
+supply                  VDD and VSS on the 61 M7 straps of every copy, joined by the chip's M8, which runs east to west
+                        with one strap of each rail every 20 um, as the IR analysis assumes. No M7 strap crosses a
+                        copy's west or east edge, and the macro routes nothing above M7.
+placement               copies abutted west to east at the same y, unmirrored, so that bit b of ``tu_out_data`` on a
+                        copy's east edge meets bit b of ``tu_in_data`` of its eastern neighbour.
+======================  ==================================================================================================
+
+The tap-update bus is on M4 and M6, ``tu_in_*`` on the west edge and ``tu_out_*`` on the east edge, each bit at one y on
+both. The sample tap and the estimate output stand in the south pocket at mid-edge, and the clocks (at mid-edge), APB,
+resets, ``done`` and scan in the north pocket, all on M5 and M7. The supply pins run the full height with VDD and VSS
+alternating, each rail every 4.8 um.
+
+``make handoff-row`` writes the derivative's views into ``build/handoff_row`` with a ``MANIFEST``. They are the grade's
+set, named with ``_row`` after ``pochard_cde`` (``pochard_cde_row.lef``, ``pochard_cde_row.gds``,
+``pochard_cde_row_SS.lib``, ``pochard_cde_row_shift_FF.lib``, ``pochard_cde_row.spares.csv``,
+``pochard_cde_row.func.sdc`` and so on), and the cell in every view is ``pochard_cde``.
+
+Eight copies in a row are checked as the column is. ``make check-row-row`` checks the 513 bus pin pairs at each seam and
+the edge band, and no strap continuity, since no strap reaches a west or east edge. ``make row-drc-row`` runs the kit's
+DRC deck across a shared edge, and ``make row-timing-row`` times the bus from one copy's register to its eastern
+neighbour's, flat and from the models.
+
+Figures of the derivative, from its sign-off run and own checks (run record "Row derivative"):
+
+=======================================  ================================================================
+Figure                                   Row derivative
+=======================================  ================================================================
+setup at SS, hold at FF                  +56.4 ps, +8.5 ps
+``clk`` insertion at SS, TT, FF          277.3, 207.6, 168.3 ps
+earliest ``clk`` insertion at SS         200.1 ps
+skew at SS, registers and memories       44.2 ps
+spread at SS over every clock pin        81.6 ps
+memory leads at SS                       -0.3 to +37.6 ps
+``pclk`` insertion at SS                 71.6 ps
+models against the layout                0.8 ps at worst
+through bus, setup at SS, flat           +343.1 ps
+through bus, hold at FF, flat            +65.8 ps
+power at the sweep and in idle, TT       137.87 mW, 15.81 mW
+IR drop at the sweep, VDD                1.41%
+=======================================  ================================================================
+
+With copy 1 shifted north by one M4 track (``ROW_SHIFT=1``), ``make check-row-row`` found 1,026 bus pins apart, 513 at
+each of that copy's seams, and ``make row-timing-row`` found no bus bit whose output meets its input. ``make
+row-drc-row`` passes such a copy, since only the bus pins reach a west or east edge and a shift by one track leaves
+their ends 16 to 24 nm apart diagonally, which no rule of the deck measures; it fails on a wire beside a bus pin that
+reaches the edge. Across a seam the deck marks only the twelve rules of stock blocks, each as often as in one copy's
+two edge strips.

@@ -708,6 +708,150 @@ a frozen table that starts from revision 1's final layout and keeps its ports, p
 placement but for the fill that the gates replace, and every metal and via layer but for the changed nets, a goal of
 no cell moved, and a goal of the sweep's power at least 20 mW (1,350 MHz) and 22 mW (1,500 MHz) below revision 1's.
 
+Row derivative
+--------------
+
+The row derivative ``pochard_cde_row`` is the 1,350 MHz grade on its outline turned a quarter, for a die on which the
+lanes stand side by side. Eight copies abut west to east with no channel, and the tap-update bus enters each copy on its
+west edge and leaves it on its east edge, with one register stage as before. The derivative is built from revision 2's
+sources through synthesis and a layout of its own, so its ports, registers, function and memory clock gates are those of
+revision 2 of the 1,350 MHz grade, and its limits are the grade's. The outline, the pins, the floorplan, the grid's
+offset, the seams and the clock tree differ, as this section gives.
+
+Outline
+~~~~~~~
+
+The die is 149.04 um wide and 198.72 um tall, the grades' outline turned a quarter, so its area of 29,617 um2 and the
+utilization of the RTL freeze stay. It spans 2,760 sites of 0.054 um and 736 rows of 0.27 um, and the core inside the
+margin of 0.54 um holds 732 rows of 2,740 sites. Eight copies take 1,192.3 um from west to east.
+
+Pins
+~~~~
+
+The port names, budgets, drivers and loads are the grade's. The bus crosses the middle band straight, and every other
+interface stands in the pockets at mid-edge of the north and south edges.
+
+==============================================  ==============  ======  ==========================================
+Pins                                            Edge            Layers  Place
+==============================================  ==============  ======  ==========================================
+``tu_in_*``                                     west            M4, M6  spread over y = 44.58 to 125.92 um, bit 0
+                                                                        northmost and ``tu_in_valid`` southmost
+``tu_out_*``                                    east            M4, M6  bit b at the y and on the layer of bit b
+                                                                        of ``tu_in_*``
+``clk``, ``pclk``                               north           M5, M7  within 1.5 um of mid-edge, x = 74.52 um
+APB inputs, ``rst_n``                           north           M5, M7  the north pocket, west of the clocks
+APB outputs, ``done``, ``prst_n``, ``scan_en``  north           M5, M7  the north pocket, east of the clocks
+scan chains 0 to 7                              north           M5, M7  the north pocket, west of the clocks
+scan chains 8 to 15                             north           M5, M7  the north pocket, east of the clocks
+``smp_*``                                       south           M5, M7  the south pocket, west part
+``est_*``                                       south           M5, M7  the south pocket, east part
+VDD, VSS                                        north to south  M7      61 straps over the full height
+==============================================  ==============  ======  ==========================================
+
+The bus pins of each layer are spread evenly over that layer's free tracks, 257 on M4 and 256 on M6 on each edge. Their
+span runs from 1 um above the south row's halo to 1 um below the register file's halo, so that no bus wire has to pass
+the register file (see Floorplan below).
+
+Floorplan
+~~~~~~~~~
+
+The macros cannot turn a quarter, since their M4 pins and obstructions would then run across M4's direction. The two
+macro rows therefore stay along the north and south edges, 149 um long and 42 um tall, and each is split at mid-edge by
+a pocket under the pins of that edge. Each half of a row starts at the core's west or east edge and holds two spectrum
+banks face to face around a pin channel and, after a gap of 0.2 um, a phase bank whose pins face the pocket. In the west
+half the banks stand MY (FN), R0 (N) and MY from the edge. The east half mirrors it from the core's east edge, with R0,
+MY and R0. The table lists each half from its edge.
+
+=========================  ==================================================================================================
+Region                     Contents
+=========================  ==================================================================================================
+north row, west half       S0 banks 0 and 1 around their pin channel, phase bank 0
+north row, east half       S0 banks 3 and 2 around their pin channel, phase bank 1
+south row, west half       S1 banks 4 and 5 around their pin channel, phase bank 2
+south row, east half       S1 banks 7 and 6 around their pin channel, phase bank 3
+pockets                    x = 56.20 to 92.83 um, 36.62 um wide, under the pins of the north and south edges
+middle band                y = 43.58 to 155.14 um between the rows' halos, with the figure register file at its north
+                           edge under phase bank 1
+through-bus strip          the through-bus register, 5.4 um wide at mid-width over the span of the bus pins
+=========================  ==================================================================================================
+
+The pin channels are 13.608 um (252 sites) wide. The grades' 10 um channels stood at up to 114% of the detailed router's
+capacity at their tops (run record "Global and detailed routing"), so 90% needs at least 10 x 1.14 / 0.9 = 12.7 um. Of
+the widths from there up, 13.608 um, with the centre lines of the M7 straps at 1.968 um from the core's west edge, is
+the nearest at which no M7 strap comes within 0.2 um of the edge of a macro's grid. An M7 strap on that edge puts the
+core grid's and the macro grid's M6-M7 vias together, which broke the V6 spacing rule in the grades (same record). The
+channel registers of each bank pair are held in a placement region in their channel, as in the grades.
+
+The register file stands at x = 92.826 um, y = 127.92 um in R0, under phase bank 1 and below it by the gap, with its
+pins facing west towards the pocket and the search. It blocks M4 across its width, and its own grid blocks part of the
+M6 tracks over it, so the bus pins stay in the band below it, whose lower 85 um hold about 990 free M6 and 1,760 free M4
+tracks.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the grades': followpin rails on M1 and M2, straps on M5 and M6 over the core and the macros, denser over the
+register file, and M7 straps 0.544 um wide over the full height as the supply pins, VDD and VSS alternating with each
+rail every 4.8 um. The M7 straps start at 1.968 um from the core's west edge. No M7 strap crosses the west or east edge.
+The copies are fed by the chip's M8, which runs east to west with a strap of each rail every 20 um, and for IR analysis
+each rail is fed only where those straps cross the M7 pins.
+
+Seams
+~~~~~
+
+The copies abut on their west and east edges, where only the bus pins reach the edge. A band of 0.1 um along both edges
+keeps M1 to M3, M5 and M7 clear over the whole edge. On M4 and M6 it keeps the band clear but for each bus pin and the
+track beside it on each side, an opening of two track pitches from the pin's centre. The pieces of the band between the
+openings are wide metal, which must stand 72 nm from a pin of minimum width, and an opening of 1.5 pitches left 60 nm.
+No strap reaches these edges, and M7 is kept out too, since a signal wire there would meet the neighbour's. The north
+and south edges meet no copy.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the north mid-edge, and a trunk drops through the north pocket to the centre of the band, from which
+the tree spreads. Insertion and skew are defined and limited as in the grades (Clock tree).
+
+The memory branches are built as revision 2 builds them. Each of the 14 memory clock gates is an ``ICGx8DC`` beside its
+macro's clock pin, kept out of the tree builder's sinks, and fed earlier than the registers by its own delay and the
+memory's lead, so that the memory keeps at least 5 ps of input hold at FF with a lead of at most 40 ps. A tree built
+through the gates would balance each gate as a sink about 30 ps ahead of what it drives, and its memory would then
+arrive with its channel registers or later. The gates count only in the spread over every clock pin.
+
+Each gate is fed from one of the tree nets above the leaf buffer of most of its input registers, through a ``BUFx12``
+beside that net's driver, which drives the long wire to the gate, and up to two delay cells of one kind (``BUFx2``,
+``BUFx4`` or ``HB1xp67``) ahead of it. The tree's levels lie 30 to 40 ps apart, and the delay cells fill the lead
+between them. The clock script tries every feed and delay with the placement's parasitics and takes the shortest lead
+with 5 ps of hold at FF, or else the most hold, within 20 ps of lead, half the grades' 40 ps, since the routed leads of
+the first whole layout came 2 to 26 ps longer than estimated. The feed buffer keeps one strong size, because a weak one
+driving the long wire made the routed lead up to 40 ps longer than its estimate. With the gate's own delay of about
+55 ps at FF, no lead within the limit gives every memory its hold, so hold repair puts hold cells on the rest of the
+memories' inputs. ``HB1xp67``, which the grades keep from repair, is free for it in the derivative, since it gives about
+twice a ``BUFx2``'s delay in the same area, and the cells sit at the channel tops, which overflowed the global routes by
+one track at one edge with ``BUFx2`` cells alone.
+
+The farthest sinks, the south row's channel registers, memory pins and port registers, lie about 74 + 198 = 272 um from
+the clock pin, against 274 um in the grades. The grades' 296 ps of insertion at SS is therefore the estimate against the
+limit of 380 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries the grades' groups (Spare cells), on a grid of 8 by 11 points of 18.5 by 18.0 um over the band
+and the pockets, 80 groups in all. The pockets are 36.6 um wide, so a 20 um grid would stand one column in each, and
+registers at a pocket's edges would lie 21 um from a group; at 18.5 um each pocket holds two columns. Each point of a
+pocket takes two groups, one on ``clk`` and one on ``pclk`` in the north pocket, the pocket of the APB pins, and two on
+``clk`` in the south pocket, so that four groups are on ``pclk``. Each of the four pin channels takes two ``clk``
+groups of its own, and a point on the through-bus strip takes its gap beside the strip.
+
+Building it
+~~~~~~~~~~~
+
+``make TARGET-row`` builds the derivative in folders and view names with ``_row`` after the block (``build/pnr_row``,
+``build/handoff_row``), from revision 2's patched sources. Its sign-off configuration ``signoff/pochard_cde_row.toml``
+carries the 1,350 MHz grade's limits with the row's outline. ``make check-floorplan-row`` holds the floorplan to the
+derivative's own record of outline, pins, macros, grid and chains.
+
 Size
 ----
 

@@ -54,6 +54,12 @@ release 1.4, 1,350     1f8fd7a    GDS              +35.8       0         +11.0  
 release 1.4, 1,500     1f8fd7a    GDS              +32.1       0         +7.4      0         0      11,724     ``20_release_1_4_second_run.rst``
 release 1.4, rev 2     1f8fd7a    GDS              +35.8       0         +11.0     0         0      11,674     ``20_release_1_4_second_run.rst``
 release 1.4, 1500 r2   1f8fd7a    GDS              +28.2       0         +8.1      0         0      11,736     ``20_release_1_4_second_run.rst``
+row, first groute      4dad8d1    global route     +25.5       0         +10.0     1                           ``21_row_derivative.rst``
+row, HB1xp67 freed     4dad8d1    global route     +19.0       0         +10.0     0                           ``21_row_derivative.rst``
+row, seam 1.5 tracks   8b21b7c    detailed route   .           .         .         0         1,028                ``21_row_derivative.rst``
+row, weak feeds        8b21b7c    GDS              +22.8       0         +7.9      0         0                 ``21_row_derivative.rst``
+row, lead limit 20     8b21b7c    GDS              +42.0       0         +5.7      0         0      11,376     ``21_row_derivative.rst``
+row, spare grid 18.5   2d329bf    GDS              +56.4       0         +8.5      0         0      11,455     ``21_row_derivative.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,
@@ -64,4 +70,6 @@ release 1.0 on are at 741 ps unless they name 667 ps or the 1,500 MHz grade. On 
 slew of 322 ps. The first
 synthesis row gives the total area with the macros' Liberty area. The RTL timing rounds were measured on the trial die
 before commit cbfd48a, which holds their result. The first clock-tree and routing rows ran on netlists of the RTL while it
-was being pipelined; commit d486a21 holds the flow that they decided.
+was being pipelined; commit d486a21 holds the flow that they decided. The row rows ran on states of the flow between
+commits 766eb3b and 2d329bf, and the commit named holds the fix that the run decided; the last two were timed by
+sign-off, the others by the flow's own timing.
