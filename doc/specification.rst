@@ -796,6 +796,13 @@ rail every 4.8 um. The M7 straps start at 1.968 um from the core's west edge. No
 The copies are fed by the chip's M8, which runs east to west with a strap of each rail every 20 um, and for IR analysis
 each rail is fed only where those straps cross the M7 pins.
 
+The bus's split between M4 and M6 and the pitch of the M6 straps were judged together on the global route's guides
+(``make bus-congestion-row``). With 257 bits on M4, 256 on M6 and the grades' M6 pitch of 5.4 um, the band's gcells
+over the bus pins' span are used 51% on M4 and 49% on M6 on average, and 88% on both at the 99th percentile, against
+each gcell's own free tracks less the 15% kept for detailed routing, and the router's own edges do not overflow. The
+5.4 um pitch leaves 1,081 of the span's M6 tracks free. A coarser pitch would free tracks on a layer that is no fuller
+than M4, and an even split already loads both alike, so the split and the pitch are kept.
+
 Seams
 ~~~~~
 

@@ -295,6 +295,16 @@ worst-paths: $(LAYOUT_DIR)/6_final.odb flow/pochard_cde/worst_paths.tcl flow/poc
 		fi; \
 	done | tee $(WORST_PATHS_DIR)/summary.txt
 
+# demand on the bus's layers over the span of the bus pins, from the global route's guides, against the tracks that
+# the supply straps leave free
+.PHONY: bus-congestion
+bus-congestion: $(LAYOUT_DIR)/4_groute.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_BLOCK)/write_guides.tcl \
+		$(LAYOUT_BLOCK)/bus_congestion.py
+	PNR_DIR=$(LAYOUT_DIR) GUIDES=$(LAYOUT_DIR)/4_groute.guides \
+		$(call run_layout,$(LAYOUT_BLOCK)/write_guides.tcl,$(LAYOUT_DIR)/guides.log)
+	python3 $(LAYOUT_BLOCK)/bus_congestion.py --guides $(LAYOUT_DIR)/4_groute.guides --def $(LAYOUT_DIR)/6_final.def \
+		--adjustment 0.15 | tee $(LAYOUT_DIR)/bus_congestion.txt
+
 # leakage of the final layout at TT, the corner of sign-off's power figure, by flavour, with the macros apart
 LEAKAGE_CORNER ?= TT
 leakage: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_BLOCK)/leakage.tcl

@@ -70,6 +70,19 @@ strong feed, lead limit 20 ps          42.6 ps         79.5 ps         4.6 to 40
 final, spare grid of 18.5 um           44.2 ps         81.6 ps         -0.3 to 37.6    up to 55.0
 =====================================  ==============  ==============  ==============  ==============
 
+Bus layers and M6 pitch
+-----------------------
+
+``make bus-congestion-row`` read the final global route's guides over the bus pins' span::
+
+    M4: 1699 free tracks over the band, 794 bus nets with guides on it, 731 guides on average and 953 at most across a vertical cut
+    M4: gcell usage mean 51%, 99th percentile 88%, highest 118%, 28 gcells over
+    M6: 1081 free tracks over the band, 515 bus nets with guides on it, 426 guides on average and 535 at most across a vertical cut
+    M6: gcell usage mean 49%, 99th percentile 88%, highest 118%, 22 gcells over
+
+The gcells over count against each gcell's own tracks, not the router's edge capacity, on which nothing overflowed.
+Both layers carry the band alike at the even split and the grades' M6 pitch of 5.4 um, so neither was changed.
+
 Spare groups in the pockets
 ---------------------------
 
