@@ -125,6 +125,19 @@ check-cells-row`` (SLVT 5.0%), ``make check-floorplan-row`` (106 of 106), ``make
 (equivalent in both steps), ``make check-row-row``, ``make row-drc-row`` and ``make row-timing-row`` (the eastern copy
 up to 65 ps later or 342 ps earlier than its neighbour, flat and models within 0.5 ps).
 
+Worst paths
+-----------
+
+``make worst-paths-row`` with sign-off 2's parasitics gives the worst ``func`` setup paths at SS inside the datapath,
+none of them at the memories or the bus, and the worst hold at FF on scan paths between flops::
+
+    func, max paths at SS, parasitics build/signoff/pochard_cde_row/parasitics/SS.spef
+         56.4 ps  u_datapath.u_butterfly.w3_q[0]$_DFF_P_ -> u_datapath.u_butterfly.s_q[17]$_DFF_P_
+         68.7 ps  u_phasor.g_lane[4].cos_fraction[2]$_DFF_P_ -> u_phasor.g_lane[4].cos_product_low[10]$_DFF_P_
+         69.0 ps  u_search.memory_read_data[11]$_DFF_P_ -> u_search.memory_write_data[33]$_DFFE_PP_
+    shift, min paths at FF, parasitics build/signoff/pochard_cde_row/parasitics/FF.spef
+          8.4 ps  spare_clk_29_sdf_1 -> u_datapath.lane[1].u_cmul.x_m0[22]$_DFF_P_
+
 What was not seen
 -----------------
 
