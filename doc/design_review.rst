@@ -494,7 +494,9 @@ crossing from the west edge to the east edge. The runs are in the run record "Ro
        over every clock pin.
      - hold at FF in both modes in sign-off, and the memory leads and the gates' and macro pins' slew in ``make
        check-clock-row``
-     - met: hold at FF +8.5 ps in both modes, memory leads -0.3 to +37.6 ps at SS, gate inputs at most 49.7 ps and memory clock pins 22.7 ps of slew at TT (run record "Row derivative")
+     - met: hold at FF +8.5 ps in both modes, memory leads -0.3 to +37.6 ps at SS, gate inputs at most 49.7 ps
+       and memory clock pins 22.7 ps of slew at TT. No feed within the lead gives every memory its hold alone, so
+       hold cells on the memories' inputs give the rest.
    * - H2
      - The register file in the band blocks the straight bus. With the register file at the band's north edge, about
        y = 127 to 156 um with its halo, about a quarter of evenly spread bus pins, about 131 bits, would fall in its
@@ -505,7 +507,7 @@ crossing from the west edge to the east edge. The runs are in the run record "Ro
        free M4 tracks.
      - the floorplan check of the pin positions (``make check-floorplan-row``), and the router's overflow and
        violations at global and detailed route
-     - met: every bus pin below the register file, 0 overflow at global route and 0 router violations (run record "Row derivative")
+     - met: every bus pin below the register file, 0 overflow at global route and 0 router violations
    * - H3
      - The seam keep-out contradicts the bus pins. The grades keep M1 to M6 out of a band of 0.1 um along their seam
        edges, since only M7 reaches them. At the row's seams the 1,026 bus pins stand on M4 and M6, so the same rule
@@ -514,13 +516,16 @@ crossing from the west edge to the east edge. The runs are in the run record "Ro
      - medium
      - The band keeps M1 to M3 and M5 out over the whole edge, and M4 and M6 everywhere but the bus pin shapes, with
        the tracks beside each pin clear. The row check counts the 513 bus pin pairs at each seam and checks no strap
-       continuity.
+       continuity. The layout's band also keeps M7 out, and its openings reach two tracks from each pin's centre,
+       since 1.5 tracks broke the spacing of wide metal to the pins.
      - ``make check-row-row`` and ``make row-drc-row``, each seen to fail once on a copy shifted by one track
-     - met for check-row and row-timing, which fail on the shifted copy; row-drc passes it, since a shift by one track brings no shape within a rule of the neighbour's at a west or east seam, and fails on a wire beside a bus pin that reaches the edge (run record "Row derivative")
+     - met for check-row and row-timing, which fail on the shifted copy. Row-drc passes that copy, since a shift by
+       one track brings no shape within a rule of the neighbour's at a west or east seam, and it fails on a wire
+       beside a bus pin that reaches the edge.
    * - H4
      - The clock distance was misstated. From the north mid-edge pin the south row's channel registers, memory pins
        and port registers lie about 74 + 198 = 272 um away, as in the grades, not 230 um.
      - minor
      - Stated as about 272 um, with the grades' 296 ps of insertion at SS as the estimate against 380 ps.
      - the clock check's insertion at SS (``make check-clock-row``)
-     - met: 277.3 ps at SS, against 380 ps (run record "Row derivative")
+     - met: 277.3 ps at SS, against 380 ps
