@@ -142,9 +142,10 @@ equiv-final: $(LAYOUT_DIR)/6_final.v
 # sign-off of every configuration from a clean build: the command, then the project's own checks of the targets that
 # it does not measure. The configurations run in two lanes side by side, the 1,350 MHz family with the row
 # derivative and the 1,500 MHz family, each lane in order, since a revision's make builds its base and no two makes
-# may ask for one configuration at once; the revisions' shared sources are made first. The row's whole sign-off
-# held at most 9.1 GB in its largest process and 16 GB of the machine in all, so two lanes fit in 48 GB. Each lane
-# writes a log of its own.
+# may ask for one configuration at once; the revisions' shared sources are made first. Two whole sign-offs at once
+# took 47 GB of this machine's 48 GB and once lost one to the out-of-memory killer, and each ran at about 50 minutes
+# against 32 alone, so the whole sign-offs take turns on a lock while the other lane builds its layout, its hand-off
+# and its own checks. Each lane writes a log of its own.
 SIGNOFF_LANE_1350 := "GRADE=1350" "GRADE=1350 REVISION=eco1" "GRADE=1350 REVISION=eco2" "OUTLINE=row"
 SIGNOFF_LANE_1500 := "GRADE=1500" "GRADE=1500 REVISION=eco1" "GRADE=1500 REVISION=eco2"
 SIGNOFF_LANES := 1350 1500
@@ -171,9 +172,12 @@ signoff:
 SIGNOFF_RECORDED := $(shell grep -qs '^$(TOP)$(build_suffix),' runs/signoff.csv && echo yes)
 SIGNOFF_BARS ?= $(if $(SIGNOFF_RECORDED),--release,--record)
 
+SIGNOFF_LOCK := build/signoff/whole_run.lock
+
 signoff-grade: finish handoff
+	@mkdir -p $(dir $(SIGNOFF_LOCK))
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(TOP)$(build_suffix) || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run $(CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(TOP)$(build_suffix) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
