@@ -295,5 +295,6 @@ limits with the row's outline. Its own checks hold eight copies in a row with ``
 row-drc-row`` and ``make row-timing-row`` where the grades use the column's checks. ``doc/layout_row.png`` shows its
 final layout.
 
-The derivative's figures come from the run record `Row derivative <../runs/21_row_derivative.rst>`__. The commit of release 1.5 and its release run, ``make signoff`` on a clean
-clone with all seven configurations, are still to come.
+The derivative's figures come from the run record `Row derivative <../runs/21_row_derivative.rst>`__. Release 1.5
+is not made: its release run signed off five of the seven configurations and was stopped before revision 2 of both
+grades (run `Release 1.5 run, stopped before revision 2 <../runs/22_release_1_5_run.rst>`__).

@@ -60,6 +60,11 @@ row, seam 1.5 tracks   8b21b7c    detailed route   .           .         .      
 row, weak feeds        8b21b7c    GDS              +22.8       0         +7.9      0         0                 ``21_row_derivative.rst``
 row, lead limit 20     8b21b7c    GDS              +42.0       0         +5.7      0         0      11,376     ``21_row_derivative.rst``
 row, spare grid 18.5   2d329bf    GDS              +56.4       0         +8.5      0         0      11,455     ``21_row_derivative.rst``
+release 1.5 try, 1350  b80347b    GDS              +35.8       0         +11.0     0         0      11,662     ``22_release_1_5_run.rst``
+release 1.5 try, 1500  b80347b    GDS              +32.1       0         +7.4      0         0      11,724     ``22_release_1_5_run.rst``
+release 1.5 try, r1    b80347b    GDS              +35.8       0         +11.0     0         0      11,662     ``22_release_1_5_run.rst``
+1.5 try, 1500 r1       b80347b    GDS              +32.1       0         +7.5      0         0      11,724     ``22_release_1_5_run.rst``
+release 1.5 try, row   b80347b    GDS              +56.4       0         +8.5      0         0      11,455     ``22_release_1_5_run.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,
