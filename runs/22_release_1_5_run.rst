@@ -18,9 +18,10 @@ in use) and the out-of-memory killer stopped the 1,500 MHz grade's whole sign-of
 
 That attempt was stopped, and the second began once CI had ended. Its two whole sign-offs alone reached 47.1 GB within
 its first 11 minutes, and a swap file of 16 GB was added to the machine for the rest of the run, of which less than
-0.1 GB was used. Each whole sign-off took 45 to 55 minutes beside the other, against 32 minutes alone, and each
+0.1 GB was used; it was removed after the run. Each whole sign-off took 45 to 55 minutes beside the other, against 32 minutes alone, and each
 configuration about 65 minutes with its layout, hand-off and own checks, so the lanes would have ended about 4.6 hours
-after the start. Commit 284d35d makes the whole sign-offs take turns on a lock while the other lane builds and checks.
+after the start. Commit 284d35d makes the whole sign-offs take turns on a lock while the other lane builds and checks; no run has
+exercised it yet.
 
 Results
 -------
