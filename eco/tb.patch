@@ -699,9 +699,9 @@
 +      pclk_align();
 +      #((random32() % 3000) / 1000.0);
 +      reset_pulse(which, RESET_LENGTH);
-+      local_waits_allowed = 1;
++      local_wait_limit = 2;
 +      apb_access(1, STATUS, 32'h0000_0002, ignored, outcome);
-+      local_waits_allowed = 0;
++      local_wait_limit = 0;
 +      if (outcome != ACCESS_OK)
 +        fail($sformatf("clearing write in the first cycle after a reset ended %s", outcome_name(outcome)));
 +      if (done_at_completion)

@@ -802,7 +802,7 @@ module pochard_cde_tb;
 
   // the master runs in a process of its own, because the simulator copies a task into every caller
   bit apb_go = 0;
-  bit local_waits_allowed = 0;
+  int local_wait_limit = 0;
   bit apb_request_write;
   bit [11:0] apb_request_address;
   bit [31:0] apb_request_data;
@@ -856,7 +856,7 @@ module pochard_cde_tb;
         end
         apb_idle();
       end
-      if (waits != 0 && !local_waits_allowed && apb_response_outcome != ACCESS_DROPPED
+      if (waits > local_wait_limit && apb_response_outcome != ACCESS_DROPPED
           && apb_request_address[11:2] != PHASE_DATA[11:2]
           && !(apb_request_address[11:2] == FIGURE_LO[11:2] && !apb_request_write)
           && !(apb_request_address[11:2] == CONTROL[11:2] && apb_request_write && apb_request_data[1:0] != 0))
@@ -2065,9 +2065,9 @@ module pochard_cde_tb;
     #((random32() % 3000) / 1000.0);
     reset_pulse(which, RESET_LENGTH);
     value = random32() [15:0];
-    local_waits_allowed = 1;
+    local_wait_limit = (which & APB) ? 2 : 0;
     apb_access(1, CAND_START, value, data, outcome);
-    local_waits_allowed = 0;
+    local_wait_limit = 0;
     if (outcome != ACCESS_OK)
       fail($sformatf("%s: first write after the reset ended %s", what, outcome_name(outcome)));
     config_start = value;
@@ -2075,9 +2075,9 @@ module pochard_cde_tb;
     pclk_align();
     #((random32() % 3000) / 1000.0);
     reset_pulse(which, RESET_LENGTH);
-    local_waits_allowed = 1;
+    local_wait_limit = (which & APB) ? 2 : 0;
     apb_access(0, CAND_COUNT, 0, data, outcome);
-    local_waits_allowed = 0;
+    local_wait_limit = 0;
     if (outcome != ACCESS_OK || data !== {25'h0, config_count})
       fail($sformatf("%s: first read after the reset ended %s with %08h", what, outcome_name(outcome), data));
 
