@@ -68,12 +68,14 @@ APB
 ~~~
 
 The APB port follows the AMBA 3 protocol with wait states and errors. Registers are 32 bits wide at word addresses. Bits that a
-register does not hold read as 0 and are ignored on write. An address that no register holds reads as 0, ignores writes and gives no
-error.
+register does not hold read as 0 and are ignored on write. An address that no register holds reads as 0, ignores writes and gives
+no error. A write to a read-only register, or to CONTROL with neither START nor ABORT, is ignored, completes without wait states
+and gives no error.
 
-Accesses to local registers complete without wait states. An access that needs the ``clk`` domain (START or ABORT written to
-CONTROL, any access to PHASE_DATA, a read of FIGURE_LO) holds ``apb_pready`` low until the ``clk`` domain acknowledges it. While
-``prst_n`` is in effect the port completes no access.
+Accesses to local registers complete without wait states, except just after ``prst_n`` (Resets). An access that needs the ``clk``
+domain (START or ABORT written to CONTROL, any access to PHASE_DATA, a read of FIGURE_LO) holds ``apb_pready`` low until the
+``clk`` domain acknowledges it. At the rated clocks such an access takes at most eight wait states. While ``prst_n`` is in effect
+the port completes no access.
 
 Registers
 ---------
@@ -97,9 +99,11 @@ Offset  Name              Access  Fields                                        
 0x34    FIGURE_HI         R       [7:0] bits 39:32 of the figure that FIGURE_LO last returned             0
 ======  ================  ======  ======================================================================  ===========
 
-STATUS.BUSY is set when a START is accepted and cleared when the run ends, when an ABORT completes, or while the ``clk`` domain is in
-reset. STATUS.DONE is set when a run ends and cleared when a START is accepted. The ``done`` port follows it. STATUS.CORE_RESET is
-high while the ``pclk`` domain sees the ``clk`` domain in reset.
+STATUS.BUSY is set when a START is accepted and cleared when the run ends, when an ABORT completes, or at the ``pclk`` edge after
+CORE_RESET rises, so one STATUS read can show both set. STATUS.DONE is set when a run ends and cleared when a START is accepted.
+The ``done`` port follows it. At a run end BUSY, DONE, the ``done`` port and the RESULT registers change at one ``pclk`` edge,
+within five ``pclk`` cycles of ``est_valid``. STATUS.CORE_RESET is high while the ``pclk`` domain sees the ``clk`` domain in
+reset. CORE_RESET follows each edge of ``rst_n`` within three ``clk`` cycles and three ``pclk`` cycles.
 
 Start
 ~~~~~
@@ -111,6 +115,8 @@ A write of START to CONTROL is refused with PSLVERR, and changes nothing, when
 * CAND_COUNT is not from 1 to 64, or BLOCK_COUNT is not from 1 to 16,
 * the last index, CAND_START + (CAND_COUNT - 1) * CAND_STEP, lies outside the signed 16-bit range.
 
+A refused access completes without wait states.
+
 Otherwise BUSY is set, DONE is cleared, and the access completes when the ``clk`` domain has taken the configuration. If the
 ``clk`` domain enters reset before that, the access ends with PSLVERR and BUSY is cleared. The configuration registers can be
 written at any time, and a change reaches only the next start. If START and ABORT are written together, only ABORT acts.
@@ -118,13 +124,13 @@ written at any time, and a change reaches only the next start. If START and ABOR
 Abort
 ~~~~~
 
-A write of ABORT to CONTROL stops any run in the ``clk`` domain: the sequencer goes idle, and every pending valid, memory write and
-candidate tag is cleared in the cycle in which the request arrives. The access completes once that has happened, and BUSY is then
-cleared. The run gives no ``est_valid`` and DONE stays clear. ABORT when no run is active only completes. It is refused with PSLVERR
-while CORE_RESET is set, and ends with PSLVERR if the ``clk`` domain enters reset before it completes.
+A write of ABORT to CONTROL stops any run in the ``clk`` domain: the sequencer goes idle, and every pending valid, memory write
+and candidate tag is cleared in the cycle in which the request arrives. The access completes once that has happened, with BUSY
+already clear. The run gives no ``est_valid`` and DONE stays clear. ABORT when no run is active only completes. It is refused with
+PSLVERR while CORE_RESET is set, and ends with PSLVERR if the ``clk`` domain enters reset before it completes.
 
 A run that ends in the ``clk`` domain before the ABORT arrives there ends normally: ``est_valid`` is given, and DONE and the result
-registers are updated. Which of the two comes first is free, and software finds it in STATUS.DONE.
+registers are updated. Which of the two comes first is free, and DONE shows it by the time the ABORT completes.
 
 Phase window
 ~~~~~~~~~~~~
@@ -132,9 +138,9 @@ Phase window
 A write of PHASE_DATA sets the unit phase of bin PHASE_INDEX, and a read returns it. An access that completes without error
 increments PHASE_INDEX, modulo 2,048, so that the table can be written or read in one stream. The access is refused with PSLVERR
 while BUSY or CORE_RESET is set, and ends with PSLVERR if the ``clk`` domain enters reset before it completes. A refused access
-leaves PHASE_INDEX unchanged, so that software can repeat it. A write that ends in error because of a reset of the ``clk`` domain may
-or may not have reached the memory, and is repeated. The phase memory is not cleared by either reset and holds no defined value
-before it is written.
+leaves PHASE_INDEX unchanged, so that software can repeat it. A write that ends in error because of a reset of the ``clk`` domain
+may or may not have reached the memory, and is repeated. The phase memory is not cleared by either reset and holds no defined
+value before it is written.
 
 Figure window
 ~~~~~~~~~~~~~
@@ -142,14 +148,16 @@ Figure window
 A read of FIGURE_LO returns bits 31:0 of the figure memory's entry for candidate FIGURE_INDEX, and loads bits 39:32 into
 FIGURE_HI. A read that completes without error increments FIGURE_INDEX, modulo 64. The rules for refusal are those of the phase
 window, and a refused read changes neither FIGURE_INDEX nor FIGURE_HI. After a run, the entries 0 to CAND_COUNT - 1 hold the total
-figures of the candidates. Other entries, and every entry after a run that did not end, hold no defined value. A write to FIGURE_LO
-or FIGURE_HI is ignored.
+figures of the candidates. Other entries, and every entry after a run that was stopped before it ended in the ``clk`` domain, hold
+no defined value. A write to FIGURE_LO or FIGURE_HI is ignored.
 
 Resets
 ------
 
-Each reset is asynchronous at its pin and must last at least 32 ns, with both clocks running. The two resets can be asserted alone
-or together, at any time.
+Each reset is asynchronous at its pin and must last at least 32 ns and eight cycles of the slower clock, with both clocks
+running. The handshakes work at any ratio of the two clocks. Outside a reset either clock may stop. The block then waits, and an
+access that needs the ``clk`` domain completes once ``clk`` runs again. The two resets can be asserted alone or together, at any
+time.
 
 =====================  ==================================================================================================
 Event                  Outcome
@@ -169,10 +177,10 @@ ends there normally, with DONE set and the RESULT registers updated, or does not
 RESULT registers unchanged. Which of the two happens is free, but the RESULT registers never take a value other than the
 run's result.
 
-Neither reset changes the phase memory, the figure memory or the through bus. In the first ``pclk`` cycle after ``prst_n`` ends, an
-access to a local register completes normally. An access that needs the ``clk`` domain also completes normally, as soon as the
-handshake has crossed, unless the ``clk`` domain is still in reset. In the first ``clk`` cycle after ``rst_n`` ends, the macro is
-idle and ready for a START.
+Neither reset changes the phase memory, the figure memory or the through bus. A local access whose setup phase ends at the first
+or second ``pclk`` edge after ``prst_n`` rises completes normally, with up to two wait states. An access that needs the ``clk``
+domain also completes normally, as soon as the handshake has crossed, unless the ``clk`` domain is still in reset. In the first
+``clk`` cycle after ``rst_n`` ends, the macro is idle and ready for a START.
 
 Metal revision 1
 ----------------
@@ -187,9 +195,9 @@ Estimate of a run with a best figure of 0
 A run whose result figure is 0 gives no ``est_valid``. ``est_index`` and ``est_figure`` still change to the result of the run in
 the cycle in which ``est_valid`` would have been high, so ``est_figure`` becomes 0 and ``est_index`` the best index by the usual
 rule, which among equal figures is the lowest signed index. The run ends in the ``pclk`` domain like any other: BUSY is cleared,
-DONE is set, the ``done`` port rises and the RESULT registers take the result. A run with a result figure above 0 gives
-``est_valid`` in the same cycle as in release 1.2. A zero figure arises when every sample of the blocks is 0, for example from a
-lane whose receiver is off.
+DONE is set, the ``done`` port rises and the RESULT registers take the result, within five ``pclk`` cycles of the cycle in which
+``est_valid`` would have been high. A run with a result figure above 0 gives ``est_valid`` in the same cycle as in release 1.2. A
+zero figure arises when every sample of the blocks is 0, for example from a lane whose receiver is off.
 
 DONE cleared by software
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,12 +210,12 @@ Offset  Name              Access   Fields                                       
 0x04    STATUS            R, W1C   [0] BUSY (R), [1] DONE (R, W1C), [2] CORE_RESET (R)             0
 ======  ================  =======  ==============================================================  =====
 
-A write to STATUS with bit 1 set clears DONE, and the ``done`` port falls with it, at the ``pclk`` edge that ends the setup
-phase of the write. The write completes without wait states and without error, as every write to STATUS does. A write with
-bit 1 clear changes nothing, and the other bits of the written word are ignored. A write while BUSY is set changes nothing,
-since DONE is then already clear, and does not affect the run. A write to STATUS while CORE_RESET is set clears DONE like any
-other. While ``prst_n`` is in effect the port completes no access, and a write in the first ``pclk`` cycle after ``prst_n`` ends
-acts normally.
+A write to STATUS with bit 1 set clears DONE, and the ``done`` port falls with it, at the ``pclk`` edge that ends the setup phase
+of the write. The write completes without error, as every write to STATUS does, and without wait states but for those just after
+``prst_n`` (Resets). A write with bit 1 clear changes nothing, and the other bits of the written word are ignored. A write while
+BUSY is set changes nothing, since DONE is then already clear, and does not affect the run. A write to STATUS while CORE_RESET is
+set clears DONE like any other. While ``prst_n`` is in effect the port completes no access, and a write whose setup phase ends at
+the first or second ``pclk`` edge after ``prst_n`` rises acts normally, with up to two wait states.
 
 If a run ends in the ``pclk`` domain at the same ``pclk`` edge as the one that ends the setup phase of a clearing write, the run
 end wins: DONE is set and stays set, and the next clearing write clears it. A clearing write whose setup phase ends at an

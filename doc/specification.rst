@@ -295,7 +295,7 @@ Chains 0 to 14 hold ``clk`` flops, with lengths within 5% of each other, and cha
 changes clock. Clock gates are latch-based, with their test enable on ``scan_en``. Each pipeline group, the phasor generator,
 the correlator and capture have their own gate, which the layout copies to the leaves of the tree (see Clock tree). SRAMs
 are enabled only as Memory enables gives. The scan flops are swapped in after the floorplan and stitched by placement after
-global placement, so that the RTL carries the scan ports with ``scan_out`` tied low.
+global placement, so that the RTL carries the scan ports with ``scan_out`` tied low. After ``shift``, both resets and a new phase table are needed before a run.
 
 Floorplan
 ---------
