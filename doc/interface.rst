@@ -52,10 +52,10 @@ A beat is transferred in a cycle in which both ``smp_valid`` and ``smp_ready`` a
 
 ``smp_ready`` is high only while the macro captures a block. At the start of each capture the macro takes and discards beats until
 one arrives with ``smp_first`` high. That beat is beat 0, and the next 255 transfers are beats 1 to 255, whatever their
-``smp_first``. ``smp_ready`` then falls until the capture of the next block of the run. The source may hold ``smp_valid`` low in any
-cycle, and ``smp_ready`` can then be low for single cycles inside a block, so the source holds each beat until it is
-taken. ``smp_ready`` is low while ``rst_n`` is in effect and after an abort, so that a block cut short by a reset or an abort is
-never continued. The marker lets the source restart its block freely: after an abort or a reset the next capture again waits for a
+``smp_first``. ``smp_ready`` then falls until the capture of the next block of the run. ``smp_ready`` stays high from the start of
+a capture to its 256th transfer. The source may hold ``smp_valid`` low in any cycle, and holds each beat until it is taken.
+``smp_ready`` is low while ``rst_n`` is in effect and after an abort, so that a block cut short by a reset or an abort is never
+continued. The marker lets the source restart its block freely: after an abort or a reset the next capture again waits for a
 marked beat.
 
 Estimate

@@ -43,9 +43,11 @@ module cde_capture (
   // beats transferred before this cycle are beat_count + take, and the block ends with the 256th
   wire block_end = take & (beat_count == 8'd255);
 
-  // ready is offered only while a transfer in this cycle cannot exceed 256 beats, which it learns a cycle late; a
-  // source that holds smp_valid low just then sees ready fall for one cycle and rise again
-  wire ready_full = ((beat_count == 8'd255) & (take | capturing)) | ((beat_count == 8'd254) & take & capturing);
+  // ready falls once the 256th beat is transferred: transfers before this cycle are beat_count + take, and the one in
+  // this cycle is judged from the smp_valid pin itself, since the registered copy comes a cycle late; ready stays high
+  // from the start of a capture to its 256th transfer, and no 257th beat can be transferred
+  wire transfer_now = capturing & smp_valid;
+  wire ready_full = ((beat_count == 8'd255) & (take | transfer_now)) | ((beat_count == 8'd254) & take & transfer_now);
 
   always @(posedge capture_clk) begin
     if (rst | abort) begin
