@@ -154,9 +154,10 @@ set slvt_target 0.26
 set lvt_margin 25
 
 # routing
-# a stock share of 0.25 of each layer kept back for detailed routing left a few edges over capacity at the mouths
-# of the south pin channels
-set routing_adjustment 0.15
+# a share of 0.10 of each layer is kept back for detailed routing, against the stock 0.25, since the tops and
+# mouths of the south pin channels carry every wire of their bank pair and ran a track or two over capacity with more
+# held back
+set routing_adjustment 0.10
 set route_setup_allowance 15
 set route_threads 8
 # a gap takes fill of its neighbours' flavour, so every flavour is listed
