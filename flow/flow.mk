@@ -253,7 +253,6 @@ spare-list: check-spares
 # the base of metal revision 1 by digest: cells by tile, pins and outline of the final DEF, and each layer of the
 # hand-off GDS; check-base fails where a rebuilt base differs on any layer but M2 to M7 and V1 to V6
 .PHONY: base-digest check-base
-BASE_RELEASE := 1.2
 BASE_DIGEST := eco/base_digest$(grade_suffix).json
 BASE_DEF ?= $(LAYOUT_DIR)/6_final.def
 BASE_GDS ?= $(HANDOFF_DIR)/$(LAYOUT_TOP)$(grade_suffix).gds
@@ -261,7 +260,7 @@ base_digest = python3 $(LAYOUT_BLOCK)/base_digest.py --setup $(LAYOUT_BLOCK)/set
 	--gds $(BASE_GDS) --digest $(BASE_DIGEST)
 
 base-digest: $$(BASE_DEF) $$(BASE_GDS) $(LAYOUT_BLOCK)/base_digest.py
-	$(base_digest) write --release $(BASE_RELEASE)
+	$(base_digest) write
 
 check-base: $$(BASE_DEF) $$(BASE_GDS) $(LAYOUT_BLOCK)/base_digest.py
 	$(base_digest) check

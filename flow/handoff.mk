@@ -105,6 +105,7 @@ $(HANDOFF_BASE).spares.csv: $(FINAL).def $(SPARES_PLACED_DEF) $(LAYOUT_BLOCK)/ch
 	$(record_commit)
 
 $(HANDOFF_BASE).gds: $(FINAL).gds
+	mkdir -p $(@D)
 	cp $< $@
 	$(record_commit)
 

@@ -302,7 +302,7 @@ def write(options, settings):
     except (OSError, ValueError, IndexError, RuntimeError) as error:
         print(f"error: cannot read the inputs: {type(error).__name__} {error}")
         return 2
-    record["generated_by"] = f"flow/pochard_cde/base_digest.py from the release {options.release} build"
+    record["generated_by"] = "flow/pochard_cde/base_digest.py from the grade's final layout as make builds it"
     record["sources"] = {"def": repository_name(options.def_file), "gds": repository_name(options.gds)}
     with open(options.digest + ".new", "w") as file:
         file.write(dump(record) + "\n")
@@ -402,11 +402,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
     parser.add_argument("--gds", required=True, help="the final GDS")
     parser.add_argument("--digest", required=True, help="the digest to write or to check against")
-    parser.add_argument("--release", help="the release that the layout was built from, to write")
     parser.add_argument("--base-def", help="the DEF that the digest was written from, to name the cells that differ")
     options = parser.parse_args()
-    if (options.mode == "write") != (options.release is not None):
-        parser.error("write takes --release, and check does not")
     if options.base_def and options.mode != "check":
         parser.error("--base-def serves a check")
 
