@@ -15,6 +15,26 @@ set change_dir $env(PNR_DIR)
 # spare scan flop has QN only
 set estimate_flop [find_instance {u_search.estimate_valid$_DFF_P_}]
 set run_end_next [[$estimate_flop findITerm D] getNet]
+
+# the next state at its own gate: where repair carried it through buffers or pairs of inverters to an
+# estimate_valid placed beside the pins, the change taps it before them, beside the detect in the east
+while 1 {
+  set driver [[driving_pin $run_end_next] getInst]
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master]} {
+    set run_end_next [[$driver findITerm A] getNet]
+    continue
+  }
+  if {[string match INV* $master]} {
+    set first [[driving_pin [[$driver findITerm A] getNet]] getInst]
+    if {[string match INV* [[$first getMaster] getName]]} {
+      set run_end_next [[$first findITerm A] getNet]
+      continue
+    }
+  }
+  break
+}
+puts "change 1: estimate_valid's next state taken at [[[driving_pin $run_end_next] getInst] getName]"
 set figure_bits {}
 for {set bit 0} {$bit < 40} {incr bit} {
   set flop [find_instance "u_search.best_figure\[$bit\]\$_DFFE_PP_"]
@@ -23,15 +43,29 @@ for {set bit 0} {$bit < 40} {incr bit} {
 set port_net [[$block findBTerm est_valid] getNet]
 set port_pin [bterm_point est_valid]
 
-# the port register in the clk group nearest estimate_valid, the register that drives the port in release 1.2, so
-# that the port path keeps its length and the next state the shortest way from the detect in the east; the port is
-# driven through repeaters from the register's QN
-set port_flop [take_spare sdf {*}[instance_point $estimate_flop] clk]
+set preferred_clock clk
+
+# zero detect beside the best_figure flops, each bit's QN high for a zero bit, so the tree is an AND of the QNs
+set all_zero [clustered_and_tree $figure_bits estimate_zero n]
+set detect_point [lrange $all_zero 2 3]
+
+# the port register in the clk group nearest the detect's result, the last input of its next state to settle; the
+# die's width lies on the port path, which has the budget for it, and the port is driven through repeaters from the
+# register's QN
+set port_flop [take_spare sdf {*}$detect_point clk]
 note_use $port_flop "est_valid port register (complement)"
 set port_state [[$port_flop findITerm QN] getNet]
 set port_drive [repeat_toward $port_state {*}$port_pin est_valid_port]
+
+# a port register within one repeat of the pin drives the port through the nearest spare BUFx4f, since its QN is
+# too weak for the port's load
 if {$port_drive eq $port_state} {
-  error "no spare BUFx4f to drive est_valid"
+  set drive [take_spare buf {*}[instance_point $port_flop]]
+  [$drive findITerm A] disconnect
+  [$drive findITerm A] connect $port_state
+  set port_drive [new_net est_valid_port_repeated]
+  [$drive findITerm Y] connect $port_drive
+  note_use $drive [$port_drive getName]
 }
 foreach iterm [$port_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -45,16 +79,10 @@ odb::dbNet_destroy $port_drive
 $last_repeater connect $port_net
 set used_spares [lreplace $used_spares end end [lreplace [lindex $used_spares end] 3 3 est_valid]]
 
-set preferred_clock clk
-
-# zero detect beside the best_figure flops, each bit's QN high for a zero bit, so the tree is an AND of the QNs
-set all_zero [clustered_and_tree $figure_bits estimate_zero n]
-
-# next state: NAND of estimate_valid's next state and the detect's nonzero output, beside estimate_valid's driver,
-# then repeated across the die to the port register
-set run_end_point [driver_point $run_end_next]
-set nonzero [repeat_signal [flip $all_zero] {*}$run_end_point estimate_nonzero]
-set port_next [and_tree [list [signal $run_end_next p] $nonzero] estimate_port_next n $run_end_point]
+# next state: NAND of estimate_valid's next state, repeated to the detect, and the detect's nonzero output, beside
+# the detect's result
+set run_end [repeat_signal [signal $run_end_next p] {*}$detect_point estimate_run_end]
+set port_next [and_tree [list $run_end [flip $all_zero]] estimate_port_next n $detect_point]
 buffered_connect [lindex $port_next 0] [$port_flop findITerm D] estimate_port_next
 
 # change B: a write of 1 to STATUS bit 1 clears DONE unless the run end sets it at the same edge; the write is
