@@ -35,8 +35,9 @@ Run               What it checks
 ``abort``         52 aborts in capture, each pass and drain, the sweep and its drain, each followed at once by START,
                   and aborts in a stalled capture with a source that holds its beat
 ``reset_core``    ``rst_n`` alone for 32 ns in every cycle of a figure read, a phase write, a START and the end of a
-                  run, in mid-run and held, and the first access after it
-``reset_apb``     the same with ``prst_n`` alone, which acts as ABORT, then a phase write and a run on the new table
+                  run, in mid-run and held, and the first access after it, with no wait state
+``reset_apb``     the same with ``prst_n`` alone, which acts as ABORT, with at most two wait states in the first access
+                  after it, then a phase write and a run on the new table
 ``reset_both``    the same with both resets
 ``tone``          full-scale tones at bins 512 and 1,536 over 64 phases, where 104 of 256 rotated tone bins saturate
 ``impulse``       an impulse on every butterfly input of every pass, and tones with odd digits
@@ -88,6 +89,18 @@ testbench, though not at a release, and it catches no mutant, because mutants ar
 bench does not instantiate. A copy of the correlator that saturated at 39 bits failed 13 of its 18 figures, and a copy
 of the search whose running limit lost its top bit failed in its first run.
 
+The sparse runs (``make bench-sparse``) take the testbench patched by ``tests/sparse/sparse_source.patch``. Their source
+offers each beat in one ``clk`` cycle of every two, or of every four, holds its data and ``smp_first`` until the beat
+is taken, and keeps ``smp_valid`` low in every other cycle. Each run tries every phase of the offers, with a
+BLOCK_COUNT of 1 (``sparse2_one``, ``sparse4_one``) or 3 (``sparse2_several``, ``sparse4_several``) and three
+candidates. Every estimate is compared with the model, ``est_valid`` must come at edge E + 1,123 + 256n, or three
+edges later with several blocks, and DONE must follow. From the first cycle with ``smp_ready`` high after the START,
+or after the previous block's 256th transfer, ``smp_ready`` must stay high until the block's 256th transfer; the
+first low cycle of a block fails the run with the block, the beats transferred and the edge. A run that gives no
+``est_valid`` by a bound taken from the schedule fails as a capture hang, with STATUS and the beats transferred, and is
+aborted. A revision takes its patched sources, and ``make bench-sparse-row`` takes revision 2's, as the row derivative
+does.
+
 Own checks
 ----------
 
@@ -138,6 +151,10 @@ revision's LEF           the revision's own abstract against release 1.2's    a 
 revision's masks         the hand-off's mask list, flat per layer             a GDS copy with one M1 box added
 power window             the probe in every workload run: window against      ``make window-check-fault``, a probe whose
                          ``sweep_cycles`` within one cycle                    start is one pass (256 edges) late
+sparse source            ``make bench-sparse``: one offer in two or four      ``make sparse-fault``: capture's ready a
+                         cycles, every phase, the schedule's ``est_valid``,   cycle late hangs all 12 sparse runs, each
+                         ``smp_ready`` high through each block                failed by the time-out, and first by the
+                                                                              ready check
 skew over registers and  ``make check-clock``, 60 ps at SS over every         a copy of the check with 60 ps added to the
 memories                 register and memory clock pin                        ``wclk`` wire (69.0 ps)
 memory clock pins of     the pin check of revision 2's extra bench (``make    ``make check-gate-fault-eco2``: the register
