@@ -118,3 +118,83 @@ window-check-fault: $(WINDOW_FAULT_DIR)/verilator/$(BENCH_TOP)
 		echo "FAIL window-check-fault: the workload run with a start $(WINDOW_FAULT_SHIFT) edges late was not failed, see $$log"; \
 		exit 1; \
 	fi
+
+# the bench patched with runs from a source that offers each beat in one clk cycle of every two or four, at every
+# phase, over one block and over three; a revision takes its patched sources, and the row derivative revision 2's, as
+# flow/revision.mk's REVISION_NAME, which is read after this file
+SPARSE_DIR ?= build/sparse$(build_suffix)
+SPARSE_PATCH := tests/sparse/sparse_source.patch
+SPARSE_RUNS ?= sparse2_one:21 sparse2_several:22 sparse4_one:23 sparse4_several:24
+SPARSE_SOURCE_DIR := $(if $(REVISION)$(outline_suffix),build/$(or $(REVISION),eco2)/src/)
+SPARSE_TESTBENCH := $(SPARSE_DIR)/src/tb/pochard_cde_tb.sv
+sparse_design = $(addprefix $(1)rtl/,$(sort $(notdir $(wildcard rtl/*.v)))) $(sort $(wildcard models/*.v)) \
+	$(2)/asap7_clock_gate.v
+sparse_bench = $(MAKE) --no-print-directory bench BENCH_DIR=$(2) BENCH_DESIGN="$(call sparse_design,$(1),$(2))" \
+	BENCH_MODEL=$(SPARSE_SOURCE_DIR)model/cde_model_pkg.sv \
+	BENCH_TESTBENCH="$(SPARSE_TESTBENCH) $(SPARSE_SOURCE_DIR)tb/cde_memory_enables.sv tests/power/sweep_window.sv" \
+	BENCH_RUNS="$(SPARSE_RUNS)"
+
+.PHONY: bench-sparse sparse-fault
+
+$(SPARSE_TESTBENCH): $(SPARSE_SOURCE_DIR)tb/pochard_cde_tb.sv $(SPARSE_PATCH)
+	mkdir -p $(@D)
+	cp $< $@
+	patch -p1 --no-backup-if-mismatch -d $(SPARSE_DIR)/src < $(SPARSE_PATCH) || { rm -f $@; exit 1; }
+
+# each run's log must show every sparse run that it began ended on schedule, and smp_ready high through each block
+bench-sparse: $(SPARSE_TESTBENCH)
+	@status=0; \
+	$(call sparse_bench,$(SPARSE_SOURCE_DIR),$(SPARSE_DIR)/bench) || status=1; \
+	for run in $(SPARSE_RUNS); do \
+		log=$(SPARSE_DIR)/bench/$${run%%:*}.log; \
+		begun=$$(grep -c 'sparse run begun' $$log 2>/dev/null); \
+		ended=$$(grep -c 'on schedule at E + ' $$log 2>/dev/null); \
+		if [ "$${begun:-0}" -eq 0 ] || [ "$$ended" != "$$begun" ]; then \
+			echo "FAIL $${run%%:*}: $${ended:-0} of $${begun:-0} sparse runs ended on schedule, see $$log"; status=1; \
+		fi; \
+		fallen=$$(grep -c 'BENCH ERROR.*smp_ready low in block' $$log 2>/dev/null); \
+		if [ "$${fallen:-0}" -ne 0 ]; then \
+			echo "FAIL $${run%%:*}: smp_ready fell inside $$fallen blocks, see $$log"; status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+		echo "pass bench-sparse: every sparse run ended on schedule with the model's estimate, smp_ready high in each block"; \
+	else echo "FAIL bench-sparse"; fi; \
+	exit $$status
+
+# the sparse runs on a copy of the RTL whose ready learns a transfer a cycle late: every sparse run must see
+# smp_ready fall inside its block and hang until the bench's time-out
+SPARSE_FAULT_DIR ?= build/sparse_fault$(build_suffix)
+SPARSE_FAULT_PATCH := tests/faults/capture_ready_late.patch
+
+$(SPARSE_FAULT_DIR)/src/patched: $(addprefix $(SPARSE_SOURCE_DIR)rtl/,$(notdir $(wildcard rtl/*.v))) \
+		$(SPARSE_FAULT_PATCH)
+	mkdir -p $(SPARSE_FAULT_DIR)/src/rtl
+	cp $(SPARSE_SOURCE_DIR)rtl/*.v $(SPARSE_FAULT_DIR)/src/rtl/
+	patch -p1 --no-backup-if-mismatch -d $(SPARSE_FAULT_DIR)/src < $(SPARSE_FAULT_PATCH)
+	touch $@
+
+sparse-fault: $(SPARSE_TESTBENCH) $(SPARSE_FAULT_DIR)/src/patched
+	@$(call sparse_bench,$(SPARSE_FAULT_DIR)/src/,$(SPARSE_FAULT_DIR)/bench) > $(SPARSE_FAULT_DIR)/runs.txt 2>&1; \
+	grep '^pass\|^FAIL' $(SPARSE_FAULT_DIR)/runs.txt; \
+	test -x $(SPARSE_FAULT_DIR)/bench/verilator/$(BENCH_TOP) \
+		|| { echo "FAIL sparse-fault: the bench was not built, see $(SPARSE_FAULT_DIR)/runs.txt"; exit 1; }; \
+	caught=0; total=0; \
+	for run in $(SPARSE_RUNS); do \
+		test=$${run%%:*}; log=$(SPARSE_FAULT_DIR)/bench/$$test.log; total=$$((total + 1)); \
+		begun=$$(grep -c 'sparse run begun' $$log 2>/dev/null); \
+		hung=$$(grep -c 'BENCH ERROR.*capture hung' $$log 2>/dev/null); \
+		fallen=$$(grep -c 'BENCH ERROR.*smp_ready low in block' $$log 2>/dev/null); \
+		other=$$(grep 'BENCH ERROR' $$log 2>/dev/null | grep -v 'capture hung' | grep -vc 'smp_ready low in block'); \
+		last=$$(grep -v '^- ' $$log 2>/dev/null | tail -n 1); \
+		echo "$$test: $${hung:-0} of $${begun:-0} sparse runs hung, smp_ready fell in $${fallen:-0}, $${other:-0} other errors"; \
+		if [ "$$last" != "BENCH PASS" ] && [ "$${begun:-0}" -gt 0 ] && [ "$$hung" = "$$begun" ] && [ "$$fallen" = "$$begun" ]; then \
+			caught=$$((caught + 1)); \
+		fi; \
+	done; \
+	if [ $$caught -eq $$total ]; then \
+		echo "pass sparse-fault: all $$caught tests failed, every sparse run by the ready check and the time-out"; \
+	else \
+		echo "FAIL sparse-fault: $$caught of $$total tests failed with smp_ready fallen and every sparse run hung, see $(SPARSE_FAULT_DIR)"; \
+		exit 1; \
+	fi
