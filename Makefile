@@ -69,15 +69,16 @@ include flow/row.mk
 include tools/checks.mk
 include flow/revision.mk
 
-# landing checks: the testbench with coverage and mutants, the model, the layouts of both grades and of the row
+# landing checks: the testbench with coverage and mutants, the sparse-source runs at both grades' periods and on the
+# row derivative's sources with their fault check, the model, the layouts of both grades and of the row
 # derivative through detailed routing and the ECO, the floorplan, scan and spare targets of each, the constraints on
 # each placed layout, and each routed netlist against its RTL; then revision 1 and revision 2 of both grades: the
 # patched testbench on the patched RTL (with revision 2's check of the memory clock pins), the base against its digest
 # and the change with its router check, the nets and cells that it changed, and its routed netlist against the
-# patched RTL; the workload runs of every bench check the power window, and the window check and the pin check are
-# each seen to fail once
+# patched RTL; the workload runs of every bench check the power window, and the window check, the pin check and the
+# sparse runs are each seen to fail once
 CI_FIRST := revision-sources revision-sources-eco2
-CI_BESIDE := function model finish finish-1500 finish-row
+CI_BESIDE := function model bench-sparse bench-sparse-1500 bench-sparse-row sparse-fault finish finish-1500 finish-row
 CI_CHAIN_1350 := check-floorplan check-spares-placed early equiv-final revision-bench finish-eco1 check-change-eco1 \
 	equiv-final-eco1 revision-bench-eco2 finish-eco2 check-change-eco2 equiv-final-eco2 window-check-fault \
 	check-gate-fault-eco2
@@ -181,8 +182,9 @@ signoff-grade: finish handoff
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# a revision adds its comparison with the base and the equivalence of its routed netlist with its RTL
-OWN_CHECKS := check-floorplan check-spares check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
+# every configuration runs the sparse-source runs on its own sources; a revision adds its comparison with the base
+# and the equivalence of its routed netlist with its RTL
+OWN_CHECKS := bench-sparse check-floorplan check-spares check-clock check-cells scan-sim xprop-sim xprop-sim-netlist check-models \
 	$(if $(outline_suffix),check-row row-drc row-timing equiv-final,check-column column-drc column-timing) idle-power \
 	$(if $(REVISION),check-change check-clock-change equiv-final) $(if $(filter eco2,$(REVISION)),check-models-release)
 
