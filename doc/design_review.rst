@@ -4,9 +4,9 @@ Design review
 The plan was reviewed twice against the requirements, before design work and again with nothing run, by working
 concrete cases through it. Each finding below gives its failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. A run named ``test=NAME`` is a run of the top-level testbench. The last column says
-what has been run so far. Sign-off 1, 2 and 3 are the whole sign-off runs of ``runs/05_first_signoff.rst``,
-``runs/07_signoff.rst`` and ``runs/08_closure.rst``. Every check that passed in sign-off 1 passed again in sign-offs 2
-and 3.
+what has been run so far. Sign-off 1, 2 and 3 are the whole sign-off runs in the run records "First whole sign-off
+run", "Whole sign-off run that passed" and "Skew over every clock sink, and the sign-off that passed on it". Every
+check that passed in sign-off 1 passed again in sign-offs 2 and 3.
 
 First review
 ------------
@@ -99,7 +99,8 @@ First review
      - The correlator and the control units go to the east pockets, the band is held below 65%, and utilization counts cells and
        macros over the core.
      - band density from the floorplan check, and global-route overflow
-     - band at 56.3% at placement and no global-route overflow on the final outline (runs/04_routing.rst)
+     - band at 56.3% at placement and no global-route overflow on the final outline (run record "Global and detailed
+       routing")
    * - R13
      - The output budget counted from the ``clk`` pin leaves nothing for a 380 ps tree.
      - not a fault
@@ -211,7 +212,8 @@ Speed grade review
 ------------------
 
 The plan's section "Speed grade of 1,500 MHz" was reviewed against the requirements, with nothing run, before the
-second implementation. Sign-off 4 is the whole sign-off of the 1,500 MHz configuration in ``runs/10_speed_grade_1500.rst``.
+second implementation. Sign-off 4 is the whole sign-off of the 1,500 MHz configuration in the run record "Speed grade
+of 1,500 MHz: the frozen RTL closed at 667 ps".
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +226,8 @@ second implementation. Sign-off 4 is the whole sign-off of the 1,500 MHz configu
      - Test or run
      - Status
    * - G1
-     - The grade's shift-mode and scan port budgets are unstated. A 1,500 MHz configuration that reuses the released
-       ``shift`` budgets (407, 333 and 296 ps) and ``scan_*`` at 333 ps in ``func`` fails sign-off's SDC check in
+     - The grade's shift-mode and scan port budgets are unstated. A 1,500 MHz configuration that reuses the 1,350 MHz
+       grade's ``shift`` budgets (407, 333 and 296 ps) and ``scan_*`` at 333 ps in ``func`` fails sign-off's SDC check in
        ``shift`` against constraints of 366, 300 and 266 ps, or leaves the two modes on budgets of different grades.
      - medium
      - In ``shift`` every functional port keeps its ``func`` budget of the grade, ``scan_*`` keep 5 ns, and ``scan_*``
@@ -256,7 +258,8 @@ Spare cell review
 
 The plan's section "Spare cells for metal-only changes" was reviewed against the requirements, with nothing run, before
 the spares were built, by working a fix that uses a spare flop and gate through the pin channels, the clocks and the
-budgets. Sign-off 5 and 6 are the whole sign-offs of both grades with the spares in ``runs/12_spare_cells.rst``.
+budgets. Sign-off 5 and 6 are the whole sign-offs of both grades with the spares in the run record "Spare cells in
+both grades".
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +312,7 @@ budgets. Sign-off 5 and 6 are the whole sign-offs of both grades with the spares
      - Each group has two ``HB1xp67`` hold buffers, and the spares are balanced like registers.
      - hold at FF in both grades; the spare check counts the hold buffers
      - 172 hold buffers in both grades; hold at FF +11.0 ps (1,350 MHz) and +7.4 ps (1,500 MHz) in sign-off 5 and 6,
-       whose spare flops are sinks of the balanced tree. No fix has used a spare, so no path into one was timed
+       whose spare flops are sinks of the balanced tree. No fix had used a spare then, so no path into one was timed
    * - E6
      - The section's counts were off: the table added to 17 cells, not 18, and the pockets give about 15 grid points
        more than counted.
@@ -324,7 +327,8 @@ Metal change 1 review
 
 The plan's section "Metal-only change 1" was reviewed against the requirements, with nothing run, before the change
 script was written, by working both changes through the spares, the budgets of both grades, the router and the base
-comparison. Sign-off 7 and 8 are the whole sign-offs of both revisions in ``runs/14_metal_change_1.rst``.
+comparison. Sign-off 7 and 8 are the whole sign-offs of both revisions in the run record "Metal change 1 in both
+grades".
 
 .. list-table::
    :header-rows: 1
@@ -365,17 +369,17 @@ comparison. Sign-off 7 and 8 are the whole sign-offs of both revisions in ``runs
      - serious
      - Every clock net and every net that the change does not touch keeps its wiring: the change's nets are routed in a
        session of their own with every other net held as special wiring, and spliced into the base. Insertion at each
-       corner stays within 10 ps of release 1.2's.
+       corner stays within 10 ps of the grade's.
      - sign-off's frozen check of every metal and via layer with the routed nets exempt by name; ``make check-change``
-       (no clock net among them); ``make check-clock-change`` against release 1.2; hold at FF in both modes
+       (no clock net among them); ``make check-clock-change`` against the grade; hold at FF in both modes
      - passed in both grades: frozen 22 of 22 with 159 and 168 nets exempt, none a clock; insertion within 0.1 ps of
-       release 1.2's at every corner; hold at FF +11.0 and +7.5 ps in sign-off 7 and 8
+       the grade's at every corner; hold at FF +11.0 and +7.5 ps in sign-off 7 and 8
    * - F4
      - The frozen check compared with a rebuild, not with the base that was made. Routed databases and GDS are not
-       committed, so a rebuild that differs from release 1.2 by one legalized cell, after a tool update or at another
-       thread count, passes the frozen check, and the revision's masks fit no wafer.
+       committed, so a rebuild of the grade that differs from that base by one legalized cell, after a tool update or
+       at another thread count, passes the frozen check, and the revision's masks fit no wafer.
      - serious
-     - A committed digest of release 1.2's base (every cell's name, master, place and orientation by tile, fill
+     - A committed digest of the grade's base (every cell's name, master, place and orientation by tile, fill
        included, the pins, the outline and each base layer of the GDS) is compared with the rebuild before the change
        runs, and a difference stops the revision.
      - the base comparison in ``make finish-eco1`` and ``make finish-1500-eco1``, in CI; seen to fail on a rebuild with
@@ -387,8 +391,8 @@ Power and revision 2 review
 ---------------------------
 
 The plan's section "Power at the sweep, and revision 2" was reviewed against the requirements, with nothing run,
-before the window, the patches and the change script were written. The runs are in ``runs/16_power_window.rst`` and
-``runs/17_revision_2.rst``.
+before the window, the patches and the change script were written. The runs are in the run records "Power at the
+sweep" and "Revision 2".
 
 .. list-table::
    :header-rows: 1
@@ -422,23 +426,23 @@ before the window, the patches and the change script were written. The runs are 
        within one cycle.
      - the power check of every configuration; ``make window-check-fault``, a start one pass late
      - passed: windows of 13,160.9 ns and 11,846.6 ns, equal to sign-off's ``workload_ns``; the late start failed by
-       190 and 171 ns (``runs/16_power_window.rst``)
+       190 and 171 ns (run record "Power at the sweep")
    * - G3
      - Skew over every clock pin cannot hold with gated memory clocks: a gate fed early enough to keep its memory's
        lead arrives 75 to 80 ps before the registers' mean.
      - serious
      - Skew is taken over every register and memory clock pin and stays within 60 ps; the spread over every clock
        pin, gates included, is reported. Insertion, earliest and latest, over registers and memories stays within
-       10 ps of release 1.2's.
+       10 ps of the grade's.
      - ``make check-clock`` on all six configurations with both figures; ``make check-clock-change`` on revision 2;
-       the models' insertion against release 1.2's (``make check-models-release``)
+       the models' insertion against the grade's (``make check-models-release``)
      - passed: revision 2 at SS 46.1 ps (1,350 MHz) and 51.6 ps (1,500 MHz) over registers and memories, 84.5 and
-       86.8 ps over every pin; rising insertion within 2.2 ps of release 1.2's but the earliest at SS of the 1,500 MHz
+       86.8 ps over every pin; rising insertion within 2.2 ps of the grade's but the earliest at SS of the 1,500 MHz
        grade, 7.6 ps earlier (the register file's gated pins); each memory's arrival within 5 ps of revision 1's at SS
-       and FF (worst 4.9 and 4.1 ps) after the fourth attempt at the feeds (``runs/17_revision_2.rst``); at 1,500 MHz
+       and FF (worst 4.9 and 4.1 ps) after the fourth attempt at the feeds (run record "Revision 2"); at 1,500 MHz
        the models' earliest falling insertion at SS +8.9 ps against revision 1's, after the fifth attempt fed the
-       register file's gates apart (``runs/19_falling_insertion.rst``); the release run of bfd5d2a had failed it at
-       +10.2 ps
+       register file's gates apart (run record "Revision 2: the falling edge's insertion at 1,500 MHz"); the release
+       run of bfd5d2a had failed it at +10.2 ps
    * - G4
      - The design's gate wrapper holds ``ICGx1``, which cannot drive a macro pin: about 325 ps of slew at SS.
      - serious

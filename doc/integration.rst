@@ -4,15 +4,14 @@ Pochard-CDE integration notes
 These notes are for the owner of the chip's top level. Eight copies of ``pochard_cde`` stand abutted north to south
 in a column with no channel, the tap-update bus passes straight through them, and the chip's M8 and M9 grid runs above.
 The notes give what the chip must provide, the views that the macro hands over and how each was checked, and the
-figures of the macro's own timing. The figures come from the final layout of release 1.2, measured by
+figures of the macro's own timing. The figures come from the configuration's final layout, measured by
 ``make check-clock``, ``make check-models``, ``make check-column``, ``make column-drc`` and ``make column-timing``.
 
 The macro comes in two speed grades, built from the same RTL on the same outline, pins, macro placement and power grid,
 so that a column of either grade abuts and meets the chip's grid in the same way. A chip holds one grade only, and the
-cell is named ``pochard_cde`` in both. The 1,350 MHz grade is release 1.0; the 1,500 MHz grade is a second implementation
-closed at 667 ps, whose views carry ``_1500`` in their file names. From release 1.2 both carry spare cells (see
-Spare cells). The section "Speed grade of 1,500 MHz" at the end
-gives the figures in which it differs, measured by the same checks on its final layout.
+cell is named ``pochard_cde`` in both. The 1,500 MHz grade is a second implementation closed at 667 ps, whose views
+carry ``_1500`` in their file names. Both carry spare cells (see Spare cells). The section "Speed grade of 1,500 MHz"
+at the end gives the figures in which it differs, measured by the same checks on its final layout.
 
 What the chip provides
 ----------------------
@@ -89,10 +88,10 @@ FF       181.2 ps     123.3 ps    38.1 ps                15.8 ps
 =======  ===========  ==========  =====================  =======================
 
 The sinks include the 144 ``clk`` spare flops. ``pclk`` reaches its 227 flops, 28 of them spares, at 90.7, 68.2 and
-55.8 ps at SS, TT and FF; release 1.1 reached its 199 flops at 74.0 ps at SS, and the tree now also spans the spare
-groups at the north and south ends of the east pocket. The earliest ``clk`` sinks are memories and clock gates. Each
-memory is clocked 6 to 40 ps ahead of its channel registers to meet its input hold, and each clock gate stands at the
-leaves, about 30 ps ahead of the flops that it drives.
+55.8 ps at SS, TT and FF, with a tree that also spans the spare groups at the north and south ends of the east
+pocket. The earliest ``clk`` sinks are memories and clock gates. Each memory is clocked 6 to 40 ps ahead of its
+channel registers to meet its input hold, and each clock gate stands at the leaves, about 30 ps ahead of the flops
+that it drives.
 
 The column
 ----------
@@ -165,20 +164,20 @@ chain of 802 flops delivers it true, because each scan flop of the kit has an in
 Spare cells
 -----------
 
-From release 1.2 both grades carry 86 groups of spare cells in their base layers, 1,634 cells in all, for fixes that
-change only the metal and via masks. The specification's section "Spare cells" gives the mix and the places. Each
-group has two scan flops, gates of eleven kinds, two hold buffers and a tie cell of each polarity; every gate input
-is tied to the group's own ties and every gate output is open. 72 groups are on ``clk`` and 14, in the east pocket, on
-``pclk``. ``pochard_cde.spares.csv`` (``pochard_cde_1500.spares.csv`` in the other grade) lists every spare with its
+Both grades carry 86 groups of spare cells in their base layers, 1,634 cells in all, for fixes that change only the
+metal and via masks. The specification's section "Spare cells" gives the mix and the places. Each group has two scan
+flops, gates of eleven kinds, two hold buffers and a tie cell of each polarity. Every gate input is tied to the
+group's own ties and every gate output is open. 72 groups are on ``clk`` and 14, in the east pocket, on ``pclk``.
+``pochard_cde.spares.csv`` (``pochard_cde_1500.spares.csv`` in the other grade) lists every spare with its
 master, group, kind and place, and every spare flop with its clock, chain and position from ``scan_in``.
 
 A fix is synthesized from the changed RTL, and each new or changed gate is mapped onto the nearest free spare of its
 kind in a group of its clock: the spare's ties are cut and its pins joined to the fix's nets. A register of the fix
-takes a spare flop, whose D is moved from its tie; it is already on its chain and on the balanced tree, so the chain
-order, the tree and the insertion of the views stay as released. A short path into a spare flop takes the group's hold
-buffers. Only the nets whose pins change are routed again, and sign-off's frozen check compares the fixed layout with
-the released one, keeping the base layers, the pins, their order and the outline. The views then change only in the
-timing of the fixed paths, and a fix hands over a new ``MANIFEST``.
+takes a spare flop, whose D is moved from its tie. The flop is already on its chain and on the balanced tree, so the
+chain order, the tree and the insertion of the views stay those of the grade. A short path into a spare flop takes the
+group's hold buffers. Only the nets whose pins change are routed again, and sign-off's frozen check compares the fixed
+layout with the grade's, keeping the base layers, the pins, their order and the outline. The views then change only
+in the timing of the fixed paths, and a fix hands over a new ``MANIFEST``.
 
 Spare flops are sinks of the tree, so the insertion and skew below count them. Every ``clk`` spare flop arrives within
 30 ps of the mean of the port registers at SS, so a fix may use one for a port register within sign-off's window.
@@ -190,8 +189,9 @@ Speed grade of 1,500 MHz
 ``_1500`` after ``pochard_cde`` (``pochard_cde_1500.lef``, ``pochard_cde_1500_SS.lib``, ``pochard_cde_1500_shift_FF.lib``,
 ``pochard_cde_1500.func.sdc`` and so on), with a ``MANIFEST``. The cell in every view is ``pochard_cde`` and the
 libraries are named ``pochard_cde_1500_SS`` and so on. ``make check-models-1500`` found all 36 model and mode pairs
-within 10 ps of that layout's own timing, the largest difference 0.8 ps; ``make check-column-1500`` and ``make column-drc-1500`` passed on its views as
-on those of release 1.0. What the chip provides differs from the table at the top in these items:
+within 10 ps of that layout's own timing, the largest difference 0.8 ps. ``make check-column-1500`` and ``make
+column-drc-1500`` passed on its views as on those of the 1,350 MHz grade. What the chip provides differs from the
+table at the top in these items:
 
 ======================  ==================================================================================================
 Item                    1,500 MHz grade
@@ -232,19 +232,15 @@ FF       hold       58.8          59.8
 =======  =========  ============  ==========
 
 On a single bit the models and the flat timing differ by at most 4.6 ps. The hold margin between neighbours at FF is
-58.8 ps, against 72.7 ps in the 1,350 MHz grade. In release 1.1 the two were 53.4 and 68.8 ps; traced then on bit 360
-of each layout alone at FF, the input of the 1,500 MHz grade reached its register 17 ps sooner, with one hold buffer
-behind the input buffer where the 1,350 MHz grade has two (hold repair mends the input only to its 10 ps margin
-against a minimum input delay of 0), and its output reached the pin 10 ps sooner, driven by an SLVT INVx5 where the
-1,350 MHz grade has an LVT INVx2. The margins of release 1.2 were not traced bit by bit. A spine that delays each copy
-after the one above it spends this margin at every copy.
+58.8 ps, against 72.7 ps in the 1,350 MHz grade. A spine that delays each copy after the one above it spends this
+margin at every copy.
 
 Metal revision 1
 ----------------
 
-Revision 1 of each grade is release 1.2 with two changes made in the metal and via masks alone, which the
+Revision 1 of each grade is the grade with two changes made in the metal and via masks alone, which the
 specification's section "Metal revision 1" gives. The outline, the pins, the LEF, the power grid, the scan chains and
-the clock tree are release 1.2's, so a column of revision 1 abuts and meets the chip's grid as release 1.2 does, and a
+the clock tree are the grade's, so a column of revision 1 abuts and meets the chip's grid as the grade does, and a
 chip may take either for its grade. ``make handoff-eco1`` and ``make handoff-1500-eco1`` write the views of the two
 revisions into ``build/handoff_eco1`` and ``build/handoff_1500_eco1``, named with ``_eco1`` after the grade
 (``pochard_cde_eco1.gds``, ``pochard_cde_1500_eco1_SS.lib`` and so on), with a ``MANIFEST``. The cell is ``pochard_cde`` in
@@ -264,19 +260,19 @@ For the lane equalizer:
 * ``est_valid`` stays low for a run whose result figure is 0, which a lane with its receiver off or a flushed snapshot
   buffer gives. ``est_index`` and ``est_figure`` still change to that run's result in the cycle in which ``est_valid``
   would have been high, so an equalizer that loads on ``est_valid`` alone keeps its last estimate. A run with a figure
-  above 0 gives ``est_valid`` in the same cycle as release 1.2.
+  above 0 gives ``est_valid`` in the same cycle as the grade.
 
 Views and masks:
 
-* The LEF is release 1.2's file: the revision's own abstract equals it in every pin and obstruction.
-* The GDS differs from release 1.2's in the 12 masks M2 to M7 and V1 to V6, which ``pochard_cde_eco1.masks.txt``
+* The LEF is the grade's file. The revision's own abstract equals it in every pin and obstruction.
+* The GDS differs from the grade's in the 12 masks M2 to M7 and V1 to V6, which ``pochard_cde_eco1.masks.txt``
   (``pochard_cde_1500_eco1.masks.txt``) lists layer by layer. M1 and every layer below it are unchanged.
 * ``pochard_cde_eco1.spares.csv`` marks the spares that the change used, with the signal that each carries.
-* The timing models, netlist and parasitics are rebuilt. ``est_valid`` now leaves a spare register beside the released
-  one through spare repeaters, and its arc in the models is that register's. Every other arc is release 1.2's within
-  the coupling of the new wires; ``make check-models`` passed on both revisions.
+* The timing models, netlist and parasitics are rebuilt. ``est_valid`` now leaves a spare register beside the zero
+  detect's result through spare repeaters, and its arc in the models is that register's. Every other arc is the
+  grade's within the coupling of the new wires. ``make check-models`` passed on both revisions.
 
-Figures of the revisions, from their sign-off runs and own checks (``runs/14_metal_change_1.rst``):
+Figures of the revisions, from their sign-off runs and own checks (run record "Metal change 1 in both grades"):
 
 ==================================  ======================  ======================
 Figure                              1,350 MHz, revision 1   1,500 MHz, revision 1
@@ -289,19 +285,18 @@ through bus, hold at FF flat        72.8 ps                 58.8 ps
 workload power at TT                111.50 mW               122.44 mW
 ==================================  ======================  ======================
 
-The chip's spine needs no change: the insertion at each corner is within 0.1 ps of release 1.2's.
+The chip's spine needs no change, since the insertion at each corner is within 0.1 ps of the grade's.
 
 Power at the sweep and in idle
 ------------------------------
 
-From release 1.4 power is given for the sweep, the block's sustained operation, and for an idle block, and no longer
-as an average over the workload run. Power at the sweep is sign-off's figure at TT over the sweep of the workload run,
-with the specification's memory power for IR added; idle power is measured at TT on the final layout with its
-parasitics, after bring-up and configuration with no run and both clocks running, with the memories at their Liberty
-power alone. The figures of every configuration are in the README, from ``runs/16_power_window.rst``,
-``runs/17_revision_2.rst`` and ``runs/19_falling_insertion.rst``. Each lane's
-block is idle except at link bring-up and after a fiber switchover, so a chip of eight copies spends most of its
-energy at the idle figure.
+Power is given for the sweep, the block's sustained operation, and for an idle block. Power at the sweep is
+sign-off's figure at TT over the sweep of the workload run, with the specification's memory power for IR added. Idle
+power is measured at TT on the final layout with its parasitics, after bring-up and configuration with no run and
+both clocks running, with the memories at their Liberty power alone. The figures of every configuration are in the
+README's section "Targets and results", from the run records "Power at the sweep", "Revision 2" and "Revision 2: the
+falling edge's insertion at 1,500 MHz". Each lane's block is idle except at link bring-up and after a fiber
+switchover, so a chip of eight copies spends most of its energy at the idle figure.
 
 Revision 2
 ----------
@@ -310,14 +305,15 @@ Revision 2 of each grade is revision 1 with a clock gate in front of each memory
 changes at the ports, in software or at the lane equalizer:
 
 * The ports, pin positions, register map, timing of every access and every behaviour are revision 1's.
-* The LEF is release 1.2's file: the revision's own abstract equals it in every pin and obstruction.
-* The timing models stay within 10 ps of revision 1's in every arc and of release 1.2's clock insertion at every
-  corner, so the chip's spine balanced on release 1.2 needs no change (``make check-models-release-eco2``). The
+* The LEF is the grade's file. The revision's own abstract equals it in every pin and obstruction.
+* The timing models stay within 10 ps of revision 1's in every arc and of the grade's clock insertion at every
+  corner, so the chip's spine balanced on the grade needs no change (``make check-models-release-eco2``). The
   nearest to the bound is the 1,500 MHz grade's earliest insertion of the falling edge at SS, 8.9 ps after revision
-  1's (``runs/19_falling_insertion.rst``); its rising edge's comes 7.6 ps before release 1.2's. Revision 1
-  itself moved ``est_valid`` (93.5 ps at SS) and the APB inputs that its changes tap (16.2 ps) from release 1.2.
+  1's (run record "Revision 2: the falling edge's insertion at 1,500 MHz"), and its rising edge's comes 7.6 ps
+  before the grade's. Revision 1 itself moved the arcs of ``est_valid`` (93.5 ps at SS) and of the APB inputs that
+  its changes tap (16.2 ps) from the grade's.
 * The GDS differs from revision 1's in the base layers beside each macro clock pin, where a gate and its feed buffers
-  stand in place of fill, and in the metal and via layers of the changed nets; ``pochard_cde_eco2.masks.txt``
+  stand in place of fill, and in the metal and via layers of the changed nets. ``pochard_cde_eco2.masks.txt``
   (``pochard_cde_1500_eco2.masks.txt``) lists the layers against revision 1. Wafers of revision 1 cannot be finished
   as revision 2.
 * In ``shift`` every memory sees every ``clk`` edge through its gate's test enable, as before.

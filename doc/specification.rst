@@ -342,10 +342,10 @@ only where the chip's M8 straps cross the M7 pins, with an M8 strap of each rail
 256x64 and 1.5 mW for each 256x32 and for the register file. Static drop stays within 3% of the supply on each rail.
 
 Power and the drop at that power are taken over the sweep, the block's sustained operation: from the ``clk`` edge of the
-first beat of a run, from which the sweep's cycles are counted, to the edge at which ``est_valid`` rises. Until release
-1.4 they were taken over the whole workload run, of which the sweep is 18% and the rest mostly bring-up, the load of the
-phase table and the read-back with the datapath's clocks gated off. Idle power, with both clocks running after bring-up
-and configuration and no run, is measured at TT apart from sign-off.
+first beat of a run, from which the sweep's cycles are counted, to the edge at which ``est_valid`` rises. The sweep is
+18% of the workload run, whose rest is mostly bring-up, the load of the phase table and the read-back with the
+datapath's clocks gated off. Idle power, with both clocks running after bring-up and configuration and no run, is
+measured at TT apart from sign-off.
 
 Clock tree
 ~~~~~~~~~~
@@ -357,8 +357,7 @@ Insertion delay is the latest arrival of the rising ``clk`` edge at any pin that
 from an ideal edge at the clock pin and with the 5% late derate. The Liberty models carry it as ``max_clock_tree_path``, and the
 chip's spine balances the copies by it. It stays within 380 ps at SS. Skew is the spread of those pins' arrivals, each taken
 midway between its early and late arrival. It stays within 60 ps at SS over every register and SRAM clock pin. The spread
-over every sink, clock gates included, is reported beside it; until release 1.4 it was the figure held, and it stays
-within 60 ps in release 1.2 and revision 1.
+over every sink, clock gates included, is reported beside it.
 
 The clock gates of the RTL stand at the leaves of the tree. The layout copies each gate once for every cluster of at most
 16 of its flops within 15 um, and each copy drives its cluster with no buffer between. A gate at the root of its branch
@@ -432,9 +431,9 @@ memory power for IR, 256x64 / 256x32 /   2.5 / 1.5 / 1.5 mW  2.78 / 1.67 /
 Spare cells
 -----------
 
-From release 1.2 both grades carry spare cells in their base layers, so that a later fix can be made in the metal and
-via masks alone. The spares serve no function until a fix uses them, and the RTL, the outline, the pins, the macros, the
-power grid and the number of scan chains stay those of release 1.0.
+Both grades carry spare cells in their base layers, so that a later fix can be made in the metal and via masks alone.
+The spares serve no function until a fix uses them, and they leave the RTL, the outline, the pins, the macros, the
+power grid and the number of scan chains unchanged.
 
 The spare group
 ~~~~~~~~~~~~~~~
@@ -503,8 +502,7 @@ the function has a full group of its own clock within 20 um of it, measured cent
 The groups are placed after global placement and before the scan stitch and the clock tree. Each grid point takes the
 least occupied footprint within 4 um of it, on the rows and clear of the macros' halos and of the placement regions of
 other cells, and the groups are legalized with the rest. The scan stitch then takes the spare flops into the chains by
-location like any other flop: chains 0 to 14 hold 802 or 803 flops each, and chain 15 on ``pclk`` holds 227, so a shift
-takes about ten cycles more than in release 1.1.
+location like any other flop, so that chains 0 to 14 hold 802 or 803 flops each and chain 15 on ``pclk`` holds 227.
 
 How a fix uses them
 ~~~~~~~~~~~~~~~~~~~
@@ -512,25 +510,25 @@ How a fix uses them
 A fix is synthesized from the changed RTL, and each new or changed gate is mapped onto the nearest free spare of its kind,
 whose ties are cut. Only the nets whose pins change are routed again, with the base layers, the cells, their places and
 the fill unchanged. The routing runs on M2 to M7 and reaches the cells' M1 pins through V1, so a fix changes M2 to M7
-and the vias V1 to V6 alone; everything up to M1, V0 included, is the cells' own layout and stays as released. A tie is
-cut in those layers too, since each spare input reaches its tie through the routing. A short path into a spare flop takes the group's hold buffers, since no cell can be added. Sign-off's
-frozen check then compares the fixed layout with the released one, keeping the base layers, the pins, their order and the
-outline, and lists the metal and via layers that changed, and the equivalence check compares the fixed netlist with the
-resynthesized RTL. ``make check-spares`` holds the released layout of each grade to all of this section.
+and the vias V1 to V6 alone. Everything up to M1, V0 included, is the cells' own layout and stays as it is in the grade.
+A tie is cut in those layers too, since each spare input reaches its tie through the routing. A short path into a spare
+flop takes the group's hold buffers, since no cell can be added. Sign-off's frozen check then compares the fixed layout
+with the grade's, keeping the base layers, the pins, their order and the outline, and lists the metal and via layers
+that changed, and the equivalence check compares the fixed netlist with the resynthesized RTL. ``make check-spares``
+holds the final layout of each grade to all of this section.
 
 Metal revision 1
 ----------------
 
-Revision 1 of each grade is release 1.2 with two changes that chip integration asked for once the base layers were
+Revision 1 of each grade is the grade with two changes that chip integration asked for once the base layers were
 made. Both are built from the spare cells in the metal and via masks alone, so the cells, their places, the fill, the
-pins and the outline of release 1.2 stay, and wafers of release 1.2 held after M1 can be finished as either. Release
-1.2 stays as it is and keeps building with the same results.
+pins and the outline of the grade stay, and wafers of the grade held after M1 can be finished as either.
 
 The two changes
 ~~~~~~~~~~~~~~~
 
 ======  =======================================  =====================================  ======================================
-Change  Release 1.2                              Revision 1                             Reason
+Change  The grade                                Revision 1                             Reason
 ======  =======================================  =====================================  ======================================
 A       a run whose result figure is 0 gives     ``est_valid`` stays low for such a     a lane with its receiver off, or a
         ``est_valid`` like any other             run; ``est_index`` and ``est_figure``  flushed snapshot buffer, delivers
@@ -550,7 +548,7 @@ Change A
 ~~~~~~~~
 
 ``est_valid`` keeps a register of its own in both grades, so that the port stays a flop output with the same budget,
-Liberty arcs and column timing. A gate on the released register's output would have to settle within the port's budget:
+Liberty arcs and column timing. A gate on the grade's own register would have to settle within the port's budget:
 counted from the mean register clock with the setup uncertainty, the pin is due 423 ps after the clock at 1,350 MHz and
 379 ps at 1,500 MHz, too little for eight levels of small spare gates between groups. A spare ``SDFHx1`` on ``clk``
 takes over the port instead. Its D is the NAND of the next state of ``estimate_valid`` and the nonzero output of a zero
@@ -560,13 +558,16 @@ reset: the reset reaches it through the next state, which is low while ``rst`` i
 first ``clk`` edge of a reset. The patched RTL describes exactly this register (``estimate_port_inverted``), so that
 equivalence pairs it with the spare flop.
 
-The zero detect is an AND of the 40 QN outputs of the ``best_figure`` flops. It is shared out among the full spare groups
-nearest those flops, up to six bits to a group, whose gates join them over short wires in three levels, and the groups'
-results are then joined across groups. The next state is formed beside the driver of ``estimate_valid``'s next state,
-and the register is the ``clk`` spare flop nearest the released port register ``estimate_valid``, so that the port path
-keeps the length it had and the detect's result crosses the least of the die. A register beside the pins, as first
-planned, missed the next state's setup at 1,500 MHz (``runs/14_metal_change_1.rst``): the detect stands in the east
-pocket and the pins in the west, and the whole width of the die then lies on the next state's path. A weak gate whose output leaves its group drives it through the group's
+The zero detect is an AND of the 40 QN outputs of the ``best_figure`` flops, and it is built first. It is shared out
+among the full spare groups nearest those flops, up to six bits to a group, whose gates join them over short wires in
+three levels, and the groups' results are then joined across groups. The next state of ``estimate_valid`` is tapped at
+its own gate, behind any buffers or pairs of inverters that repair put on its way. The port register is the ``clk``
+spare flop nearest the detect's result, the last input of the next state to settle. The NAND stands beside it, and
+``estimate_valid``'s next state is repeated to it. The detect stands in the east pocket and the estimate pins in the
+west, so the width of the die lies on the port path, which has the budget for it. A register beside the pins would put
+that width on the next state's path instead, which then missed its setup at 1,500 MHz (run record "Metal change 1 in
+both grades"). A port register within one repeat of the pin drives the port through the nearest spare ``BUFx4f``,
+since its QN is too weak for the port's load. A weak gate whose output leaves its group drives it through the group's
 ``BUFx4f`` first, and a net longer than 40 um is repeated by the ``BUFx4f`` of the groups on its way.
 
 Change B
@@ -574,15 +575,15 @@ Change B
 
 The clearing write is the AND of ``apb_psel``, ``apb_pwrite``, ``apb_pwdata[1]``, word address 1 (``apb_paddr[2]`` high
 and ``apb_paddr[11:3]`` low) and the access state IDLE (both state flops low), taken after the ports' input buffers.
-DONE's next state keeps its release 1.2 logic and is gated by a spare AND: it is cleared by a clearing write unless the
+DONE's next state keeps the grade's logic and is gated by a spare AND: it is cleared by a clearing write unless the
 run end (the acknowledge seen, not yet acknowledged, and the ``clk`` domain out of reset) sets it at the same edge. The
 gates come from the ``pclk`` groups of the east pocket beside the APB registers.
 
 The change script
 ~~~~~~~~~~~~~~~~~
 
-The script runs on each grade's release 1.2 final database, rebuilt by make. Before it runs, the rebuild is compared with
-a committed digest of the base that was made: a hash of every cell's name, master, place and orientation, fill included,
+The script runs on each grade's final database as make builds it. Before it runs, the rebuild is compared with a
+committed digest of the grade's base: a hash of every cell's name, master, place and orientation, fill included,
 in each of 80 tiles, of the pins and the outline, and of each layer of the hand-off GDS but M2 to M7 and V1 to V6. A
 difference stops the revision and names the tile or layer.
 
@@ -606,31 +607,31 @@ Layers and masks
 ~~~~~~~~~~~~~~~~
 
 The change routes on M2 to M7 and reaches the cells' pins through V1, whose pad on M1 lies inside the pin's own M1
-shape. The M1 mask and every layer below it are therefore those of release 1.2, and the revision changes the 12 masks
-M2 to M7 and V1 to V6. The hand-off of each revision lists the masks that differ, layer by layer, from a flat comparison
-of its GDS with release 1.2's.
+shape. The M1 mask and every layer below it are therefore the grade's, and the revision changes the 12 masks M2 to
+M7 and V1 to V6. The hand-off of each revision lists the masks that differ, layer by layer, from a flat comparison of
+its GDS with the grade's.
 
-Release 1.2 and revision 1 side by side
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The grade and revision 1 side by side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The revision's RTL, testbench and reference model are patches in ``eco/``, which make applies to a copy of ``rtl/``,
-``tb/`` and ``model/`` in the build folder, so nothing of release 1.2 changes. ``make TARGET-eco1`` builds revision 1 of
+``tb/`` and ``model/`` in the build folder, so nothing of the grade changes. ``make TARGET-eco1`` builds revision 1 of
 the 1,350 MHz grade and ``make TARGET-1500-eco1`` that of the 1,500 MHz grade, in folders and view names with ``_eco1``
-after the grade (``build/pnr_eco1``, ``build/handoff_1500_eco1``). Each first builds its grade's release 1.2 if needed,
+after the grade (``build/pnr_eco1``, ``build/handoff_1500_eco1``). Each first builds its grade's layout if needed,
 checks it against the digest, and then makes the change. The patched RTL is synthesized at the grade's period, and that
 netlist is the reference for equivalence.
 
 Each revision has its own sign-off configuration with the grade's limits, ``signoff/pochard_cde_eco1.toml`` and
-``signoff/pochard_cde_1500_eco1.toml``. Its frozen table starts from the grade's rebuilt release 1.2 final layout and keeps
-the base layers, the pins, their order and the outline, and every metal and via layer but for the nets that the change
-routed, which a list written from the change's own list names. Its goals hold the cells added, removed and moved at 0.
+``signoff/pochard_cde_1500_eco1.toml``. Its frozen table starts from the grade's final layout as make builds it and
+keeps the base layers, the pins, their order and the outline, and every metal and via layer but for the nets that the
+change routed, which a list written from the change's own list names. Its goals hold the cells added, removed and moved at 0.
 ``make signoff`` builds and signs off both grades and then both revisions.
 
 Revision 2
 ----------
 
-Revision 2 of each grade is revision 1 with a clock gate in front of each of the 14 memory clock pins. In release 1.2
-and revision 1 every memory clock pin toggles on every ``clk`` edge whether the memory is enabled or not, and the
+Revision 2 of each grade is revision 1 with a clock gate in front of each of the 14 memory clock pins. In the grade
+and in revision 1 every memory clock pin toggles on every ``clk`` edge whether the memory is enabled or not, and the
 abstract memories draw 1.345 pJ at the pin on each edge. That is 50.8 mW at 1,350 MHz and 56.5 mW at 1,500 MHz for as
 long as ``clk`` runs, most of an idle block's power. The ports, the registers and the function are those of revision 1.
 
@@ -684,11 +685,11 @@ Clock skew and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A memory gate's clock pin arrives up to about 80 ps before the registers' mean, since it is fed ahead of its memory.
-It clocks no state: its timing is the check of its enable. From release 1.4 skew is therefore taken over the pins that
-clock state, every register and memory clock pin, and stays within 60 ps at SS in every configuration. The spread over
-every clock pin, clock gates included, is still reported. Insertion, the earliest and latest arrival at a register or
-memory clock pin as the Liberty models carry it, stays within 10 ps of release 1.2's at each corner, since the chip's
-spine is balanced on the released models.
+It clocks no state, and its timing is the check of its enable. Skew is therefore taken over the pins that clock
+state, every register and memory clock pin, and stays within 60 ps at SS in every configuration. The spread over every
+clock pin, clock gates included, is reported beside it. Insertion, the earliest and latest arrival at a register or
+memory clock pin as the Liberty models carry it, stays within 10 ps of the grade's at each corner, since the chip's
+spine is balanced on the grade's models.
 
 Layers and masks
 ~~~~~~~~~~~~~~~~
@@ -696,11 +697,11 @@ Layers and masks
 The change adds cells and removes fill, so it changes the base layers beside each macro clock pin as well as the metal
 and via layers of the changed nets. The hand-off lists the masks that differ from revision 1, layer by layer.
 
-Revision 2 beside the earlier releases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Revision 2 beside the grade and revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL change and the testbench's monitor change are patches in ``eco/``, applied after revision 1's, so nothing of
-release 1.2 or revision 1 changes. ``make TARGET-eco2`` and ``make TARGET-1500-eco2`` build revision 2 of each grade in
+the grade or of revision 1 changes. ``make TARGET-eco2`` and ``make TARGET-1500-eco2`` build revision 2 of each grade in
 folders and view names with ``_eco2`` after the grade, each from its grade's revision 1 as make builds it. The
 patched RTL is synthesized at the grade's period, and that netlist is the reference for equivalence. The sign-off
 configurations ``signoff/pochard_cde_eco2.toml`` and ``signoff/pochard_cde_1500_eco2.toml`` carry the grade's limits,
