@@ -799,8 +799,8 @@ each rail is fed only where those straps cross the M7 pins.
 
 The bus's split between M4 and M6 and the pitch of the M6 straps were judged together on the global route's guides
 (``make bus-congestion-row``). With 257 bits on M4, 256 on M6 and the grades' M6 pitch of 5.4 um, the band's gcells
-over the bus pins' span are used 51% on M4 and 49% on M6 on average, and 88% on both at the 99th percentile, against
-each gcell's own free tracks less the 15% kept for detailed routing, and the router's own edges do not overflow. The
+over the bus pins' span are used 49% on M4 and 47% on M6 on average, and 83% and 74% at the 99th percentile, against
+each gcell's own free tracks less the 10% kept for detailed routing, and the router's own edges do not overflow. The
 5.4 um pitch leaves 1,081 of the span's M6 tracks free. A coarser pitch would free tracks on a layer that is no fuller
 than M4, and an even split already loads both alike, so the split and the pitch are kept.
 

@@ -302,7 +302,7 @@ bus-congestion: $(LAYOUT_DIR)/4_groute.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_BL
 	PNR_DIR=$(LAYOUT_DIR) GUIDES=$(LAYOUT_DIR)/4_groute.guides \
 		$(call run_layout,$(LAYOUT_BLOCK)/write_guides.tcl,$(LAYOUT_DIR)/guides.log)
 	python3 $(LAYOUT_BLOCK)/bus_congestion.py --guides $(LAYOUT_DIR)/4_groute.guides --def $(LAYOUT_DIR)/6_final.def \
-		--adjustment 0.15 | tee $(LAYOUT_DIR)/bus_congestion.txt
+		--adjustment 0.10 | tee $(LAYOUT_DIR)/bus_congestion.txt
 
 # leakage of the final layout at TT, the corner of sign-off's power figure, by flavour, with the macros apart
 LEAKAGE_CORNER ?= TT
