@@ -47,7 +47,11 @@ except = [
   "_011734_",
   "_011800_",
   "_011809_",
-  "_069366_",
+  "_068546_",
+  "eco1_done_clear_51",
+  "eco1_done_clear_52",
+  "eco1_done_clear_53",
+  "eco1_done_clear_54",
   "eco1_done_clear_55",
   "eco1_done_clear_56",
   "eco1_done_clear_57",
@@ -57,27 +61,22 @@ except = [
   "eco1_done_clear_61",
   "eco1_done_clear_62",
   "eco1_done_clear_63",
-  "eco1_done_clear_64",
-  "eco1_done_clear_65",
   "eco1_done_clear_66",
   "eco1_done_clear_67",
-  "eco1_done_clear_68",
-  "eco1_done_clear_71",
-  "eco1_done_clear_hop_repeated_69",
-  "eco1_done_clear_hop_repeated_70",
-  "eco1_done_next_74",
-  "eco1_done_next_hop_repeated_72",
-  "eco1_done_next_hop_repeated_73",
-  "eco1_done_rise_53",
-  "eco1_done_rise_54",
-  "eco1_est_valid_port_repeated_1",
-  "eco1_est_valid_port_repeated_2",
-  "eco1_est_valid_port_repeated_3",
+  "eco1_done_clear_hop_repeated_64",
+  "eco1_done_clear_hop_repeated_65",
+  "eco1_done_next_68",
+  "eco1_done_rise_49",
+  "eco1_done_rise_50",
+  "eco1_est_valid_port_repeated_40",
+  "eco1_est_valid_port_repeated_41",
+  "eco1_est_valid_port_repeated_42",
+  "eco1_est_valid_port_repeated_43",
+  "eco1_est_valid_port_repeated_44",
+  "eco1_est_valid_port_repeated_45",
   "eco1_estimate_port_next_48",
-  "eco1_estimate_port_next_repeated_49",
-  "eco1_estimate_port_next_repeated_50",
-  "eco1_estimate_port_next_repeated_51",
-  "eco1_estimate_port_next_repeated_52",
+  "eco1_estimate_run_end_repeated_47",
+  "eco1_estimate_zero_1",
   "eco1_estimate_zero_10",
   "eco1_estimate_zero_11",
   "eco1_estimate_zero_12",
@@ -88,6 +87,7 @@ except = [
   "eco1_estimate_zero_17",
   "eco1_estimate_zero_18",
   "eco1_estimate_zero_19",
+  "eco1_estimate_zero_2",
   "eco1_estimate_zero_20",
   "eco1_estimate_zero_21",
   "eco1_estimate_zero_22",
@@ -98,6 +98,7 @@ except = [
   "eco1_estimate_zero_27",
   "eco1_estimate_zero_28",
   "eco1_estimate_zero_29",
+  "eco1_estimate_zero_3",
   "eco1_estimate_zero_30",
   "eco1_estimate_zero_31",
   "eco1_estimate_zero_32",
@@ -108,45 +109,34 @@ except = [
   "eco1_estimate_zero_37",
   "eco1_estimate_zero_38",
   "eco1_estimate_zero_39",
-  "eco1_estimate_zero_40",
-  "eco1_estimate_zero_41",
-  "eco1_estimate_zero_42",
-  "eco1_estimate_zero_47",
+  "eco1_estimate_zero_4",
   "eco1_estimate_zero_5",
   "eco1_estimate_zero_6",
   "eco1_estimate_zero_7",
   "eco1_estimate_zero_8",
   "eco1_estimate_zero_9",
-  "eco1_estimate_zero_hop_repeated_43",
-  "eco1_estimate_zero_hop_repeated_44",
-  "eco1_estimate_zero_hop_repeated_45",
-  "eco1_estimate_zero_hop_repeated_46",
   "est_valid",
-  "input_net3352",
-  "input_net3353",
-  "input_net3354",
-  "input_net3355",
-  "input_net3356",
-  "input_net3357",
-  "input_net3358",
-  "input_net3359",
-  "input_net3360",
-  "input_net3361",
-  "input_net3363",
-  "input_net3371",
-  "input_net3380",
-  "net3258",
-  "scan_net_70916",
-  "spare_clk_10_low",
-  "spare_clk_20_low",
-  "spare_clk_34_low",
-  "spare_clk_37_low",
-  "spare_clk_38_low",
-  "spare_clk_39_low",
-  "spare_clk_40_high",
-  "spare_clk_40_low",
+  "input_net3499",
+  "input_net3500",
+  "input_net3501",
+  "input_net3502",
+  "input_net3503",
+  "input_net3504",
+  "input_net3505",
+  "input_net3506",
+  "input_net3507",
+  "input_net3508",
+  "input_net3510",
+  "input_net3518",
+  "input_net3527",
+  "net4790",
+  "scan_net_70267",
+  "spare_clk_16_low",
+  "spare_clk_18_low",
+  "spare_clk_21_low",
+  "spare_clk_35_low",
+  "spare_clk_42_high",
   "spare_clk_42_low",
-  "spare_clk_49_low",
   "spare_clk_50_low",
   "spare_clk_53_high",
   "spare_clk_53_low",
@@ -158,6 +148,11 @@ except = [
   "spare_clk_62_low",
   "spare_clk_64_high",
   "spare_clk_64_low",
+  "spare_clk_70_high",
+  "spare_clk_70_low",
+  "spare_clk_76_low",
+  "spare_clk_78_high",
+  "spare_clk_78_low",
   "spare_pclk_43_high",
   "spare_pclk_43_low",
   "spare_pclk_55_high",
@@ -168,6 +163,4 @@ except = [
   "spare_pclk_63_low",
   "spare_pclk_65_high",
   "spare_pclk_65_low",
-  "spare_pclk_73_high",
-  "spare_pclk_73_low",
 ]

@@ -47,11 +47,8 @@ except = [
   "_011734_",
   "_011800_",
   "_011809_",
-  "_034156_",
-  "eco1_done_clear_51",
-  "eco1_done_clear_52",
-  "eco1_done_clear_53",
-  "eco1_done_clear_54",
+  "_055053_",
+  "_067418_",
   "eco1_done_clear_55",
   "eco1_done_clear_56",
   "eco1_done_clear_57",
@@ -63,17 +60,27 @@ except = [
   "eco1_done_clear_63",
   "eco1_done_clear_64",
   "eco1_done_clear_65",
-  "eco1_done_next_66",
-  "eco1_done_rise_49",
-  "eco1_done_rise_50",
-  "eco1_est_valid_port_repeated_1",
-  "eco1_est_valid_port_repeated_2",
-  "eco1_est_valid_port_repeated_3",
-  "eco1_est_valid_port_repeated_4",
-  "eco1_estimate_nonzero_repeated_45",
-  "eco1_estimate_nonzero_repeated_46",
-  "eco1_estimate_nonzero_repeated_47",
-  "eco1_estimate_port_next_48",
+  "eco1_done_clear_66",
+  "eco1_done_clear_67",
+  "eco1_done_clear_68",
+  "eco1_done_clear_71",
+  "eco1_done_clear_hop_repeated_69",
+  "eco1_done_clear_hop_repeated_70",
+  "eco1_done_next_73",
+  "eco1_done_next_gated_repeated_74",
+  "eco1_done_next_hop_repeated_72",
+  "eco1_done_rise_53",
+  "eco1_done_rise_54",
+  "eco1_est_valid_port_repeated_43",
+  "eco1_est_valid_port_repeated_44",
+  "eco1_est_valid_port_repeated_45",
+  "eco1_est_valid_port_repeated_46",
+  "eco1_est_valid_port_repeated_47",
+  "eco1_est_valid_port_repeated_48",
+  "eco1_est_valid_port_repeated_49",
+  "eco1_estimate_port_next_52",
+  "eco1_estimate_run_end_repeated_51",
+  "eco1_estimate_zero_1",
   "eco1_estimate_zero_10",
   "eco1_estimate_zero_11",
   "eco1_estimate_zero_12",
@@ -84,6 +91,7 @@ except = [
   "eco1_estimate_zero_17",
   "eco1_estimate_zero_18",
   "eco1_estimate_zero_19",
+  "eco1_estimate_zero_2",
   "eco1_estimate_zero_20",
   "eco1_estimate_zero_21",
   "eco1_estimate_zero_22",
@@ -94,6 +102,7 @@ except = [
   "eco1_estimate_zero_27",
   "eco1_estimate_zero_28",
   "eco1_estimate_zero_29",
+  "eco1_estimate_zero_3",
   "eco1_estimate_zero_30",
   "eco1_estimate_zero_31",
   "eco1_estimate_zero_32",
@@ -101,45 +110,47 @@ except = [
   "eco1_estimate_zero_34",
   "eco1_estimate_zero_35",
   "eco1_estimate_zero_36",
-  "eco1_estimate_zero_37",
-  "eco1_estimate_zero_38",
   "eco1_estimate_zero_39",
+  "eco1_estimate_zero_4",
   "eco1_estimate_zero_40",
-  "eco1_estimate_zero_41",
   "eco1_estimate_zero_42",
-  "eco1_estimate_zero_43",
-  "eco1_estimate_zero_44",
+  "eco1_estimate_zero_5",
   "eco1_estimate_zero_6",
   "eco1_estimate_zero_7",
   "eco1_estimate_zero_8",
   "eco1_estimate_zero_9",
+  "eco1_estimate_zero_hop_repeated_37",
+  "eco1_estimate_zero_hop_repeated_38",
+  "eco1_estimate_zero_inverted_41",
   "est_valid",
-  "input_net3520",
-  "input_net3521",
-  "input_net3522",
-  "input_net3523",
-  "input_net3524",
-  "input_net3525",
-  "input_net3526",
-  "input_net3527",
-  "input_net3528",
-  "input_net3529",
-  "input_net3531",
-  "input_net3539",
-  "input_net3548",
-  "net3459",
-  "scan_net_68136",
+  "input_net3489",
+  "input_net3490",
+  "input_net3491",
+  "input_net3492",
+  "input_net3493",
+  "input_net3494",
+  "input_net3495",
+  "input_net3496",
+  "input_net3497",
+  "input_net3498",
+  "input_net3500",
+  "input_net3508",
+  "input_net3517",
+  "scan_net_68328",
   "spare_clk_16_low",
   "spare_clk_18_low",
+  "spare_clk_20_low",
   "spare_clk_21_low",
-  "spare_clk_22_low",
-  "spare_clk_36_high",
-  "spare_clk_36_low",
-  "spare_clk_37_low",
+  "spare_clk_23_low",
+  "spare_clk_24_low",
+  "spare_clk_38_low",
   "spare_clk_39_high",
   "spare_clk_39_low",
   "spare_clk_40_high",
   "spare_clk_40_low",
+  "spare_clk_42_high",
+  "spare_clk_42_low",
+  "spare_clk_52_high",
   "spare_clk_52_low",
   "spare_clk_53_high",
   "spare_clk_53_low",
@@ -147,18 +158,16 @@ except = [
   "spare_clk_54_low",
   "spare_clk_56_high",
   "spare_clk_56_low",
-  "spare_clk_62_high",
-  "spare_clk_62_low",
   "spare_clk_64_high",
   "spare_clk_64_low",
   "spare_pclk_41_high",
   "spare_pclk_41_low",
+  "spare_pclk_43_high",
+  "spare_pclk_43_low",
   "spare_pclk_55_high",
   "spare_pclk_55_low",
   "spare_pclk_57_high",
   "spare_pclk_57_low",
-  "spare_pclk_63_high",
-  "spare_pclk_63_low",
   "spare_pclk_65_high",
   "spare_pclk_65_low",
 ]
