@@ -85,13 +85,14 @@ if {[lsort [array names flops]] ne {clk pclk}} {
 }
 
 # a synchronizer's first stage goes straight before its second, so that it neither ends a chain
-# nor feeds a scan input other than its own second stage
+# nor feeds a scan input other than its own second stage; a stage of a bus of synchronizers has its bit's bracket
+# escaped in the database's name
 foreach domain {clk pclk} {
   set ordered {}
   foreach inst $flops($domain) {
     set name [$inst getName]
-    if {[regexp {(^|[./])stage2([\[$_.]|$)} $name]} continue
-    if {[regsub {(^|[./])stage1([\[$_.]|$)} $name {\1stage2\2} second]} {
+    if {[regexp {(^|[./])stage2(\\?[\[$_.]|$)} $name]} continue
+    if {[regsub {(^|[./])stage1(\\?[\[$_.]|$)} $name {\1stage2\2} second]} {
       set partner [$block findInst $second]
       if {$partner eq "NULL"} {
         error "synchronizer stage $name has no second stage $second"
