@@ -100,13 +100,15 @@ $(BASE_LAYOUT_DIR)/6_final.odb $(BASE_LAYOUT_DIR)/6_final.def $(BASE_LAYOUT_DIR)
 
 # the change is made again from the base, up to CHANGE_PASSES times, while a memory's extracted arrival or its gate's
 # slew is off; each pass chooses those memories' feeds again with the errors that the passes before measured, and a
-# pass that chooses as the one before ends the loop with that one's result. A clock-pin slew over the limit in the
-# pass that ends the loop stops the build
+# pass that chooses as the one before ends the loop. The pass whose memory arrivals came nearest revision 1's stands,
+# since two choices can take turns until the passes run out. A clock-pin slew over the limit in the pass that stands
+# stops the build
 CHANGE_PASSES := 6
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/change.inputs
-	rm -f $(LAYOUT_DIR)/change_feedback.tsv $(LAYOUT_DIR)/change_choice.tsv $(LAYOUT_DIR)/change_choice.before.tsv \
-		$(LAYOUT_DIR)/change_over.txt
+	rm -rf $(LAYOUT_DIR)/change_feedback.tsv $(LAYOUT_DIR)/change_choice.tsv $(LAYOUT_DIR)/change_choice.before.tsv \
+		$(LAYOUT_DIR)/change_over.txt $(LAYOUT_DIR)/change_best
+	best=""; best_pass=""; finished=""; \
 	for pass in $$(seq 1 $(CHANGE_PASSES)); do \
 		test ! -f $(LAYOUT_DIR)/change_choice.tsv || mv $(LAYOUT_DIR)/change_choice.tsv $(LAYOUT_DIR)/change_choice.before.tsv; \
 		CHANGE_PASS=$$pass BASE_DIR=$(BASE_LAYOUT_DIR) $(layout_env) \
@@ -122,8 +124,23 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/change.inputs
 		CHANGE_PASS=$$pass BASE_DIR=$(BASE_LAYOUT_DIR) $(layout_env) \
 			$(call run_layout,$(LAYOUT_BLOCK)/change2_finish.tcl,$(LAYOUT_DIR)/change_finish.log); \
 		grep -h 'change 2: pass' $(LAYOUT_DIR)/change_finish.log; \
+		finished=$$pass; \
+		worst=$$(sed -n 's/^change 2: pass [0-9]*, memory arrivals within \([0-9.]*\) ps.*/\1/p' $(LAYOUT_DIR)/change_finish.log); \
+		test -n "$$worst" || { echo "change 2: pass $$pass reported no memory arrivals"; exit 1; }; \
+		if [ -z "$$best" ] || awk "BEGIN { exit !($$worst < $$best) }"; then \
+			best=$$worst; best_pass=$$pass; rm -rf $(LAYOUT_DIR)/change_best; mkdir $(LAYOUT_DIR)/change_best; \
+			for file in $(LAYOUT_DIR)/6_final.* $(LAYOUT_DIR)/change_*; do \
+				test -f $$file || continue; \
+				case $$file in *.gds|*/change_feedback.tsv|*/change_choice.before.tsv) ;; \
+				*) cp $$file $(LAYOUT_DIR)/change_best/ || exit 1 ;; esac; \
+			done; \
+		fi; \
 		test -s $(LAYOUT_DIR)/change_again.txt || break; \
-	done
+	done; \
+	if [ "$$best_pass" != "$$finished" ]; then \
+		echo "change 2: pass $$best_pass came nearest revision 1's memory arrivals, within $$best ps, and its result stands"; \
+		cp $(LAYOUT_DIR)/change_best/* $(LAYOUT_DIR)/ || exit 1; \
+	fi
 	grep -h 'change 2:\|router violations' $(LAYOUT_DIR)/change.log $(LAYOUT_DIR)/change_finish.log
 	@if test -s $(LAYOUT_DIR)/change_over.txt; then \
 		echo "the change is over the clock-pin slew limit:"; \
