@@ -4,131 +4,131 @@
   "grid": [10, 8],
   "tile_um": [19.872, 18.63],
   "tiles": {
-   "x00_y00": {"count": 1360, "sha256": "54e21ca1702d90e6a0baef996855cef72c1ab4823ffcf238f7a52509a4b340a0"},
-   "x00_y01": {"count": 2331, "sha256": "e604a1456ac4d46b88cd51062f959ccd9f4d632a14a9da1ed65eaa9a7aa5b543"},
-   "x00_y02": {"count": 2937, "sha256": "2b892a396b714935feca8117408fb399b56d6f3e91960f51b9bd8ad6f9dba4fe"},
-   "x00_y03": {"count": 2402, "sha256": "e0cdce0ad716c4f426ca2142b480ec7fac637676e22bd07e61af8698ebcf9fd7"},
-   "x00_y04": {"count": 2464, "sha256": "2b4405437eff2a3da255c7a0499af2b47d683e061d71f14377ee20f9230a2ab9"},
-   "x00_y05": {"count": 3195, "sha256": "cc258e3ee29130a9dda9807bee86ebb9a252837411f2cae61c036ddb004cb275"},
-   "x00_y06": {"count": 2963, "sha256": "5d13ba4f82f632c5016080cd323e3c81271484349f6b8e6d4e2acc8932ea3d1e"},
-   "x00_y07": {"count": 1859, "sha256": "c06f1593c9515e0db1e11629586a9a2b5b65dbd64ea6f7aa2f2829f759fc6806"},
-   "x01_y00": {"count": 2112, "sha256": "7190e6e1968646cfd04725f4804d1581cc9a0d1cab77f8182ac7d4e3984aadf9"},
-   "x01_y01": {"count": 2921, "sha256": "4f9eb649fc3e039b12ccd75b2a6c9307e93ab74c5a8a9e2dea1a3607dfd81ef3"},
-   "x01_y02": {"count": 3071, "sha256": "d7f6d7bdaa8f9a7476a9f970185c4701da579bf549556dd29c51cb8e9e4ace41"},
-   "x01_y03": {"count": 2777, "sha256": "a5f2ee442e091fe1f5513c4440173503d711d9127258d54cd6cc2951026fc068"},
-   "x01_y04": {"count": 2829, "sha256": "13c98435b820908d09bc50bcbe3bdf06bd3c332a8a7187aefe0c7222cbf1af5a"},
-   "x01_y05": {"count": 2900, "sha256": "e58db15db45132c995cd1afd3bfd45f249176974d33aa61c0a4c549ced7eb1fd"},
-   "x01_y06": {"count": 2985, "sha256": "e1fff9095c94f792dca81d42395920c7d5913c59cb90df76f9f029c5b0b75f61"},
-   "x01_y07": {"count": 1926, "sha256": "4cf0e542df390fe3d5b022ebd0e905a0e57b26a4b458da63f4c1b9964a3f6c22"},
-   "x02_y00": {"count": 283, "sha256": "f45bf303739aaf990a15957964931b56adb5b57ed514c5e65ed4dad6a55c941f"},
-   "x02_y01": {"count": 236, "sha256": "a553e8fcef2fb6c536de4bc1ac7ac19c4c68f135cdbefd57ad9a0403491ed2b4"},
-   "x02_y02": {"count": 1837, "sha256": "cf7ddaf0dda716fca53c7d3edcff0364601476d5f85b4928fc63f3d18c739279"},
-   "x02_y03": {"count": 2780, "sha256": "114bf4f73c47c6d4e708832baaf508e483712832b4b5dfe9a4583601b4f480a2"},
-   "x02_y04": {"count": 3070, "sha256": "ecb98b1e3fdcc8ce0554500ca7a653ed7a1f9f9c826bbb92fa4ff0fc68b30155"},
-   "x02_y05": {"count": 1705, "sha256": "89d3e7fa2a00fbe1713db8eb9d04ab7e2d11150196774ca19588add11ca87bd7"},
-   "x02_y06": {"count": 263, "sha256": "fb84abfa4aa412e85ba2a4cf2f01c0a07044d7fd44ad5ac5d9b4b6fd43f29fda"},
-   "x02_y07": {"count": 244, "sha256": "cf8058cde43d31b78887a32b491677ea804a54b6d5fd8481292d9608c8515c14"},
-   "x03_y00": {"count": 690, "sha256": "454e10492790d5b44f92710ca0d124b3a00a631cbd5544be436f1d366b06cd1f"},
-   "x03_y01": {"count": 826, "sha256": "a99e0599243340a5d561a7803c7ac52103064bfc01643cb954546091648b7455"},
-   "x03_y02": {"count": 2508, "sha256": "5cdb81b71f0e49d28020b75864a9743ef8e08d4400118651048ddeeb4f38507e"},
-   "x03_y03": {"count": 3051, "sha256": "2535f44896d1a699d260a957b9308001abaa5dfa1ffabb36397a4f564527e138"},
-   "x03_y04": {"count": 2882, "sha256": "d11a221fbfae3fbe439414e79eb17a9b3310fd56719a213eceb048f72121ec40"},
-   "x03_y05": {"count": 2308, "sha256": "e8cdbfa9cad7ca9280607290958b986a7d8f78ba732e3515939dc2dea8683db8"},
-   "x03_y06": {"count": 825, "sha256": "61a0a162e154b569c33ca3678b2a8cdcd984bb5567edda0d0bf4bf76258573f7"},
-   "x03_y07": {"count": 699, "sha256": "71f2f42cffe496ad32e6ff23fab98f81637c5b6c6b950b2b9a4977e8562f9235"},
-   "x04_y00": {"count": 358, "sha256": "782bbcefa11b84d53490e320c998a16ddae26244215d89d084a71fe7075f3940"},
-   "x04_y01": {"count": 361, "sha256": "0414fcbb98982d96da8a75c02f8e6eefae01cb992f36bd3d35e95ddfb0718ccc"},
-   "x04_y02": {"count": 1909, "sha256": "a3420b39da14e091d7e3d2f5d446e740f7fff9c5b0e01c6979f8804cb5295c5a"},
-   "x04_y03": {"count": 3154, "sha256": "efd82ff2d49f9d308db06fe31f1ed4a6e78a03b10d0b5b8703d8efbc73375716"},
-   "x04_y04": {"count": 2918, "sha256": "ef08010bb594e5a1e673b7a888f47a9b7f7c94cf035bdc47a18a36ac5b7fd5bd"},
-   "x04_y05": {"count": 2201, "sha256": "280f9b5fa4be6308e711c6abe1d75be81bf8c6413f6b94860e0de2d67c9e61ef"},
-   "x04_y06": {"count": 363, "sha256": "fad3e4daf421acc654024b1b72d77b7a1fa6e3e0d55000613ba2da26476c07c4"},
-   "x04_y07": {"count": 339, "sha256": "754674b215b2f846b6a0dfd1abdc527a05c589d709432e448404d080d3bf6faf"},
-   "x05_y00": {"count": 353, "sha256": "13db37fb94305adb1878bcb30ef249a8163400f89c653fa3915053c35c17ff01"},
-   "x05_y01": {"count": 372, "sha256": "7ce1a5f43f78d57d28d642c1721c8598dcb8b95ae374b75d6e0c38977bd7edc6"},
-   "x05_y02": {"count": 1785, "sha256": "cc7514e77de3896014c0681c4d60d8f061f81570c920c71c84afede013f28aac"},
-   "x05_y03": {"count": 3050, "sha256": "bd79b6b19c56c21c975c49ddc0ca2dd7f1dc48c76d248203e2c0a753ef1506af"},
-   "x05_y04": {"count": 2942, "sha256": "a4e10daaeffd9d9b361af6d7cb2c5947b88b661d946f78eb66f7f1dc5a88d560"},
-   "x05_y05": {"count": 1715, "sha256": "1ae269bd6572e1b9aa5c72f1e405140077cb685921db0b20e6fd53bc02731313"},
-   "x05_y06": {"count": 382, "sha256": "208c3ce2d671404077ff86e144f8d911e38bab258505c62e19947e9c17a186b4"},
-   "x05_y07": {"count": 359, "sha256": "de8c7a74834df16c13ef9837266dab0604469ca8e09a171956b78c8ddc7565b8"},
-   "x06_y00": {"count": 711, "sha256": "c6807d72d1eef3dcebf843396ce22269fe5aa8d63b2ab7b82782c504b25c3007"},
-   "x06_y01": {"count": 829, "sha256": "6202ef9430b063a63c3aca5bd8a2fc32c6753396771a0510a0c90aa8e31e6a05"},
-   "x06_y02": {"count": 2435, "sha256": "27b9980d5a9461dcef0f19f8bd4e35892d5625099bdc509d88ad66240cfbcd65"},
-   "x06_y03": {"count": 2632, "sha256": "1a5603cb75f04afe922ba33b83bb591cd7f32d09436f1dddc2be99f595ee11ab"},
-   "x06_y04": {"count": 2984, "sha256": "6de2be6197d9481c0566201ff04da2acdc2874108b9815958524b3193ea5d508"},
-   "x06_y05": {"count": 2366, "sha256": "b7059865c6936e80be2da1bcd111b76711b90e3a22764c2b98b1fe77de6b4f6c"},
-   "x06_y06": {"count": 819, "sha256": "3b88a031293619278fb91b1bffc392a71a62bf0c97aa88025062bc2c9b8fc2f6"},
-   "x06_y07": {"count": 712, "sha256": "d38edba3df3002cd4662eb84cde0500a08ad0ff6e88852a0959a95a20f23a937"},
-   "x07_y00": {"count": 264, "sha256": "46e0a2dc02fc7c223e2a5f5f95b1fdba30064d84d3b95cdf6038edf3969c0561"},
-   "x07_y01": {"count": 287, "sha256": "e0ba177c33be7ed7beea84fc3c30f3d250f464ec7b0ce74f4a3f28f3b8e62f53"},
-   "x07_y02": {"count": 1940, "sha256": "5bde41b6618da17f8fcfbfef2ba94e6b420918c91d9a70dc6d24a2298aa0b673"},
-   "x07_y03": {"count": 2969, "sha256": "a4b120635890251c3578c8812e201c305e2b35646b2dc900ac4ba8ec66c93720"},
-   "x07_y04": {"count": 3013, "sha256": "daafd7d42f5536f15cd5b02c3b0941759072e755b4066c270bd904208a27a213"},
-   "x07_y05": {"count": 1950, "sha256": "db4acf4ea93b8852cbfd93dfcbeaef369dfb5cdfc348516d5306ce58bf55a21d"},
-   "x07_y06": {"count": 125, "sha256": "78c1a93368ef3175f3b8600daac88141bbb75f3092df7d32597d53ad46529b46"},
+   "x00_y00": {"count": 1382, "sha256": "c4a0afc97baa97e1fc10332c52e6eada54e12ee01d30c7863f111ee8798da24e"},
+   "x00_y01": {"count": 2454, "sha256": "8084f1c55c964c5236e1349c14a0161b17bb9ac7b155476ab34f77a389e82c02"},
+   "x00_y02": {"count": 3042, "sha256": "5fc4e5e7d27a92bfb3c6b79fb3b9081248dbc45e9e1320696d33aed27171043a"},
+   "x00_y03": {"count": 2452, "sha256": "2bac34430cf102126aaf84230b0820ea89b669785b215d6f0042c35e24888f58"},
+   "x00_y04": {"count": 2454, "sha256": "adeac23f36ce916318c980497ae49bf5ae49617da5a19be6a1d323346f8ff3de"},
+   "x00_y05": {"count": 3318, "sha256": "5f0fde08117f5c17d5f686953148ebc50d59e9e0c0b282dbb832a989cae76de4"},
+   "x00_y06": {"count": 3121, "sha256": "5ac14240e042d8c2ce1c6da9f69f4f058ce46c7e594c14d6e978933d8e276d8e"},
+   "x00_y07": {"count": 1921, "sha256": "8d2ad4f80f8f1bd49a4ce17165316b5580d60a69a599d6fda42890aa65a809fd"},
+   "x01_y00": {"count": 2189, "sha256": "b618f6a8417b741491af3c2b7f9ea1f5f6aeefcfc3b8e595b7ccba95c8f3897e"},
+   "x01_y01": {"count": 3054, "sha256": "ef17722d8361dfff3e8597e5aeb268290a216a18422a12d04956ac719b8094a4"},
+   "x01_y02": {"count": 3248, "sha256": "cf170bee346654151861f45d9035d6bfdcb1cf1b0ec808f394bd6ca60493d40b"},
+   "x01_y03": {"count": 2833, "sha256": "18918c6f6dc7c1f669692a09f2ff27d7dd6c2fac12d1d3a12ff81be9b41a6ec1"},
+   "x01_y04": {"count": 2844, "sha256": "6437fa84c68d4143635e8e17e69b70419e320b692a5fcb48e598b86e27a9ee2d"},
+   "x01_y05": {"count": 3010, "sha256": "3343cad21201bca6ddccfd1e1fcf412c22e7377d6e59b925fa7f58776567840e"},
+   "x01_y06": {"count": 3105, "sha256": "679c018ad559a2f3d39cce76e20305e4ad0416dbe23939ebda80d3fa6ac52f46"},
+   "x01_y07": {"count": 1989, "sha256": "ad7283255b126545292926d4ff4452e66a1ca9b0c130afca1160824cf15462f9"},
+   "x02_y00": {"count": 312, "sha256": "931d93d590bbd444d375658d289df18a9412c090b913928ed198c60a06356344"},
+   "x02_y01": {"count": 250, "sha256": "b5add5587f84c58ac14a4168c46125fd29f44ece6c92b37738726e3d6150af4f"},
+   "x02_y02": {"count": 1834, "sha256": "327f678a0ee17b596e7b748685a487257b85c8fe4067e74beae5ac9c37f5944a"},
+   "x02_y03": {"count": 2798, "sha256": "a7b93da70b32a3b72102531929c533b9f2a0e4083a65dbac0066759057311835"},
+   "x02_y04": {"count": 3229, "sha256": "6cfcc9146caeca69577fcc62c0a3e42cb085c7bad6c1574a9dc290d01736af6b"},
+   "x02_y05": {"count": 1693, "sha256": "18c7907b11391b239c6a46e47d52540a310dbcaf953f1984452011a9c7eb547e"},
+   "x02_y06": {"count": 261, "sha256": "d637f6e11045c9593da884655c4880754c4219ae55dd9b563d51dd48bd6fc6c1"},
+   "x02_y07": {"count": 240, "sha256": "a9f1b413c2dcf108ed1f3a68ddc10e3738a2fd05eced17a8c1a4eeae7be1d592"},
+   "x03_y00": {"count": 690, "sha256": "996fa2dc134a1b0ce8ef38a856a22e89de3426b5b129b569b0fbdcf0b7adaf68"},
+   "x03_y01": {"count": 824, "sha256": "d068ff311f51096b71a132a41c0a06adf184c534f16cdb511ffaf2b6e4894da7"},
+   "x03_y02": {"count": 2520, "sha256": "6a364fef7cfa3560e634346c9b41697e3878543263c10b409c0989dbec2278ac"},
+   "x03_y03": {"count": 3068, "sha256": "2c124b2216cc6a0b8f61498de5161876aa21603862bc74984638624a00ab9537"},
+   "x03_y04": {"count": 2946, "sha256": "1e370ed1e79099a5c290d322fe0d6a5121042261d3573b4576baddaba7b6e758"},
+   "x03_y05": {"count": 2398, "sha256": "56ea446d4accb3fdcebc70499ccc926873fdba830185a92d7e981a123514dbef"},
+   "x03_y06": {"count": 828, "sha256": "9b139bf234f64e3b515b9e42653b8068347be438c708fbda6827fa3c243767e3"},
+   "x03_y07": {"count": 702, "sha256": "a7ecef341d4472f788e9ed7bfcb936438d7276ca3760e00b048e2e7af104b20a"},
+   "x04_y00": {"count": 357, "sha256": "5abd0c57af4b32e29ff423cdbccbe922ca04dc3b2f34f2ce948ba17f52f1e4ca"},
+   "x04_y01": {"count": 364, "sha256": "19e87a441dfee540e3fddf89b0a542ca4424f24afe7ea103e3f1da8e0f8adda0"},
+   "x04_y02": {"count": 1900, "sha256": "0c743be3f11668cef2a7a6b2f13c64c18ed0a8b252006ff054cde0f06a4c1fe5"},
+   "x04_y03": {"count": 3162, "sha256": "acc66a969e3fe12aaa9d48808c637af6a96ebe36701dc3891408dad2868f40f9"},
+   "x04_y04": {"count": 2924, "sha256": "569b353d0ff834f2b8b871ddb2e4285d437c4e3c14b19b58b68c9411d2568369"},
+   "x04_y05": {"count": 2274, "sha256": "c84fc7279fc4102470891d37b071c9c1c397ebfd46411859c3dabe306ca0cafe"},
+   "x04_y06": {"count": 363, "sha256": "93900f954bf4a019e691823a4889ce4069f8e4585e73a3e008517cbad151ba9e"},
+   "x04_y07": {"count": 339, "sha256": "adb07c05e8c3f1db5e10532c4d506c7c159bcab0339b7994c6c2514a31c2c37b"},
+   "x05_y00": {"count": 358, "sha256": "d16b19527e48598b310798de60969b8405a56c59180bf630fbae36e4ba59590c"},
+   "x05_y01": {"count": 373, "sha256": "149cad23c8c897565f9bd66174a777031371f4938d032e3e76dac0061442a85c"},
+   "x05_y02": {"count": 1799, "sha256": "d1c196e853a59272a64ee9729ab7ca353e1ad83b6968b466fd0ea3c879190991"},
+   "x05_y03": {"count": 3068, "sha256": "5d569bf692300e3a3fbccf452a2d4a9975d4fd31e27a081c884b7b5fa843fa86"},
+   "x05_y04": {"count": 2945, "sha256": "c91ebd93c680855e4b14df00810b391a0f676467d12a916ae254988e8103976e"},
+   "x05_y05": {"count": 1707, "sha256": "d28611a00f8f2294718daec0ac8e705d7aeb5c4fa3cacefb1f542782914fbb36"},
+   "x05_y06": {"count": 383, "sha256": "76a08af32b11f0d7383f1c1bc79532e9820c6f167f21181520d3f25bc967f55e"},
+   "x05_y07": {"count": 358, "sha256": "dd42565e2106ed47bbacbbadcbe3c1f43decab927c3a9f64cc0a5b451e1b8721"},
+   "x06_y00": {"count": 716, "sha256": "b95d5330bcb27dab6a60b0766165d4393fdc585b0edd0a695e79e0906d5c8180"},
+   "x06_y01": {"count": 833, "sha256": "1b99a8bfa26aa95d5e96a3e718a9439135dfaeafc0557e43e26983ab856363c9"},
+   "x06_y02": {"count": 2528, "sha256": "3f868ceaa58db06b79df153e7a9d8f735ef5d86cce70f6a1837a9eeb7e501f55"},
+   "x06_y03": {"count": 2656, "sha256": "5f1333cccfe4b91d4e0ef48f0a04868b31cb29e289f5b89ec16973b592451867"},
+   "x06_y04": {"count": 2980, "sha256": "1a881d0fb18df8755002356dc9923e75473e340d406bb10ee2d8488b1d0d86c7"},
+   "x06_y05": {"count": 2418, "sha256": "f064b5bf485fbc1452923084a8a985ace968bf8e66f97768c3df37b350bca3c1"},
+   "x06_y06": {"count": 816, "sha256": "f5d7c3d00dbafe0f130d08d554dbd9f921d9daa7aa9eee3cac0b4c7dbff6553d"},
+   "x06_y07": {"count": 725, "sha256": "888bffb710f1da6eddba2eda3a32f59cde02b9df328deae5f82bb86e9fc383b0"},
+   "x07_y00": {"count": 293, "sha256": "b6e73e7ec2838cb5f53596088e6dec22cfe01b20891ffeccda5b1dcfd5dc9719"},
+   "x07_y01": {"count": 281, "sha256": "c2561768610cc11b2495b42fd697bf9ed7db175d7a2b62a0bffbc39801af9238"},
+   "x07_y02": {"count": 2030, "sha256": "a25d6b87d075d944e92aeddb239dfb7e4ddf6f464f5078f9cdda8eb315f10cda"},
+   "x07_y03": {"count": 3096, "sha256": "d9449cc42d93010392438c762d9aac2927899310fdfc8864bc31e375c349f9ae"},
+   "x07_y04": {"count": 3092, "sha256": "b4864ab5f5c726c4597edb0740f0d6c732235f84ab01283f06deb268c6753b34"},
+   "x07_y05": {"count": 1992, "sha256": "fe3369973c391d751415d0b7ace44781617dc16bb10a2e3ba82f8c7ca7bbed01"},
+   "x07_y06": {"count": 127, "sha256": "c5af6b108ec3289c526d51f7ccfe2b4c6b8cd2a1596fd668c1f47513598aa57e"},
    "x07_y07": {"count": 0, "sha256": "e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855"},
-   "x08_y00": {"count": 2074, "sha256": "cc26b24a18e80e5f1918dcb1b1129093da87769f018b8254e099539da1badaf6"},
-   "x08_y01": {"count": 3001, "sha256": "73dfb95a63f724a22c667e5d1cd257699ec7ed530206c1e489f5e4a7b9e00b50"},
-   "x08_y02": {"count": 2812, "sha256": "cce083df895cb38d5f8345a616ddb1b081928246ede1254393f2dedc6a87a370"},
-   "x08_y03": {"count": 2992, "sha256": "0e88440310159dd12cd9b3aaa23f80ceba17535390167b0bcdf46e2d3fc40e2c"},
-   "x08_y04": {"count": 3223, "sha256": "5ab049c4e139724d27c42e7cc6007f45eff20023b64f8016aa2eae634a840a2b"},
-   "x08_y05": {"count": 2894, "sha256": "51c14d0c34253d1a391d9f6c9ffdb4410dd6866d0dac92e2dc35607b9072b63e"},
-   "x08_y06": {"count": 2280, "sha256": "cf7cba758b9e9f83d43973ba25812f1d669cac32bc95b93c3b699b90a1e55476"},
-   "x08_y07": {"count": 1521, "sha256": "41b749b9e9818fe412a53883238dc47ce504956778028a1036a9d58f72a70baa"},
-   "x09_y00": {"count": 1470, "sha256": "f79c53f9b564e17840d37d6e3da7513a603fe4d04d0b98892ef8029f8191f5d2"},
-   "x09_y01": {"count": 2513, "sha256": "dffcb4a6b07cfaa66c1f593b6376d3ea0a2dd4ca34256f5531cb98ae9ec4f9e9"},
-   "x09_y02": {"count": 2908, "sha256": "77cb76573646d5b8a5c1c81ba73a5f84b33eba281552ede6a945e8f796b17c76"},
-   "x09_y03": {"count": 2663, "sha256": "4aa849566fdaf82cd1363e9a41c6b52bbf9571e6ff1f4de223a19c564be49e4f"},
-   "x09_y04": {"count": 2286, "sha256": "94c52dff8701ffcc211199b7d2c086d4262e07b9dddd697d11e32b65accf9742"},
-   "x09_y05": {"count": 2942, "sha256": "0711f17673c4bf7c62ec90478bd87ea4aadedc13bbb4775d6b4ec166a2fce19c"},
-   "x09_y06": {"count": 2828, "sha256": "de5b56f1ab4b6138770decda9b689e3741dce42b9d8318c6701a796329809415"},
-   "x09_y07": {"count": 1622, "sha256": "30d46a0d93c5ef748445a4aea65c9b8b0f4a5a7ede69a46d91951ee6375ec5a4"}
+   "x08_y00": {"count": 2112, "sha256": "ea80eb16a250038db5ace87bde1af21fb02c7d0b51ba00e684fa1d181622202e"},
+   "x08_y01": {"count": 3073, "sha256": "20c085af9c147197eba8bf4a7e87f5fabb442b712e6ee0fa9c92b3cc9716be0f"},
+   "x08_y02": {"count": 2872, "sha256": "708dfb7b7fc09a978d7ad4b9c5d7eb365aede5675dfdaa09e47f24d8f7cb1943"},
+   "x08_y03": {"count": 3071, "sha256": "0056f8d9ab535cceb26345c429520abe6542fc8f6d975b71d51c633eab01b502"},
+   "x08_y04": {"count": 3205, "sha256": "b51d5a21b12ebbf585f32c6b08b527e4d21b669821d8b9749e816898668e061b"},
+   "x08_y05": {"count": 2930, "sha256": "488704ea83fbb714ccc5ed30e64bf4ae330e7171dcff36b2e81713bc78db7916"},
+   "x08_y06": {"count": 2311, "sha256": "c153465a4938dca1be31d119f6e82cd60469d77d42f2e643fb0bc379a74d2f9a"},
+   "x08_y07": {"count": 1565, "sha256": "ed5bd1671ee33f12259cf3fb1247fe9caf11d8b4468cd3620ff7420d0cc6a01d"},
+   "x09_y00": {"count": 1486, "sha256": "6930c7fe75b88701e15e2d33c4cef3de9dd2a5fdf9352ca19a6d8de3fc089705"},
+   "x09_y01": {"count": 2564, "sha256": "841ed41942da7403af09b005e5cea491fd0803edd8f7d3c953c63754cda017e9"},
+   "x09_y02": {"count": 2994, "sha256": "1bdd52da94f068827fa3a80e29a7bba478bc4bdafe2e6bb057b254bc8eee0b77"},
+   "x09_y03": {"count": 2767, "sha256": "93e699002c4b1e163cd915cf737a98583635fb99a6aebca1e9d68c7761fbb77b"},
+   "x09_y04": {"count": 2331, "sha256": "22570a9c72fa462a5732b3b51b0551cacdfd5f68b0174a9c5b70f9b9bb98acea"},
+   "x09_y05": {"count": 3013, "sha256": "f07a48de85bcd581dcb4b046a37ea4e96aaaa9a4c5c4b81ee2bbac2972434633"},
+   "x09_y06": {"count": 2914, "sha256": "b0142c36f0687fe07e95a0142913f0fde05a9daf369b84c45baf4fee6aac5964"},
+   "x09_y07": {"count": 1662, "sha256": "dff20c96fbbf88e0c665c687c9af6cbf9010d5542f2b161a8e6c5eed50b92495"}
   },
-  "total": {"count": 151865, "sha256": "9ab08098c49a344846ab50464bc361b6fb606c52d76b34f3c261236d16108c80"}
+  "total": {"count": 155136, "sha256": "8f63b83ce6fe7d333b4c16d48f4352be1837c8a85d620b3d6b2bba8d206f2415"}
  },
  "die": {"area_um": [0.0, 0.0, 198.72, 149.04], "sha256": "141d9d9fb48e49ff765a8e1e38661bcb7f929c7d6d011577400c1dbe3b6fd221"},
  "gds": {
   "layers": {
-   "1/0": {"base": true, "name": "well drawing", "placements": 151852, "sha256": "2674bc712229fb29ee8b6445d6d696471010698afb9b533053c4e8d881e3bd62", "shapes": 184},
-   "1/251": {"base": true, "name": "well pin", "placements": 147068, "sha256": "d0727b6afa7f39e1b28a75f7831e89598bf46c825b4dc8d4f828feeee86752e4", "shapes": 182},
-   "10/0": {"base": true, "name": "GCut drawing", "placements": 151852, "sha256": "53aaacffef3fe0e890718979f4fc5c8e2de318901b68f2b754e1b9f4f1da0f33", "shapes": 771},
-   "100/0": {"base": true, "name": "BOUNDARY", "placements": 151852, "sha256": "53eee917d4568e15e4d79ffb33d073501e26e3107ded8c7f0ac0d31e76714903", "shapes": 184},
-   "11/0": {"base": true, "name": "Active drawing", "placements": 119078, "sha256": "c14980f1de11986f136dda9dbd1b50e9ce50ba5fce5687cc5b0b99ba967c03bb", "shapes": 517},
-   "12/0": {"base": true, "name": "Nselect drawing", "placements": 151852, "sha256": "fdede5984c57dae7c00c6a437e546c491d9d2038ca57e406d1f6a1d2a101a529", "shapes": 186},
-   "13/0": {"base": true, "name": "Pselect drawing", "placements": 151852, "sha256": "c6afe0ecb0fddc412f40dcdcc1541e5b1d7ff08e60331ba5aa00f78db173c445", "shapes": 186},
-   "16/0": {"base": true, "name": "LIG drawing", "placements": 151852, "sha256": "f6801e9a543805df0c5fbf4023af26bb751657a0edb73a0360ea6702495887f8", "shapes": 1273},
-   "17/0": {"base": true, "name": "LISD drawing", "placements": 119078, "sha256": "3f602d70a6e1f2a3f1c8afbaea3e80913fb11bc400b561872ce279470b1df691", "shapes": 2913},
-   "18/0": {"base": true, "name": "V0", "placements": 132994, "sha256": "5fdc6889f902d069bbffb066b4cc16631c0e40d9c280f91a26a62e6b6304d907", "shapes": 6316},
-   "19/0": {"base": true, "name": "M1", "placements": 373134, "sha256": "2771bcf4fbf4c0e73dc11dbc85543d116e05c5f3f8b88ced2b09fb66c5b9e730", "shapes": 3405},
-   "19/251": {"base": true, "name": "M1.PIN", "placements": 151852, "sha256": "f2d97e3dac292247c092bdff6236fcb813e46fab19fd39d34d0a024b0975206d", "shapes": 1071},
-   "2/0": {"base": true, "name": "fin drawing", "placements": 151852, "sha256": "0ebfbf0556030832a4ceafdd4410e9d604c4b2a4d62bdac9d8e53c641c469378", "shapes": 1860},
-   "20/0": {"base": false, "name": "M2", "placements": 542656, "sha256": "8fb6cc78d0d5ef957926d6ace9f5b34c4c467b2fa3a4f8f9941106874d9fb989", "shapes": 274717},
-   "20/251": {"base": true, "name": "M2.PIN", "placements": 20215, "sha256": "f18f11d47dd39f98e4d77323e6de6e0009973cfe091292b73dec2f5834cc6272", "shapes": 25},
-   "21/0": {"base": false, "name": "V1", "placements": 243028, "sha256": "b8ef898d2b6dd475cf7cd21433f1abf45a5ba062ada0ebeca010a3afbe34d795", "shapes": 9041},
+   "1/0": {"base": true, "name": "well drawing", "placements": 155123, "sha256": "a0b481afb4ab3890fa550d716ddf1b66bd3497087ffe38be78d58d33c2d04338", "shapes": 192},
+   "1/251": {"base": true, "name": "well pin", "placements": 150339, "sha256": "8a0292c1feed001dea03185dfcc70b395553b8bf2869fd366b5eef5807921671", "shapes": 190},
+   "10/0": {"base": true, "name": "GCut drawing", "placements": 155123, "sha256": "f8e9ce6f5f3d82b4febf254188648c3732a1e7c9a0fe858a39dbd145c999f8eb", "shapes": 806},
+   "100/0": {"base": true, "name": "BOUNDARY", "placements": 155123, "sha256": "c4896aff4b3cd55395028c1d7610743740c4104f4f8156ed9ce1ffb64e62acb4", "shapes": 192},
+   "11/0": {"base": true, "name": "Active drawing", "placements": 120164, "sha256": "a00327fea284961c7d73aaa3493b87c2eb05964987bec6128cf2b2498cc70b54", "shapes": 542},
+   "12/0": {"base": true, "name": "Nselect drawing", "placements": 155123, "sha256": "dfa7af7401f29608ff8aee183f92d2454fe0223dcd635c2571ed1282c3e2abdf", "shapes": 194},
+   "13/0": {"base": true, "name": "Pselect drawing", "placements": 155123, "sha256": "9ef76b545ee002ab3d3aa24ab516b30017b1508ea3751e209ac5765293951ca6", "shapes": 194},
+   "16/0": {"base": true, "name": "LIG drawing", "placements": 155123, "sha256": "550fb4bf7f6e4d7cb535422621e17773e8edabb0d17df07ff245f2ed6fa5ff2e", "shapes": 1325},
+   "17/0": {"base": true, "name": "LISD drawing", "placements": 120164, "sha256": "454c7394b7f1d49ec98f401b0d3b76a12e90f726e04bf8c43ba2b48d8eb4bef6", "shapes": 3068},
+   "18/0": {"base": true, "name": "V0", "placements": 134983, "sha256": "155d7f8e5cfd329afe954a0300b42ca28c23756be46f2e9ee6afedf8ccee7a9d", "shapes": 6617},
+   "19/0": {"base": true, "name": "M1", "placements": 378574, "sha256": "3261249d32842f3bff49807ad22f3c7968eeac6d1412c8f9e274d4f00f120c97", "shapes": 3470},
+   "19/251": {"base": true, "name": "M1.PIN", "placements": 155123, "sha256": "18ed36d90b24150fd361caa31f24ecf4ba5791f7968431cea228d1921cea6bf1", "shapes": 1122},
+   "2/0": {"base": true, "name": "fin drawing", "placements": 155123, "sha256": "4f07e44d3c39ded984389cd8ea1bcc574594721cf0d96b641aafcf3a685cd728", "shapes": 1940},
+   "20/0": {"base": false, "name": "M2", "placements": 549992, "sha256": "63f688dea659bdec2ac2416a66c7aad880006eeab276c9b99d18109b888491de", "shapes": 279849},
+   "20/251": {"base": true, "name": "M2.PIN", "placements": 19281, "sha256": "9e4f37f5c234e6da6df80372c6a2a858471556580427247130a344aa8019adda", "shapes": 25},
+   "21/0": {"base": false, "name": "V1", "placements": 245253, "sha256": "ae0f72cda455c446baf261055e77beb517e6570af82041299800de4027e77a33", "shapes": 9041},
    "235/0": {"base": true, "name": "DIEAREA", "placements": 0, "sha256": "451ed62ad08dd108b8eabb08e13bd7c73edbaa6aa21d2d39359240c68a24fb7e", "shapes": 1},
-   "25/0": {"base": false, "name": "V2", "placements": 299628, "sha256": "71a5c009b3b9959cf2032fcf3066773e63676ffc21a7a4e31c133e98134e7e93", "shapes": 4},
-   "3/251": {"base": true, "name": "P_SUB pin", "placements": 147068, "sha256": "37a6da6cb56398855a0bee54f5a5c76a5ccb0d52b87fab25913d6a7217427221", "shapes": 182},
-   "30/0": {"base": false, "name": "M3", "placements": 403328, "sha256": "5eb89483841a48b084fdc3c0c798f48d8c1bfa171665644d85cb4e3cf9475105", "shapes": 236820},
+   "25/0": {"base": false, "name": "V2", "placements": 304739, "sha256": "fe222c7cacb97e9e41feb9e6bdd81b89b38bc95155d1424070a097e611cc35db", "shapes": 4},
+   "3/251": {"base": true, "name": "P_SUB pin", "placements": 150339, "sha256": "6dece7dd1d633e38e975f6e9e74b0970c27bcc4d6f131f75b6082e4d68fe6ab0", "shapes": 190},
+   "30/0": {"base": false, "name": "M3", "placements": 407269, "sha256": "1705638b2617a7fb90053de13b427196355620209ecfb7bd52953f41f19e9efb", "shapes": 238579},
    "31/0": {"base": true, "name": "", "placements": 0, "sha256": "0f8d2700c6a728bfb2705cb23711e3dd7fd5534a1986e6cfc435cc17388b1822", "shapes": 13},
-   "35/0": {"base": false, "name": "V3", "placements": 103700, "sha256": "8ee099e3da7dcb8a7824af612690037ff3decfa80b5c77f5d00e8cb61491e7ed", "shapes": 3},
-   "40/0": {"base": false, "name": "M4", "placements": 162210, "sha256": "c905b314cd80ae0974d98808646d4fc38dccc7dc7854a325e14d561031e0bbeb", "shapes": 81421},
+   "35/0": {"base": false, "name": "V3", "placements": 102530, "sha256": "b5697ae364a0cb819416443a7dc362798b7b027c896f116c9b397773e867976c", "shapes": 3},
+   "40/0": {"base": false, "name": "M4", "placements": 161788, "sha256": "2d1b7b8b1e49629c9c0aa4414a28f9d6938cfff7d23c81063ece46f414fb3d2f", "shapes": 81506},
    "40/2": {"base": true, "name": "M4.LABEL", "placements": 0, "sha256": "ea6b736d46e1fd6b44b0a9218edffd3aac2801737588e60dd724835079911692", "shapes": 171},
    "40/251": {"base": true, "name": "M4.PIN", "placements": 0, "sha256": "c12a478d02220d201c18b8ce8e5d9a9384e83b2aa81051fd36d41346ddc895a6", "shapes": 171},
-   "45/0": {"base": false, "name": "V4", "placements": 58510, "sha256": "9b8ae6ae5864795fbfeb00fbac384033f6350867c410416f6792b22306ad7599", "shapes": 3},
-   "50/0": {"base": false, "name": "M5", "placements": 81587, "sha256": "7d4944e0ec6af9a0b3259026b30f55a437b27987c9f48f5f7fc7f6ac0b17f257", "shapes": 55045},
-   "55/0": {"base": false, "name": "V5", "placements": 23077, "sha256": "4f1655e4b38a61ce443bc8486343bda1d028afe31ec4abfe61deae27a6e34f7f", "shapes": 9},
-   "60/0": {"base": false, "name": "M6", "placements": 37171, "sha256": "03a686a65f249ce6b8bae15f82095a63c77f4a68d54e530d774d94b922cdf715", "shapes": 19423},
+   "45/0": {"base": false, "name": "V4", "placements": 59258, "sha256": "87b70a1288bde9bb89b4e5292ac95432b6760eb76df801b9d91dd54f84e83638", "shapes": 3},
+   "50/0": {"base": false, "name": "M5", "placements": 82462, "sha256": "67ca7aecc936f1ce0149bbdfbf5106f7b809f9aa049055e48f747326708f4be7", "shapes": 55758},
+   "55/0": {"base": false, "name": "V5", "placements": 23204, "sha256": "110dc4d6af4bf050e932fd26ddb320a235e5dfadc1da67a48138aa74df83f5ac", "shapes": 9},
+   "60/0": {"base": false, "name": "M6", "placements": 37336, "sha256": "356b162c7f6bc412d1598ae501ab32d414e100ce1931d72e7ae6b1947c861b45", "shapes": 19598},
    "60/2": {"base": true, "name": "M6.LABEL", "placements": 0, "sha256": "fc5a51391348f3e37d56f5adb790500f49eba223bf48fe8d3d938b63ac73a208", "shapes": 168},
    "60/251": {"base": true, "name": "M6.PIN", "placements": 0, "sha256": "84fd0d7ca5f2420d5837439455032ece7971de1b7445021bf2e4c443a7d0c39e", "shapes": 168},
-   "65/0": {"base": false, "name": "V6", "placements": 14094, "sha256": "5accbe808ea6c24c14be62fae4b0feaadffd39b85a21f48b80ea1ad12beb2d5b", "shapes": 57},
-   "7/0": {"base": true, "name": "GATE", "placements": 151852, "sha256": "19868208011efa3746bd0f9810e2310c90d111275e73221c4446b2731333d224", "shapes": 1988},
-   "70/0": {"base": false, "name": "M7", "placements": 14094, "sha256": "0deea8242592120dae73567eb8de5b40e66f1f9a1908db468ff66a5dcf3723a9", "shapes": 7403},
+   "65/0": {"base": false, "name": "V6", "placements": 14132, "sha256": "dfd79ecbc2358b2849c51eb67a97eea3cd29b93281baf5f9b838fe108257b636", "shapes": 57},
+   "7/0": {"base": true, "name": "GATE", "placements": 155123, "sha256": "02f02521f945acfbe51eac935831c8b7ddeff7b633ade893dfae944e6e326320", "shapes": 2086},
+   "70/0": {"base": false, "name": "M7", "placements": 14132, "sha256": "560419fd2e9c16307f8cf0f6caedadee8d29e5a9d60ff3dbb80d39d7ecc866b7", "shapes": 7462},
    "70/2": {"base": true, "name": "M7.LABEL", "placements": 0, "sha256": "7bee193a4e818f4f781aaa4a94a4d899627360d6bfc9ed09aa86dddfa3634f7b", "shapes": 1028},
    "70/251": {"base": true, "name": "M7.PIN", "placements": 0, "sha256": "8ac00636b4e3cad540f2602780247ea760627feadd13107054e39174149964c2", "shapes": 1266},
-   "88/0": {"base": true, "name": "SDT drawing", "placements": 119078, "sha256": "604d060305a3a2c5e9f8a131bb473a858bec22576d2e7c54944b41c8c1f32131", "shapes": 2992},
-   "97/0": {"base": true, "name": "SLVT drawing", "placements": 11516, "sha256": "cc183dda29d7a58b46c4a734f3f58098bd21b33fed7f5916c038ad599f069cbd", "shapes": 84},
-   "98/0": {"base": true, "name": "LVT drawing", "placements": 138224, "sha256": "0434ebf8526dfdfa348a411d3f9a0a7b3c631c28d7eb7b006babeacf26e49b01", "shapes": 92}
+   "88/0": {"base": true, "name": "SDT drawing", "placements": 120164, "sha256": "33912e2023483814aa44de62864314c613a75e765c48050257dafce159baef55", "shapes": 3149},
+   "97/0": {"base": true, "name": "SLVT drawing", "placements": 11799, "sha256": "ba761386a402d53ca5296a0b44e0db891436a49f31ab6a245a4cdbb1160f47d8", "shapes": 87},
+   "98/0": {"base": true, "name": "LVT drawing", "placements": 141172, "sha256": "e22f7c36b54c53bf27ba4f896e0e6d5b922033e0f9b007db48693082339427c0", "shapes": 97}
   },
   "top": "pochard_cde"
  },
