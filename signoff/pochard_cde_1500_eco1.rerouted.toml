@@ -129,7 +129,7 @@ except = [
   "input_net3510",
   "input_net3518",
   "input_net3527",
-  "net4790",
+  "net4802",
   "scan_net_70267",
   "spare_clk_16_low",
   "spare_clk_18_low",

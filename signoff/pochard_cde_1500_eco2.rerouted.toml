@@ -18,19 +18,19 @@ except = [
   "_032983_",
   "clknet_2_1_0_clk_trunk_14349",
   "clknet_2_2_0_clk_trunk_14349",
-  "net174",
+  "net173",
   "net185",
   "net191",
   "net194",
   "net219",
-  "net237",
+  "net238",
   "net268",
-  "net4",
-  "net4434",
-  "net4443",
-  "net5010",
-  "net81",
-  "net88",
+  "net4433",
+  "net4442",
+  "net5",
+  "net5005",
+  "net7485",
+  "net89",
   "u_datapath.u_phase_bank0.ram_clk",
   "u_datapath.u_phase_bank1.ram_clk",
   "u_datapath.u_phase_bank2.ram_clk",
@@ -55,6 +55,8 @@ except = [
   "u_datapath_u_phase_bank3_u_ram_clock_branch_output",
   "u_datapath_u_spectrum_bank0_u_ram_clock4358",
   "u_datapath_u_spectrum_bank0_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank0_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank0_u_ram_clock_feed4359",
   "u_datapath_u_spectrum_bank1_u_ram_clock4360",
   "u_datapath_u_spectrum_bank1_u_ram_clock_delay_output_0",
   "u_datapath_u_spectrum_bank1_u_ram_clock_delay_output_1",
@@ -62,14 +64,22 @@ except = [
   "u_datapath_u_spectrum_bank2_u_ram_clock4362",
   "u_datapath_u_spectrum_bank3_u_ram_clock4364",
   "u_datapath_u_spectrum_bank3_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank3_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank3_u_ram_clock_feed4365",
   "u_datapath_u_spectrum_bank4_u_ram_clock4366",
   "u_datapath_u_spectrum_bank4_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank4_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank4_u_ram_clock_feed4367",
   "u_datapath_u_spectrum_bank5_u_ram_clock4368",
   "u_datapath_u_spectrum_bank5_u_ram_clock_delay_output_0",
   "u_datapath_u_spectrum_bank6_u_ram_clock4370",
   "u_datapath_u_spectrum_bank6_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank6_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank6_u_ram_clock_feed4371",
   "u_datapath_u_spectrum_bank7_u_ram_clock4372",
   "u_datapath_u_spectrum_bank7_u_ram_clock_delay_output_0",
+  "u_datapath_u_spectrum_bank7_u_ram_clock_delay_output_1",
+  "u_datapath_u_spectrum_bank7_u_ram_clock_feed4373",
   "u_search.u_figure_memory.read_clk",
   "u_search.u_figure_memory.write_clk",
   "u_search_u_figure_memory_u_ram_clock4374",
