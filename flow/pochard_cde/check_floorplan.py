@@ -19,7 +19,8 @@ STRAP_GAP_UM = 10.0
 # layer reaches two tracks from the pin's centre
 SEAM_OPENING_TRACKS = 2.0
 
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 FIRST_STAGE = re.compile(r"(^|[./])stage1([\[$_.]|$)")
 SPARE = re.compile(r"^spare_p?clk_\d+_")
 
@@ -540,17 +541,22 @@ def check_scan(checks, settings, masters, layout):
             if masters[components[inst][0]]["pins"].get(pin) == "OUTPUT":
                 driver[net] = (inst, pin)
 
+    # repair may drive a tree through pairs of inverters, so the source counts the inversions on its way
     def source(net, through):
         seen = set()
+        inverted = False
         while net is not None and net not in seen:
             seen.add(net)
             inst, pin = driver.get(net, (None, None))
             if inst is None or inst == "PIN":
-                return pin
+                return f"{pin} inverted" if inverted else pin
             master = components[inst][0]
             if master.startswith("ICG") and through == "clock":
                 net = net_of.get((inst, "CLK"))
             elif BUFFER.match(master):
+                net = net_of.get((inst, "A"))
+            elif INVERTER.match(master):
+                inverted = not inverted
                 net = net_of.get((inst, "A"))
             else:
                 return f"{inst} ({master})"
@@ -579,7 +585,7 @@ def check_scan(checks, settings, masters, layout):
                     break
                 members.append(inst)
                 net = net_of.get((inst, "SI"))
-            elif BUFFER.match(master):
+            elif BUFFER.match(master) or INVERTER.match(master):
                 net = net_of.get((inst, "A"))
             else:
                 break
