@@ -11,7 +11,7 @@ import re
 import sys
 import tkinter
 
-from check_floorplan import BUFFER, CLK_CHAINS, SCAN_CHAINS, Checks, read_def, read_lefs
+from check_floorplan import BUFFER, INVERTER, CLK_CHAINS, SCAN_CHAINS, Checks, read_def, read_lefs
 
 # targets of the specification
 GROUP_MIX = {
@@ -157,7 +157,7 @@ class Netlist:
             master = self.master(inst)
             if clock and master.startswith("ICG"):
                 net = self.net_of.get((inst, "CLK"))
-            elif BUFFER.match(master):
+            elif BUFFER.match(master) or INVERTER.match(master):
                 net = self.net_of.get((inst, "A"))
             else:
                 return f"{inst} ({master})", passed
@@ -191,7 +191,7 @@ class Netlist:
                 if master.startswith("SDF") and pin == "QN" and inst not in members:
                     members.append(inst)
                     net = self.net_of.get((inst, "SI"))
-                elif BUFFER.match(master):
+                elif BUFFER.match(master) or INVERTER.match(master):
                     net = self.net_of.get((inst, "A"))
                 else:
                     break
