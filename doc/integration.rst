@@ -19,12 +19,12 @@ What the chip provides
 ======================  ==================================================================================================
 Item                    Requirement
 ======================  ==================================================================================================
-``clk``                 741 ps at SS. The copy to the south may be clocked at most 72 ps later than its northern
-                        neighbour (hold of the tap-update bus at FF) and at most 346 ps earlier (setup at SS). Both
+``clk``                 741 ps at SS. The copy to the south may be clocked at most 65 ps later than its northern
+                        neighbour (hold of the tap-update bus at FF) and at most 311 ps earlier (setup at SS). Both
                         figures are after the 22 ps setup and 8 ps hold uncertainty.
 ``pclk``                4 ns, asynchronous to ``clk``.
 scan shift              both clocks at 100 MHz with ``scan_en`` high. ``scan_en`` is held low in ``func`` and must settle
-                        1,118 ps before a ``clk`` edge and hold 254 ps after it at SS, more than one ``func`` period.
+                        938 ps before a ``clk`` edge and hold 217 ps after it at SS, more than one ``func`` period.
 resets                  ``rst_n`` and ``prst_n`` low for at least 32 ns each, with both clocks running.
 supply                  VDD and VSS on the M7 straps of every copy, joined by one M8 strap of each rail every 20 um, as
                         the IR analysis assumes. The macro routes nothing above M7.
@@ -67,7 +67,7 @@ Each model is written in a session with only its corner loaded, from the constra
 the clock port's driver would otherwise be counted into every arc. Its clock insertion tables are scaled by the 5% early
 and late derates of the constraints, which its port arcs already carry. ``make check-models`` compares every port arc and
 the clock insertion of each of the six models with the macro's own timing in its mode and corner. The largest difference
-is 5.1 ps (setup of ``apb_paddr[4]`` at SS in both modes), against a limit of 10 ps. A top that times scan shift, or the
+is 3.5 ps (setup of ``apb_penable`` at SS in both modes), against a limit of 10 ps. A top that times scan shift, or the
 paths of ``scan_en``, links the shift models. They give the same ``func`` arcs within 0.01 ps.
 
 Clock insertion
@@ -82,14 +82,14 @@ arrival.
 =======  ===========  ==========  =====================  =======================
 Corner   Insertion    Earliest    Skew over every sink   Skew between registers
 =======  ===========  ==========  =====================  =======================
-SS       295.7 ps     216.0 ps    48.1 ps                24.9 ps
-TT       222.5 ps     158.3 ps    39.4 ps                18.5 ps
-FF       181.2 ps     123.3 ps    38.1 ps                15.8 ps
+SS       295.6 ps     218.0 ps    46.0 ps                24.7 ps
+TT       220.5 ps     158.6 ps    37.8 ps                18.3 ps
+FF       177.2 ps     123.6 ps    34.9 ps                14.3 ps
 =======  ===========  ==========  =====================  =======================
 
-The sinks include the 144 ``clk`` spare flops. ``pclk`` reaches its 227 flops, 28 of them spares, at 90.7, 68.2 and
-55.8 ps at SS, TT and FF, with a tree that also spans the spare groups at the north and south ends of the east
-pocket. The earliest ``clk`` sinks are memories and clock gates. Each memory is clocked 6 to 40 ps ahead of its
+The sinks include the 144 ``clk`` spare flops. ``pclk`` reaches its 227 flops, 28 of them spares, at 88.8, 66.3 and
+54.6 ps at SS, TT and FF, with a tree that also spans the spare groups at the north and south ends of the east
+pocket. The earliest ``clk`` sinks are memories and clock gates. Each memory is clocked 3 to 38 ps ahead of its
 channel registers to meet its input hold, and each clock gate stands at the leaves, about 30 ps ahead of the flops
 that it drives.
 
@@ -111,14 +111,14 @@ stock blocks break too.
 =============  ========================  ==================  ==================
 Rule           Across the shared edge    One copy, north     One copy, south
 =============  ========================  ==================  ==================
-LIG.S.4-5      13                        13                  0
-M1.S.2         14                        14                  0
-M4.S.5         2                         2                   0
-M5.S.5         8                         8                   0
-V0.S.1         1                         1                   0
+LIG.S.4-5      19                        8                   11
+M1.S.2         26                        8                   18
+M4.S.5         12                        4                   8
+M5.S.5         20                        14                  6
+V0.S.1         1                         0                   1
 V2.M3.AUX.2    365                       175                 190
 V4.M5.AUX.2    1,134                     558                 576
-V5.M6.AUX.2    1,037                     594                 443
+V5.M6.AUX.2    1,010                     493                 517
 V6.M7.AUX.2    3,288                     1,160               2,128
 =============  ========================  ==================  ==================
 
@@ -136,14 +136,14 @@ The slack below is the worst over the 513 bits, after uncertainty, with both cop
 =======  =========  ============  ==========
 Corner   Check      Flat (ps)     Models (ps)
 =======  =========  ============  ==========
-SS       setup      351.1         346.0
-SS       hold       122.1         121.5
-FF       setup      510.8         506.6
-FF       hold       72.7          72.6
+SS       setup      312.4         311.1
+SS       hold       117.9         117.4
+FF       setup      503.2         501.5
+FF       hold       66.1          65.7
 =======  =========  ============  ==========
 
 Slack moves one for one with the skew between neighbours, so hold at FF sets how much later the southern copy may be
-clocked. On a single bit the models and the flat timing differ by at most 5.0 ps. A spine that runs north to south
+clocked. On a single bit the models and the flat timing differ by at most 4.6 ps. A spine that runs north to south
 delays every copy after the one above it, and it spends this hold margin at every copy.
 
 Resets
@@ -189,20 +189,20 @@ Speed grade of 1,500 MHz
 ``_1500`` after ``pochard_cde`` (``pochard_cde_1500.lef``, ``pochard_cde_1500_SS.lib``, ``pochard_cde_1500_shift_FF.lib``,
 ``pochard_cde_1500.func.sdc`` and so on), with a ``MANIFEST``. The cell in every view is ``pochard_cde`` and the
 libraries are named ``pochard_cde_1500_SS`` and so on. ``make check-models-1500`` found all 36 model and mode pairs
-within 10 ps of that layout's own timing, the largest difference 0.8 ps. ``make check-column-1500`` and ``make
+within 10 ps of that layout's own timing, the largest difference 1.1 ps. ``make check-column-1500`` and ``make
 column-drc-1500`` passed on its views as on those of the 1,350 MHz grade. What the chip provides differs from the
 table at the top in these items:
 
 ======================  ==================================================================================================
 Item                    1,500 MHz grade
 ======================  ==================================================================================================
-``clk``                 667 ps at SS. The copy to the south may be clocked at most 59 ps later than its northern
-                        neighbour (hold of the tap-update bus at FF) and at most 285 ps earlier (setup at SS), after the
+``clk``                 667 ps at SS. The copy to the south may be clocked at most 58 ps later than its northern
+                        neighbour (hold of the tap-update bus at FF) and at most 265 ps earlier (setup at SS), after the
                         22 ps setup and 8 ps hold uncertainty.
 port budgets            ``tu_*`` 366 ps, ``smp_*`` 300 ps, ``est_*`` 266 ps, ``scan_*`` 300 ps in ``func``; APB and
                         ``done`` 2 ns; in ``shift`` the same functional budgets, and 5 ns on ``scan_*``.
-scan shift              ``scan_en`` must settle 995 ps before a ``clk`` edge and hold 255 ps after it at SS, more than one
-                        ``func`` period: it is static in ``func``.
+scan shift              ``scan_en`` must settle 1,425 ps before a ``clk`` edge and hold 226 ps after it at SS, more than
+                        one ``func`` period: it is static in ``func``.
 resets                  bounded by a maximum delay of 667 ps, one functional period.
 ======================  ==================================================================================================
 
@@ -211,13 +211,13 @@ Clock insertion, with the definition above, on the final layout of the 1,500 MHz
 =======  ===========  ==========  =====================  =======================
 Corner   Insertion    Earliest    Skew over every sink   Skew between registers
 =======  ===========  ==========  =====================  =======================
-SS       294.7 ps     214.5 ps    46.8 ps                22.7 ps
-TT       220.9 ps     154.8 ps    42.6 ps                17.2 ps
-FF       178.9 ps     120.5 ps    39.5 ps                14.2 ps
+SS       292.1 ps     215.3 ps    43.0 ps                23.4 ps
+TT       218.1 ps     158.2 ps    35.2 ps                17.2 ps
+FF       177.9 ps     122.8 ps    34.3 ps                15.3 ps
 =======  ===========  ==========  =====================  =======================
 
-``pclk`` reaches its flops at 86.7, 64.8 and 52.2 ps at SS, TT and FF. The memories are clocked 17 to 40 ps ahead of
-their channel registers at SS.
+``pclk`` reaches its flops at 89.9, 66.8 and 53.5 ps at SS, TT and FF. The memories are clocked from 2.3 ps after to
+38.6 ps ahead of their channel registers at SS.
 
 The through bus between two copies of the grade, timed by ``make column-timing-1500`` at 667 ps, with both copies
 clocked together:
@@ -225,14 +225,14 @@ clocked together:
 =======  =========  ============  ==========
 Corner   Check      Flat (ps)     Models (ps)
 =======  =========  ============  ==========
-SS       setup      288.5         285.4
-SS       hold       110.2         110.7
-FF       setup      441.7         437.2
-FF       hold       58.8          59.8
+SS       setup      268.2         265.3
+SS       hold       111.0         112.2
+FF       setup      430.9         427.6
+FF       hold       57.7          58.8
 =======  =========  ============  ==========
 
-On a single bit the models and the flat timing differ by at most 4.6 ps. The hold margin between neighbours at FF is
-58.8 ps, against 72.7 ps in the 1,350 MHz grade. A spine that delays each copy after the one above it spends this
+On a single bit the models and the flat timing differ by at most 5.6 ps. The hold margin between neighbours at FF is
+57.7 ps, against 66.1 ps in the 1,350 MHz grade. A spine that delays each copy after the one above it spends this
 margin at every copy.
 
 Metal revision 1
