@@ -127,24 +127,27 @@ SPARSE_PATCH := tests/sparse/sparse_source.patch
 SPARSE_RUNS ?= sparse2_one:21 sparse2_several:22 sparse4_one:23 sparse4_several:24
 SPARSE_SOURCE_DIR := $(if $(REVISION)$(outline_suffix),build/$(or $(REVISION),eco2)/src/)
 SPARSE_TESTBENCH := $(SPARSE_DIR)/src/tb/pochard_cde_tb.sv
+SPARSE_FAULT_DIR ?= build/sparse_fault$(build_suffix)
+SPARSE_FAULT_TESTBENCH := $(SPARSE_FAULT_DIR)/src/tb/pochard_cde_tb.sv
 sparse_design = $(addprefix $(1)rtl/,$(sort $(notdir $(wildcard rtl/*.v)))) $(sort $(wildcard models/*.v)) \
 	$(2)/asap7_clock_gate.v
 sparse_bench = $(MAKE) --no-print-directory bench BENCH_DIR=$(2) BENCH_DESIGN="$(call sparse_design,$(1),$(2))" \
 	BENCH_MODEL=$(SPARSE_SOURCE_DIR)model/cde_model_pkg.sv \
-	BENCH_TESTBENCH="$(SPARSE_TESTBENCH) $(SPARSE_SOURCE_DIR)tb/cde_memory_enables.sv tests/power/sweep_window.sv" \
+	BENCH_TESTBENCH="$(3) $(SPARSE_SOURCE_DIR)tb/cde_memory_enables.sv tests/power/sweep_window.sv" \
 	BENCH_RUNS="$(SPARSE_RUNS)"
 
 .PHONY: bench-sparse sparse-fault
 
-$(SPARSE_TESTBENCH): $(SPARSE_SOURCE_DIR)tb/pochard_cde_tb.sv $(SPARSE_PATCH)
+# the fault check patches a testbench of its own, since CI runs it beside bench-sparse
+$(SPARSE_TESTBENCH) $(SPARSE_FAULT_TESTBENCH): $(SPARSE_SOURCE_DIR)tb/pochard_cde_tb.sv $(SPARSE_PATCH)
 	mkdir -p $(@D)
 	cp $< $@
-	patch -p1 --no-backup-if-mismatch -d $(SPARSE_DIR)/src < $(SPARSE_PATCH) || { rm -f $@; exit 1; }
+	patch -p1 --no-backup-if-mismatch -d $(@D)/.. < $(SPARSE_PATCH) || { rm -f $@; exit 1; }
 
 # each run's log must show every sparse run that it began ended on schedule, and smp_ready high through each block
 bench-sparse: $(SPARSE_TESTBENCH)
 	@status=0; \
-	$(call sparse_bench,$(SPARSE_SOURCE_DIR),$(SPARSE_DIR)/bench) || status=1; \
+	$(call sparse_bench,$(SPARSE_SOURCE_DIR),$(SPARSE_DIR)/bench,$(SPARSE_TESTBENCH)) || status=1; \
 	for run in $(SPARSE_RUNS); do \
 		log=$(SPARSE_DIR)/bench/$${run%%:*}.log; \
 		begun=$$(grep -c 'sparse run begun' $$log 2>/dev/null); \
@@ -164,7 +167,6 @@ bench-sparse: $(SPARSE_TESTBENCH)
 
 # the sparse runs on a copy of the RTL whose ready learns a transfer a cycle late: every sparse run must see
 # smp_ready fall inside its block and hang until the bench's time-out
-SPARSE_FAULT_DIR ?= build/sparse_fault$(build_suffix)
 SPARSE_FAULT_PATCH := tests/faults/capture_ready_late.patch
 
 $(SPARSE_FAULT_DIR)/src/patched: $(addprefix $(SPARSE_SOURCE_DIR)rtl/,$(notdir $(wildcard rtl/*.v))) \
@@ -174,8 +176,8 @@ $(SPARSE_FAULT_DIR)/src/patched: $(addprefix $(SPARSE_SOURCE_DIR)rtl/,$(notdir $
 	patch -p1 --no-backup-if-mismatch -d $(SPARSE_FAULT_DIR)/src < $(SPARSE_FAULT_PATCH)
 	touch $@
 
-sparse-fault: $(SPARSE_TESTBENCH) $(SPARSE_FAULT_DIR)/src/patched
-	@$(call sparse_bench,$(SPARSE_FAULT_DIR)/src/,$(SPARSE_FAULT_DIR)/bench) > $(SPARSE_FAULT_DIR)/runs.txt 2>&1; \
+sparse-fault: $(SPARSE_FAULT_TESTBENCH) $(SPARSE_FAULT_DIR)/src/patched
+	@$(call sparse_bench,$(SPARSE_FAULT_DIR)/src/,$(SPARSE_FAULT_DIR)/bench,$(SPARSE_FAULT_TESTBENCH)) > $(SPARSE_FAULT_DIR)/runs.txt 2>&1; \
 	grep '^pass\|^FAIL' $(SPARSE_FAULT_DIR)/runs.txt; \
 	test -x $(SPARSE_FAULT_DIR)/bench/verilator/$(BENCH_TOP) \
 		|| { echo "FAIL sparse-fault: the bench was not built, see $(SPARSE_FAULT_DIR)/runs.txt"; exit 1; }; \
