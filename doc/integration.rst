@@ -339,13 +339,13 @@ What the chip provides differs from the table at the top in these items:
 ======================  ==================================================================================================
 Item                    Row derivative
 ======================  ==================================================================================================
-``clk``                 741 ps at SS. The copy to the east may be clocked at most 65 ps later than its
-                        western neighbour (hold of the tap-update bus at FF) and at most 342 ps earlier
+``clk``                 741 ps at SS. The copy to the east may be clocked at most 61 ps later than its
+                        western neighbour (hold of the tap-update bus at FF) and at most 325 ps earlier
                         (setup at SS), after the 22 ps setup and 8 ps hold uncertainty, as ``make row-timing-row``
                         measures them.
 ``pclk``, resets        as the 1,350 MHz grade.
-scan shift              as the 1,350 MHz grade, but ``scan_en`` must settle 1,315 ps before a ``clk``
-                        edge and hold 117 ps after it at SS.
+scan shift              as the 1,350 MHz grade, but ``scan_en`` must settle 957 ps before a ``clk``
+                        edge and hold 210 ps after it at SS.
 supply                  VDD and VSS on the 61 M7 straps of every copy, joined by the chip's M8, which runs east to west
                         with one strap of each rail every 20 um, as the IR analysis assumes. No M7 strap crosses a
                         copy's west or east edge, and the macro routes nothing above M7.
@@ -368,28 +368,29 @@ the edge band, and no strap continuity, since no strap reaches a west or east ed
 DRC deck across a shared edge, and ``make row-timing-row`` times the bus from one copy's register to its eastern
 neighbour's, flat and from the models.
 
-Figures of the derivative, from its sign-off run and own checks (run record "Row derivative"):
+Figures of the derivative, from its sign-off run and own checks on its layout of commit f421861 (run record "Row
+derivative" gives those of the earlier layout):
 
 =======================================  ================================================================
 Figure                                   Row derivative
 =======================================  ================================================================
-setup at SS, hold at FF                  +56.4 ps, +8.5 ps
-``clk`` insertion at SS, TT, FF          277.3, 207.6, 168.3 ps
-earliest ``clk`` insertion at SS         200.1 ps
-skew at SS, registers and memories       44.2 ps
-spread at SS over every clock pin        81.6 ps
-memory leads at SS                       -0.3 to +37.6 ps
-``pclk`` insertion at SS                 71.6 ps
-models against the layout                0.8 ps at worst
-through bus, setup at SS, flat           +343.1 ps
-through bus, hold at FF, flat            +65.8 ps
-power at the sweep and in idle, TT       137.87 mW, 15.81 mW
+setup at SS, hold at FF                  +43.6 ps, +6.2 ps
+``clk`` insertion at SS, TT, FF          281.0, 209.6, 169.0 ps
+earliest ``clk`` insertion at SS         193.8 ps
+skew at SS, registers and memories       52.0 ps
+spread at SS over every clock pin        89.0 ps
+memory leads at SS                       +10.9 to +46.3 ps
+``pclk`` insertion at SS                 73.0 ps
+models against the layout                3.7 ps at worst
+through bus, setup at SS, flat           +326.3 ps
+through bus, hold at FF, flat            +61.7 ps
+power at the sweep and in idle, TT       138.30 mW, 16.37 mW
 IR drop at the sweep, VDD                1.41%
 =======================================  ================================================================
 
-With copy 1 shifted north by one M4 track (``ROW_SHIFT=1``), ``make check-row-row`` found 1,026 bus pins apart, 513 at
-each of that copy's seams, and ``make row-timing-row`` found no bus bit whose output meets its input. ``make
-row-drc-row`` passes such a copy, since only the bus pins reach a west or east edge and a shift by one track leaves
-their ends 16 to 24 nm apart diagonally, which no rule of the deck measures; it fails on a wire beside a bus pin that
-reaches the edge. Across a seam the deck marks only the twelve rules of stock blocks, each as often as in one copy's
-two edge strips.
+On the views of the row's earlier layout, with copy 1 shifted north by one M4 track (``ROW_SHIFT=1``), ``make
+check-row-row`` found 1,026 bus pins apart, 513 at each of that copy's seams, and ``make row-timing-row`` found no bus
+bit whose output meets its input. ``make row-drc-row`` passed such a copy, since only the bus pins reach a west or east
+edge and a shift by one track leaves their ends 16 to 24 nm apart diagonally, which no rule of the deck measures; it
+failed on a wire beside a bus pin that reaches the edge. Across a seam the deck marks only eleven of the twelve rules
+of stock blocks, each as often as in one copy's two edge strips.
