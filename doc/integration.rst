@@ -269,20 +269,23 @@ Views and masks:
   (``pochard_cde_1500_eco1.masks.txt``) lists layer by layer. M1 and every layer below it are unchanged.
 * ``pochard_cde_eco1.spares.csv`` marks the spares that the change used, with the signal that each carries.
 * The timing models, netlist and parasitics are rebuilt. ``est_valid`` now leaves a spare register beside the zero
-  detect's result through spare repeaters, and its arc in the models is that register's. Every other arc is the
-  grade's within the coupling of the new wires. ``make check-models`` passed on both revisions.
+  detect's result through spare repeaters, and its arc in the models is that register's. The arcs of ``apb_psel``,
+  ``apb_pwrite``, ``apb_paddr`` and the two low bits of ``apb_pwdata`` move as well, and every other arc stays close
+  to the grade's. ``make check-models`` passed on both revisions.
 
-Figures of the revisions, from their sign-off runs and own checks (run record "Metal change 1 in both grades"):
+Figures of the revisions, from their sign-off runs and own checks on their layouts of commit f421861 (run record
+"Metal change 1 in both grades" gives those of the earlier layouts). The ``est_valid`` port path is sign-off's setup
+slack at that port at SS in ``func``:
 
 ==================================  ======================  ======================
 Figure                              1,350 MHz, revision 1   1,500 MHz, revision 1
 ==================================  ======================  ======================
-setup at SS, hold at FF             +35.8 ps, +11.0 ps      +32.1 ps, +7.5 ps
-``clk`` insertion at SS, TT, FF     295.7, 222.6, 181.2 ps  294.7, 220.9, 179.0 ps
-skew over every sink at SS          48.1 ps                 46.8 ps
-``est_valid`` port path at SS       +135.5 ps               +131.3 ps
-through bus, hold at FF flat        72.8 ps                 58.8 ps
-workload power at TT                111.50 mW               122.44 mW
+setup at SS, hold at FF             +48.7 ps, +10.4 ps      +33.7 ps, +10.8 ps
+``clk`` insertion at SS, TT, FF     295.6, 220.5, 177.2 ps  292.2, 218.1, 177.9 ps
+skew over every sink at SS          46.0 ps                 43.0 ps
+``est_valid`` port path at SS       +92.0 ps                +57.2 ps
+through bus, hold at FF flat        66.1 ps                 57.8 ps
+power at the sweep, TT              161.22 mW               181.68 mW
 ==================================  ======================  ======================
 
 The chip's spine needs no change, since the insertion at each corner is within 0.1 ps of the grade's.
