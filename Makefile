@@ -10,7 +10,7 @@ endif
 export CDE_GRADE := $(GRADE)
 grade_suffix := $(if $(filter 1350,$(GRADE)),,_$(GRADE))
 
-# revision: none for the release itself, eco1 for revision 1 of the grade, which is made from the grade's release 1.2
+# revision: none for the grade itself, eco1 for revision 1 of the grade, which is made from the grade's
 # layout by a change in the metal and via layers, or eco2 for revision 2, made from revision 1's layout by a change
 # in every layer; a revision builds in folders and names views with its name after the grade's figure, and takes its
 # sources from the patched copy that its design description names

@@ -84,7 +84,7 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/finish.inputs
 
 else ifeq ($(REVISION),eco2)
 # revision 2: an all-layer change on the final database of the grade's revision 1, as make builds it, whose own base
-# is checked against the digest of release 1.2; the change's routing holds every other net as revision 1 did
+# is checked against its digest; the change's routing holds every other net as revision 1 did
 BASE_LAYOUT_DIR := build/pnr$(grade_suffix)_eco1
 CHANGE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/change2.tcl $(LAYOUT_BLOCK)/change2_route.tcl \
 	$(LAYOUT_BLOCK)/change2_finish.tcl $(LAYOUT_BLOCK)/change2_lib.tcl $(LAYOUT_BLOCK)/splice_routes.py \
@@ -147,7 +147,7 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/change.inputs
 		cat $(LAYOUT_DIR)/change_over.txt; exit 1; fi
 
 else
-# a metal revision: the grade's release 1.2 layout, built by make without the revision, is compared with the
+# a metal revision: the grade's layout, built by make without the revision, is compared with the
 # committed digest of the base that was made, and the change is made on its final database
 BASE_LAYOUT_DIR := build/pnr$(grade_suffix)
 CHANGE_INPUTS := $(STAGE_INPUTS) $(LAYOUT_BLOCK)/change1.tcl $(LAYOUT_BLOCK)/change_lib.tcl \
@@ -163,7 +163,7 @@ base-layout:
 
 $(BASE_LAYOUT_DIR)/6_final.odb $(BASE_LAYOUT_DIR)/6_final.def $(BASE_LAYOUT_DIR)/6_final.gds: base-layout
 
-# the base layers, pins and outline of the rebuilt release 1.2 against the digest; a difference stops the revision
+# the base layers, pins and outline of the rebuilt grade against the digest; a difference stops the revision
 $(LAYOUT_DIR)/base.checked: $(LAYOUT_DIR)/base.inputs
 	python3 $(LAYOUT_BLOCK)/base_digest.py --setup $(LAYOUT_BLOCK)/setup.tcl --def $(BASE_LAYOUT_DIR)/6_final.def \
 		--gds $(BASE_LAYOUT_DIR)/6_final.gds --digest $(BASE_DIGEST) check > $(LAYOUT_DIR)/base_check.log 2>&1 \

@@ -75,8 +75,8 @@ $(HANDOFF_BASE).lef: $(FINAL_INPUTS) $(LAYOUT_BLOCK)/abstract.tcl
 	PNR_DIR=$(LAYOUT_DIR) ABSTRACT=$@ $(call run_layout,$(LAYOUT_BLOCK)/abstract.tcl,$(HANDOFF_WORK)/abstract.log)
 	$(record_commit)
 else
-# a revision's own abstract must equal release 1.2's in every pin and obstruction, and the hand-off then carries
-# release 1.2's file, so that the chip reads the same LEF; the revision's database, read from its DEF, lists the
+# a revision's own abstract must equal the grade's in every pin and obstruction, and the hand-off then carries
+# the grade's file, so that the chip reads the same LEF; the revision's database, read from its DEF, lists the
 # supply pins first
 BASE_HANDOFF_LEF := build/handoff$(grade_suffix)/$(LAYOUT_TOP)$(grade_suffix).lef
 
@@ -109,7 +109,7 @@ $(HANDOFF_BASE).gds: $(FINAL).gds
 	cp $< $@
 	$(record_commit)
 
-# the masks that the revision changes against its grade's release 1.2 layout, layer by layer
+# the masks that the revision changes against its grade's layout, layer by layer
 ifneq ($(REVISION),)
 $(HANDOFF_BASE).masks.txt: $(BASE_LAYOUT_DIR)/6_final.gds $(FINAL).gds $(LAYOUT_BLOCK)/mask_changes.py \
 		$(LAYOUT_BLOCK)/base_digest.py $(LAYOUT_BLOCK)/setup.tcl
@@ -157,7 +157,7 @@ check-models: $(foreach model,$(HANDOFF_MODELS),$(HANDOFF_DIR)/check/layout_$(mo
 	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check --model $(MODEL_DIR)/check \
 		--limit $(MODEL_LIMIT) $(HANDOFF_MODELS)
 
-# revision 2's models against those of revision 1, its base, in every arc, and against release 1.2's in the clock
+# revision 2's models against those of revision 1, its base, in every arc, and against the grade's in the clock
 # insertion on which the chip's spine is balanced; revision 1 moved the arcs of est_valid and of the APB inputs that
 # its changes tap, so those are held to revision 1's. The other models' rows stand in the place of the layout's.
 ifeq ($(REVISION),eco2)
@@ -188,7 +188,7 @@ check-models-release: $(call base_model_rows,build/handoff$(grade_suffix)) \
 	@echo "models of $(notdir $(HANDOFF_BASE)) against revision 1's in every arc (the rows headed layout are revision 1's models)"
 	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check_eco1 --model $(HANDOFF_DIR)/check \
 		--limit $(MODEL_LIMIT) $(HANDOFF_MODELS)
-	@echo "models of $(notdir $(HANDOFF_BASE)) against release 1.2's in the clock insertion (the rows headed layout are release 1.2's models)"
+	@echo "models of $(notdir $(HANDOFF_BASE)) against the grade's in the clock insertion (the rows headed layout are the grade's models)"
 	python3 $(LAYOUT_BLOCK)/check_models.py --layout $(HANDOFF_DIR)/check_release --model $(HANDOFF_DIR)/check \
 		--limit $(MODEL_LIMIT) --kind "insertion early" --kind "insertion late" $(HANDOFF_MODELS)
 endif

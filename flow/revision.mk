@@ -24,7 +24,7 @@ $(REVISION_SOURCE_DIR)/patched: $(REVISION_PATCHES) $(wildcard rtl/*.v) $(wildca
 $(REVISION_SOURCE_DIR)/rtl/%.v $(REVISION_SOURCE_DIR)/tb/%.sv $(REVISION_SOURCE_DIR)/model/%.sv: $(REVISION_SOURCE_DIR)/patched
 	@test -f $@
 
-# the patched testbench on the patched RTL, at the grade's clk period, with the runs of release 1.2 and those of the
+# the patched testbench on the patched RTL, at the grade's clk period, with the runs of the frozen testbench and those of the
 # revision
 REVISION_BENCH_RUNS ?= workload:1 blocks:2 config:3 apb:4 busy:5 abort:6 reset_core:7 reset_apb:8 reset_both:9 tone:10 impulse:11 revision:12
 
@@ -137,7 +137,7 @@ change-paths: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_BLOCK)/change_paths.tcl
 endif
 
 ifeq ($(REVISION),eco2)
-# the clk tree against release 1.2's insertion and revision 1's memory arrivals at every corner, with the slew of
+# the clk tree against the grade's insertion and revision 1's memory arrivals at every corner, with the slew of
 # the memory gates and macro clock pins; the clock checks of both are taken from their final layouts as they stand,
 # without the sub-make of their layout stages, and logged in the revision's folder so that nothing is written
 # beside a released layout

@@ -1,4 +1,4 @@
-# what the metal revision 1 of both grades shares: that of release 1.2, with the benches of the patched sources
+# what the metal revision 1 of both grades shares: that of the grade, with the benches of the patched sources
 
 # macros, with the project's own behavioural models
 [[macro]]

@@ -1,4 +1,4 @@
-# sign-off of metal revision 1 of the 1,350 MHz grade, made from release 1.2 in the metal and via layers alone
+# sign-off of metal revision 1 of the 1,350 MHz grade, made from the grade in the metal and via layers alone
 include = ["signoff/pochard_cde_eco1.limits.toml", "signoff/pochard_cde.power.toml", "signoff/pochard_cde_eco1.common.toml",
            "signoff/pochard_cde_eco1.rerouted.toml"]
 design = "designs/pochard_cde_eco1.json"
@@ -13,7 +13,7 @@ synth = "build/synth_eco1/pochard_cde.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# the base layers, pins and outline of release 1.2 as rebuilt by make, which is compared with the committed digest of
+# the base layers, pins and outline of the grade as rebuilt by make, which is compared with the committed digest of
 # the base that was made before the change is applied, and every wire and via of every layer, but for the nets that
 # the change routes, which the included list names
 [frozen]

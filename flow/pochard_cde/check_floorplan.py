@@ -667,7 +667,7 @@ def check_reference(checks, layout, settings, reference):
         checks.expect(record["obstructions_sha256"] == reference["obstructions_sha256"],
                       f"routing keep-outs of {name}, shape by shape",
                       f"{record['obstructions']} shapes against {reference['obstructions']}")
-    # spare flops join the chains from release 1.2, so the function's flops are counted apart
+    # spare flops join the chains, so the function's flops are counted apart
     lengths, released = record["chains"], reference["chains"]
     spares = layout["spare_flops"]
     recorded_spares = reference.get("spare_flops", 0)

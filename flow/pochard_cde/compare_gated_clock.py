@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the clk tree of a revision with gated memory clocks against its grade's release 1.2 and revision 1."""
+"""Compares the clk tree of a revision with gated memory clocks against its grade and revision 1."""
 
 import argparse
 import sys
@@ -16,7 +16,7 @@ SLEW_CORNER = "TT"
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--release", required=True, help="layout folder of the grade's release 1.2")
+    parser.add_argument("--release", required=True, help="layout folder of the grade")
     parser.add_argument("--previous", required=True, help="layout folder of the grade's revision 1")
     parser.add_argument("--revision", required=True, help="layout folder of the revision")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
@@ -27,20 +27,20 @@ def main():
         release = clock_check(f"{args.release}/check_clock.{corner}.log")
         revision = clock_check(f"{args.revision}/check_clock.{corner}.log")
         for figure in ("earliest", "latest", "state skew"):
-            for name, check in (("release 1.2", release), ("the revision", revision)):
+            for name, check in (("the grade", release), ("the revision", revision)):
                 if check[figure] is None:
                     raise SystemExit(f"the clock check of {name} at {corner} has no {figure} figure")
 
-        # insertion against release 1.2, on which the chip's spine is balanced
+        # insertion against the grade's, on which the chip's spine is balanced
         for figure in ("earliest", "latest"):
             difference = revision[figure] - release[figure]
             checks.expect(abs(difference) <= INSERTION_TOLERANCE,
-                          f"{figure} clk insertion at {corner} within {INSERTION_TOLERANCE:.0f} ps of release 1.2",
+                          f"{figure} clk insertion at {corner} within {INSERTION_TOLERANCE:.0f} ps of the grade",
                           f"{revision[figure]:.1f} ps against {release[figure]:.1f} ps, {difference:+.1f} ps")
         checks.expect(revision["state skew"] <= SKEW_LIMIT, f"clk skew over registers and memories at {corner}",
-                      f"{revision['state skew']:.1f} ps, release 1.2 {release['state skew']:.1f} ps, "
+                      f"{revision['state skew']:.1f} ps, the grade {release['state skew']:.1f} ps, "
                       f"limit {SKEW_LIMIT:.0f} ps; over every clock pin {revision['every skew']:.1f} ps, "
-                      f"release 1.2 {release['every skew']:.1f} ps")
+                      f"the grade {release['every skew']:.1f} ps")
 
         # every macro clock pin behind its own gate
         memories = revision["memories"]
