@@ -185,9 +185,9 @@ domain also completes normally, as soon as the handshake has crossed, unless the
 Metal revision 1
 ----------------
 
-Revision 1 of each speed grade changes two behaviours, and everything else stays as described above for release 1.2. It is
-built from release 1.2 by a change in the metal and via layers alone, so the ports, the pin positions, the register map and
-the timing of every access are those of release 1.2.
+Revision 1 of each speed grade changes two behaviours, and everything else stays as described above for the grade. It is
+built from the grade by a change in the metal and via layers alone, so the ports, the pin positions, the register map and
+the timing of every access are those of the grade.
 
 Estimate of a run with a best figure of 0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +196,7 @@ A run whose result figure is 0 gives no ``est_valid``. ``est_index`` and ``est_f
 the cycle in which ``est_valid`` would have been high, so ``est_figure`` becomes 0 and ``est_index`` the best index by the usual
 rule, which among equal figures is the lowest signed index. The run ends in the ``pclk`` domain like any other: BUSY is cleared,
 DONE is set, the ``done`` port rises and the RESULT registers take the result, within five ``pclk`` cycles of the cycle in which
-``est_valid`` would have been high. A run with a result figure above 0 gives ``est_valid`` in the same cycle as in release 1.2. A
+``est_valid`` would have been high. A run with a result figure above 0 gives ``est_valid`` in the same cycle as in the grade. A
 zero figure arises when every sample of the blocks is 0, for example from a lane whose receiver is off.
 
 DONE cleared by software

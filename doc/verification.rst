@@ -145,8 +145,8 @@ revision's routed nets   ``make check-change-eco1``: no clock net, each new,  a 
                          tapped or a used group's tie, and the sign-off
                          configuration's list equal to the change's
 revision's clock tree    ``make check-clock-change-eco1``: insertion within   a log copy with the FF insertion 10.8 ps
-                         10 ps of release 1.2's at each corner, skew 60 ps    above the base's
-revision's LEF           the revision's own abstract against release 1.2's    a LEF copy with one VDD rectangle moved
+                         10 ps of the grade's at each corner, skew 60 ps      above the base's
+revision's LEF           the revision's own abstract against the grade's      a LEF copy with one VDD rectangle moved
                          pin by pin (``make handoff-eco1``)
 revision's masks         the hand-off's mask list, flat per layer             a GDS copy with one M1 box added
 power window             the probe in every workload run: window against      ``make window-check-fault``, a probe whose
@@ -164,12 +164,12 @@ idle power               ``make idle-power``: no macro clock pin toggling     re
                          in revision 2, and 45 and 50 mW below revision 1     and a netlist copy with one gate's enable
                                                                               tied high (3.6 mW, 1 of 14 pins)
 revision 2's clock tree  ``make check-clock-change-eco2``: insertion within   log copies with the earliest insertion at
-                         10 ps of release 1.2's, each memory within 5 ps of   TT 10.5 ps low, a bank 6 ps late at FF, and
+                         10 ps of the grade's, each memory within 5 ps of     TT 10.5 ps low, a bank 6 ps late at FF, and
                          revision 1's at SS and FF, slews                     61 ps of slew at ``wclk``
 revision 2's cells and   ``make check-change-eco2``: no cell moved, every     a DEF copy with one feed buffer moved by one
 nets                     added cell and routed net on the change's lists      site
-revision 2's models      ``make check-models-release-eco2``: within 10 ps of  release 1.2's models in every arc
-                         revision 1's, and of release 1.2's insertion         (``est_valid`` 93.5 ps off at SS)
+revision 2's models      ``make check-models-release-eco2``: within 10 ps of  the grade's models in every arc
+                         revision 1's, and of the grade's insertion
 =======================  ===================================================  ============================================
 
 Revision 2's benches
