@@ -65,6 +65,17 @@ release 1.5 try, 1500  b80347b    GDS              +32.1       0         +7.4   
 release 1.5 try, r1    b80347b    GDS              +35.8       0         +11.0     0         0      11,662     ``22_release_1_5_run.rst``
 1.5 try, 1500 r1       b80347b    GDS              +32.1       0         +7.5      0         0      11,724     ``22_release_1_5_run.rst``
 release 1.5 try, row   b80347b    GDS              +56.4       0         +8.5      0         0      11,455     ``22_release_1_5_run.rst``
+capture mended, 1350   466e7a2    global route     +51.0       0         +9.7      2                           ``23_last_beat.rst``
+0.10 kept back, 1350   0a20596    GDS              +32.9       0         +10.6     0         0                 ``23_last_beat.rst``
+1500 r1, detect port   f198056    GDS              +14.4       0         +11.2     .         0                 ``23_last_beat.rst``
+row, crossings miss    1e38be3    GDS              +40.5       0         +6.1      0         0      11,528     ``23_last_beat.rst``
+signed off, 1350       f421861    GDS              +48.8       0         +10.4     0         0      11,607     ``23_last_beat.rst``
+signed off, 1500       f421861    GDS              +33.8       0         +10.8     0         0      11,871     ``23_last_beat.rst``
+signed off, row        f421861    GDS              +43.6       0         +6.2      0         0      11,501     ``23_last_beat.rst``
+signed off, 1350 r1    f421861    GDS              +48.7       0         +10.4     .         0      11,607     ``23_last_beat.rst``
+signed off, 1500 r1    f421861    GDS              +33.7       0         +10.8     .         0      11,871     ``23_last_beat.rst``
+signed off, 1500 r2    f421861    GDS              +35.2       0         +10.8     .         0      11,883     ``23_last_beat.rst``
+signed off, 1350 r2    f421861    GDS              +48.7       0         +10.4     .         0      11,619     ``23_last_beat.rst``
 =====================  =========  ===============  ==========  ========  ========  ========  =====  =========  ==========================
 
 The first GDS, the resized layout, the fixed IR and slew, the signed-off layout, the gate copies, the closed layout,
@@ -77,4 +88,6 @@ synthesis row gives the total area with the macros' Liberty area. The RTL timing
 before commit cbfd48a, which holds their result. The first clock-tree and routing rows ran on netlists of the RTL while it
 was being pipelined; commit d486a21 holds the flow that they decided. The row rows ran on states of the flow between
 commits 766eb3b and 2d329bf, and the commit named holds the fix that the run decided; the last two were timed by
-sign-off, the others by the flow's own timing.
+sign-off, the others by the flow's own timing. In the record of the sample tap's last beat, the signed-off rows and the row
+derivative's crossings miss were timed by sign-off, and the other three by the flow's own timing; the revisions' rows
+have no global route of their own.
