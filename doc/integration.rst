@@ -297,8 +297,7 @@ Power is given for the sweep, the block's sustained operation, and for an idle b
 sign-off's figure at TT over the sweep of the workload run, with the specification's memory power for IR added. Idle
 power is measured at TT on the final layout with its parasitics, after bring-up and configuration with no run and
 both clocks running, with the memories at their Liberty power alone. The figures of every configuration are in the
-README's section "Targets and results", from the run records "Power at the sweep", "Revision 2" and "Revision 2: the
-falling edge's insertion at 1,500 MHz". Each lane's block is idle except at link bring-up and after a fiber
+README's section "Targets and results", from the run record "Sample tap's last beat". Each lane's block is idle except at link bring-up and after a fiber
 switchover, so a chip of eight copies spends most of its energy at the idle figure.
 
 Revision 2
@@ -311,10 +310,12 @@ changes at the ports, in software or at the lane equalizer:
 * The LEF is the grade's file. The revision's own abstract equals it in every pin and obstruction.
 * The timing models stay within 10 ps of revision 1's in every arc and of the grade's clock insertion at every
   corner, so the chip's spine balanced on the grade needs no change (``make check-models-release-eco2``). The
-  nearest to the bound is the 1,500 MHz grade's earliest insertion of the falling edge at SS, 8.9 ps after revision
-  1's (run record "Revision 2: the falling edge's insertion at 1,500 MHz"), and its rising edge's comes 7.6 ps
-  before the grade's. Revision 1 itself moved the arcs of ``est_valid`` (93.5 ps at SS) and of the APB inputs that
-  its changes tap (16.2 ps) from the grade's.
+  nearest to the bound is the late output arc of ``tu_out_data[223]`` falling at SS in the 1,350 MHz grade, 9.996 ps
+  after revision 1's (426.436 against 416.440 ps), which leaves 0.004 ps to spare; at 1,500 MHz the largest
+  difference is 8.4 ps, on ``tu_out_data[319]``. The earliest insertion of the falling edge at SS comes 9.3 ps
+  (1,350 MHz) and 5.0 ps (1,500 MHz) after the grade's, and that of the rising edge 5.2 ps and 0.2 ps before it.
+  Revision 1 itself moved the arcs of ``est_valid`` (71.2 ps at 1,350 MHz and 201.2 ps at 1,500 MHz, at SS) and of
+  the APB inputs that its changes tap (up to 64.6 and 50.9 ps) from the grade's.
 * The GDS differs from revision 1's in the base layers beside each macro clock pin, where a gate and its feed buffers
   stand in place of fill, and in the metal and via layers of the changed nets. ``pochard_cde_eco2.masks.txt``
   (``pochard_cde_1500_eco2.masks.txt``) lists the layers against revision 1. Wafers of revision 1 cannot be finished
@@ -323,10 +324,11 @@ changes at the ports, in software or at the lane equalizer:
 * A memory whose clock is gated draws only its leakage between accesses. The saving rests on the abstract memories'
   clock-pin power; a compiled memory that gates its own clock inside saves less.
 
-Skew is defined over the pins that clock state, every register and memory clock pin: within 60 ps at SS in every
-configuration. The spread over every clock pin with the clock gates included is reported beside it; in revision 2 a
-memory gate is clocked ahead of its memory, and that spread is 84.5 ps (1,350 MHz) and 86.8 ps (1,500 MHz) at SS. A gate's clock pin clocks no state,
-and its enable's setup and hold are timed.
+Skew is defined over the pins that clock state, every register and memory clock pin: in revision 2 it is 47.9 ps
+(1,350 MHz) and 42.8 ps (1,500 MHz) at SS, against a limit of 60 ps. The spread over every clock pin with the clock
+gates included is reported beside it; in revision 2 a memory gate is clocked ahead of its memory, and that spread is
+85.9 ps (1,350 MHz) and 80.9 ps (1,500 MHz) at SS. A gate's clock pin clocks no state, and its enable's setup and
+hold are timed.
 
 Row derivative
 --------------
