@@ -284,7 +284,8 @@ clock inside saves less. The idle bench drives quiet inputs, so the through bus'
 Release 1.5 and the row derivative
 ----------------------------------
 
-Release 1.5 adds the row derivative ``pochard_cde_row`` and keeps the layouts of release 1.4. The derivative is the
+Release 1.5 adds the row derivative ``pochard_cde_row`` and the mend of the sample tap's last beat, for which every
+configuration is laid out again from the mended RTL. The derivative is the
 1,350 MHz grade built from revision 2's sources on the outline turned a quarter, 149.04 um wide and 198.72 um tall, for
 a die on which eight copies abut west to east. Its pins, floorplan, grid, seams and clock tree are in the
 specification's section "Row derivative", and what the chip provides for it in the integration notes.
@@ -295,6 +296,9 @@ limits with the row's outline. Its own checks hold eight copies in a row with ``
 row-drc-row`` and ``make row-timing-row`` where the grades use the column's checks. ``doc/layout_row.png`` shows its
 final layout.
 
-The derivative's figures come from the run record `Row derivative <../runs/21_row_derivative.rst>`__. Release 1.5
-is not made: its release run signed off five of the seven configurations and was stopped before revision 2 of both
-grades (run `Release 1.5 run, stopped before revision 2 <../runs/22_release_1_5_run.rst>`__).
+The derivative's first figures come from the run record `Row derivative <../runs/21_row_derivative.rst>`__. A
+release run of commit b80347b signed off five of the seven configurations and was stopped before revision 2 of both
+grades (run `Release 1.5 run, stopped before revision 2 <../runs/22_release_1_5_run.rst>`__). Since commit 466e7a2
+the capture keeps ``smp_ready`` high from the start of a capture to its 256th transfer. Every configuration was laid out again and signed off
+with ``--record`` on the working build (run `Sample tap's last beat <../runs/23_last_beat.rst>`__), and release 1.5
+is not made: no release run has covered these layouts.
