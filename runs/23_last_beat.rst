@@ -129,9 +129,9 @@ Configuration              Verdict         Setup ps  Hold ps  Cells um2   mW    
 ``pochard_cde_eco2``       PASS, 29        +48.7     +10.4    11,619      139.20   all passed
 =========================  ==============  ========  =======  ==========  =======  ===========================
 
-Every whole sign-off took 24 to 32 minutes. On a clean clone of commit 97ad1f1 with an empty ``HOME``, CI passed
-41 of 41 targets in 37 minutes beside the sign-offs, and its seven final DEFs equal the working build's by MD5 (on the
-clean clone of f421861). The CI run of f421861 had failed check-floorplan, and that of 7091497 bench-sparse and
+Every whole sign-off took 24 to 32 minutes. On a clean clone with an empty ``HOME``, CI passed 41 of 41 targets on
+commit 97ad1f1 in 37 minutes beside the sign-offs, and on commit 6309d57 in 32 minutes alone, and the seven final DEFs
+of that clone equal the working build's by MD5. The CI run of f421861 had failed check-floorplan, and that of 7091497 bench-sparse and
 sparse-fault, which CI runs side by side and which then patched one testbench copy at once (commit d8f3b85 gives each
 its own).
 
