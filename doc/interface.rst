@@ -69,8 +69,8 @@ APB
 
 The APB port follows the AMBA 3 protocol with wait states and errors. Registers are 32 bits wide at word addresses. Bits that a
 register does not hold read as 0 and are ignored on write. An address that no register holds reads as 0, ignores writes and gives
-no error. A write to a read-only register, or to CONTROL with neither START nor ABORT, is ignored, completes without wait states
-and gives no error.
+no error. A write to a read-only register, or to CONTROL with neither START nor ABORT, is a local access: it is ignored and gives
+no error.
 
 Accesses to local registers complete without wait states, except just after ``prst_n`` (Resets). An access that needs the ``clk``
 domain (START or ABORT written to CONTROL, any access to PHASE_DATA, a read of FIGURE_LO) holds ``apb_pready`` low until the
@@ -115,7 +115,7 @@ A write of START to CONTROL is refused with PSLVERR, and changes nothing, when
 * CAND_COUNT is not from 1 to 64, or BLOCK_COUNT is not from 1 to 16,
 * the last index, CAND_START + (CAND_COUNT - 1) * CAND_STEP, lies outside the signed 16-bit range.
 
-A refused access completes without wait states.
+A refused access completes without wait states, but for those just after ``prst_n`` (Resets).
 
 Otherwise BUSY is set, DONE is cleared, and the access completes when the ``clk`` domain has taken the configuration. If the
 ``clk`` domain enters reset before that, the access ends with PSLVERR and BUSY is cleared. The configuration registers can be
@@ -177,10 +177,10 @@ ends there normally, with DONE set and the RESULT registers updated, or does not
 RESULT registers unchanged. Which of the two happens is free, but the RESULT registers never take a value other than the
 run's result.
 
-Neither reset changes the phase memory, the figure memory or the through bus. A local access whose setup phase ends at the first
-or second ``pclk`` edge after ``prst_n`` rises completes normally, with up to two wait states. An access that needs the ``clk``
-domain also completes normally, as soon as the handshake has crossed, unless the ``clk`` domain is still in reset. In the first
-``clk`` cycle after ``rst_n`` ends, the macro is idle and ready for a START.
+Neither reset changes the phase memory, the figure memory or the through bus. A local or refused access whose setup phase ends at
+the first or second ``pclk`` edge after ``prst_n`` rises completes normally, with up to two wait states. An access that needs the
+``clk`` domain also completes normally, as soon as the handshake has crossed, unless the ``clk`` domain is still in reset. In the
+first ``clk`` cycle after ``rst_n`` ends, the macro is idle and ready for a START.
 
 Metal revision 1
 ----------------

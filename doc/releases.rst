@@ -301,4 +301,5 @@ release run of commit b80347b signed off five of the seven configurations and wa
 grades (run `Release 1.5 run, stopped before revision 2 <../runs/22_release_1_5_run.rst>`__). Since commit 466e7a2
 the capture keeps ``smp_ready`` high from the start of a capture to its 256th transfer. Every configuration was laid out again and signed off
 with ``--record`` on the working build (run `Sample tap's last beat <../runs/23_last_beat.rst>`__), and release 1.5
-is not made: no release run has covered these layouts.
+is not made: no release run has covered these layouts. The interface description now gives a refused access, and a write
+that is ignored, the same wait states just after ``prst_n`` as a local access.
